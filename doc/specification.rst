@@ -1,0 +1,190 @@
+Libourne-PRN specification
+==========================
+
+Libourne-PRN is the predicate and first-fault-register renamer of an SVE2 server core. Each cycle it takes a group of
+eight decoded ops from decode, renames every predicate source and destination, and sends the group to the issue queues.
+Seventeen architectural registers (P0 to P15 and FFR) map onto a pool of ``NUM_PREGS`` physical predicates. The block
+is one hardened level, ``prn``, with top module ``prn_top``, built in ASAP7 for 875 MHz (1.143 ns) at SS, 0.63 V,
+100 C. It holds seven ``fakeregfile_128x64`` macros: four for the checkpoint store and three for the history buffer.
+
+What is seen at the ports and registers is specified in :doc:`interface`. This note covers how the block is built.
+
+Sizes
+-----
+
+==========================  ==========  =============================================================
+Item                        Size        Derivation
+==========================  ==========  =============================================================
+Physical predicates         112         96 to 128 accepted; 7-bit tags at every size
+Map                         17 x 7      speculative and committed copies, 119 bits each
+Map read ports              40          32 sources (8 ops x 4 slots) and 8 old destinations
+Snapshot                    256 bits    map 119 + free vector ``NUM_PREGS`` + 4 parity bits;
+                                        119 + 128 + 4 = 251 fits at every pool size
+Checkpoint store            128 x 256   four 128 x 64 macros read in parallel, one parity bit each
+History entry               192 bits    three 128 x 64 macros, nine 21-bit slots (189 bits)
+History op slot             21 bits     valid 1, register 5, old tag 7, new tag 7, parity 1
+History group slot          21 bits     snapshot slot 7, snapshot flag 1, parity 1, 12 unused
+Allocation stamp            8 bits      group number 7 and valid 1, one per tag
+Wakeup ports                8           from the predicate pipes
+Issue credits               16          covers the credit round trip of about six cycles
+==========================  ==========  =============================================================
+
+Each macro word of a snapshot holds 63 data bits and one even parity bit. Bank 0 holds map bits 0 to 62, bank 1 map
+bits 63 to 118 and free-vector bits 0 to 6, and banks 2 and 3 the rest of the free vector. Free-vector bits at and
+above ``NUM_PREGS`` are written as 0.
+
+Pipeline
+--------
+
+A group passes four registers: the input register at the decode port, R1, R2 and the output register. From the input
+register to the output register is exactly three cycles when nothing stalls.
+
+========  ==========================================================================================================
+Loads     Work
+========  ==========================================================================================================
+Input     Port register and two-entry skid buffer. ``dec_ready`` comes from a flop, and the skid buffer takes the
+          group that arrives in the cycle after the stage fills.
+R1        Register numbers decoded to one-hot masks. In-group dependence: for each source and each old destination,
+          the nearest earlier op of the group that writes the same register. Group write mask, last writer of each
+          register, the rank of each destination among the group's destinations, destination count, snapshot flag.
+          Stall checks for staged tags, history slots, snapshot slots and credits. A group enters R1 only when it
+          can go on through R2 and the output register without holding.
+R2        Map read (17:1), in-group override (8:1) and the masked map write, in one cycle. New tags are taken from
+          the free list's staging registers by rank. The snapshot of the map and free vector as they stood before
+          this group, and the history entry, are written. Allocation stamps are set.
+Output    Scoreboard read with the bypass of registered wakeups. Ready bits of the group's new tags are cleared at
+          the same edge. Every ``iq_*`` output leaves this register.
+========  ==========================================================================================================
+
+The map write of one group and the map read of the next close a one-cycle loop in R2, so a dependent group renames in
+the cycle after its producer. Its selects are precomputed in R1 as one-hot vectors, which leaves R2 with an AND-OR
+read, an override and the write mux. The pick of new tags runs at least a cycle ahead of their use, so R2 only reads
+staging registers.
+
+A flush sampled at edge *f* squashes every group held in the input stage, R1 and R2 during cycle *f* + 1, and the
+output register loads nothing at edge *f* + 1. A group taken in cycle *f* + 1 is kept, waits in R1 and enters R2 in
+the cycle after the restore writes.
+
+Units
+-----
+
+================  ====================  ==================================================================
+Unit              Module                Contents
+================  ====================  ==================================================================
+Input stage       ``prn_decode_stage``  decode port registers, skid buffer, one-hot masks
+Dependence        ``prn_group_deps``    in-group selects, write mask, ranks; holds R1's select registers
+Map table         ``prn_map_table``     speculative and committed maps, 40 read ports, masked update,
+                                        restore; holds R2's tag registers
+Free list         ``prn_free_list``     free vector, eight-tag pick and staging, allocation stamps, retire
+                                        and flush frees, wakeup drain, pool limit
+Scoreboard        ``prn_scoreboard``    ready and FFR wait bits, 8 wakeup ports, 32 read ports
+Checkpoint store  ``prn_checkpoint``    snapshot slots, four macro banks, parity, restore sequence
+History buffer    ``prn_history``       group numbers, three macro banks, head prefetch, retire decode
+Register port     ``prn_regs``          request/acknowledge port, clock-domain crossing, registers
+Wrappers          ``prn_sram_128x64``,  the macro, the ICG cell, the two-flop synchronizer
+                  ``prn_clock_gate``,
+                  ``prn_sync``
+================  ====================  ==================================================================
+
+``prn_top`` holds the pipeline control (advance, squash, stall checks, credits), the R2 and output control fields and
+the output register.
+
+Unit ports
+~~~~~~~~~~
+
+Packed arrays are written ``[N][W]`` and flattened as ``[N*W-1:0]`` with element *n* at bits [W *n* +: W]. Every
+unit also has ``clk``, ``rst_n`` (synchronous, active low) and ``scan_en`` (the clock gates' test enable).
+
+``prn_decode_stage``: inputs the ``dec_*`` ports except ``dec_ready``, ``advance`` (R1 takes the group at the stage
+output at this edge) and ``squash`` (drop every group held; a group transferred in the same cycle is kept). Outputs
+``dec_ready``, ``group_valid`` and the head group's fields: ``op_valid[8]``, ``src_valid[32]``,
+``src_onehot[32][17]``, ``dst_valid[8]``, ``dst_onehot[8][17]``, ``first_fault[8]`` (a first-fault FFR
+destination), ``has_branch``, ``dst_count[4]``. Fields of absent ops read as 0.
+
+``prn_group_deps``: inputs the decode stage's outputs and ``load`` (R1 loads). Registered outputs (R1):
+``src_valid[32]``, ``src_arch[32][17]``, ``src_writer[32][8]`` (one-hot nearest earlier writer, 0 for none),
+``old_arch[8][17]``, ``old_writer[8][8]``, ``dst_rank[8][8]`` (one-hot staging register taken by op *i*),
+``write_mask[17]``, ``last_writer[17][8]``, ``op_valid[8]``, ``dst_valid[8]``, ``first_fault[8]``,
+``has_branch``, ``dst_count[4]``.
+
+``prn_map_table``: inputs R1's selects, ``rename`` (R2 loads at this edge), ``stage_tag[8][7]``, ``restore``,
+``restore_map[17][7]``, ``flush_all``, ``commit_valid[8]``, ``commit_arch[8][5]``, ``commit_tag[8][7]`` (a retire
+in op order; a later op wins). Registered outputs (R2): ``src_tag[32][7]``, ``old_tag[8][7]``, ``new_tag[8][7]``.
+Also ``spec_map[17][7]`` and ``committed_map[17][7]``, the current values. At one edge the commit applies first and
+``flush_all`` then copies the new committed map into the speculative map. ``restore`` and ``rename`` never come
+together.
+
+``prn_scoreboard``: inputs the ``wk_*`` ports (it holds their port register), ``alloc_valid[8]``,
+``alloc_tag[8][7]`` and ``alloc_wait[8]`` (applied at the edge at which the group leaves R2), and ``read_tag[32][7]``.
+Outputs ``read_ready[32]`` and ``read_wait[32]``, combinational, with the bypass of the wakeups in the port register.
+An allocation beats a wakeup of the same tag at one edge.
+
+``prn_regs``: the ``cfg_*`` ports and both clocks and resets. Outputs in the ``clk`` domain: ``throttle``,
+``snapshot_all``, ``parity_off``, ``pool_limit[8]`` (the clamped value), ``inject_parity``, ``inject_bank[2]``,
+``inject_free``. Inputs in the ``clk`` domain: ``inject_used`` (clears both arm bits), ``set_consistency_error``,
+``set_parity_error``, ``recovery``.
+
+``prn_free_list``, ``prn_checkpoint`` and ``prn_history`` are described below with their ports in the RTL.
+
+Free list
+---------
+
+The free vector holds one bit per tag. The pick finds the lowest free tags below the pool limit and moves them to
+eight staging registers, so R2 takes any mix of up to eight tags in a cycle without a search. Every tag taken gets an
+allocation stamp: its group number and a valid bit. Any op can take any staged tag, so tags are never tied to op
+slots, and the list can always hand out eight tags when eight are free.
+
+Tags come back in three ways:
+
+* Retire frees the old tags of the committing ops and clears the stamps of their new tags.
+* A flush frees every tag whose stamp is valid and names a squashed group, and clears those stamps. Comparing stamps
+  is needed because the snapshot's free vector alone leaks tags freed at retire after the snapshot and reallocated.
+* A full flush frees every tag not in the committed map, after the retire of the same cycle, and clears all stamps.
+  Staged tags are returned too, so no tag is handed out twice.
+
+Tags freed by a flush or full flush are held from the pick until the wakeup drain has ended.
+
+Checkpoints, restore and retire
+-------------------------------
+
+Snapshot slots are allocated in order. A group with a branch stalls in R1 when all 128 slots are live. Release follows
+checkpoint repair (Exception recovery mechanism for multi-path execution, section 3.2.1): slots go oldest first, and
+the oldest is held until the second oldest becomes the in-order state, that is, until its group is the oldest in
+flight. A flush releases the restored slot and every younger one.
+
+A flush reads the four banks at the named slot in parallel. The restore checks parity, writes the snapshot's map into
+the speculative map, frees the squashed groups' tags by their stamps, and checks the snapshot's free vector against the
+new state: a tag free in the snapshot must be free, staged or in the drain afterwards. A parity error writes nothing and
+starts the recovery of :doc:`interface`, which waits for the flushed group to reach the history head and then acts as a
+full flush.
+
+The history buffer has one entry for each group in flight, 128 deep. Retire reads the head entry from a prefetch
+register, so a retire can be taken every cycle. A prefetched entry is only valid for the group that was written there:
+every flush drops prefetched entries at or younger than the flushed group, and an entry is prefetched only after its
+write, or takes the R2 write on an address match.
+
+Clocks, resets and modes
+------------------------
+
+==========  ==============  =========  ====================================
+Clock       Port            Period     Use
+==========  ==============  =========  ====================================
+clk         ``clk``         1.143 ns   everything but the register port
+cfg_clk     ``cfg_clk``     10 ns      register port, asynchronous to clk
+scan        both            10 ns      mode ``shift``
+==========  ==============  =========  ====================================
+
+The modes are ``func`` and ``shift``, each with its own SDC. Uncertainty is 35 ps for setup and 8 ps for hold. Timing
+uses 5% OCV, and the macros, which have only a typical view, take 10%.
+
+Both resets are active low and synchronous to their own clocks. The registers of ``prn_regs`` live in the ``clk``
+domain and are reset by ``cfg_rst_n`` through a synchronizer, never by ``rst_n``, so a core reset alone keeps the
+configuration and the first group after it renames with the values in force. The ``cfg_clk`` side raises a request,
+which crosses through a ``prn_sync``; the ``clk`` side serves it and raises its acknowledge, which crosses back. The
+address and write data are held stable while the request is up, and the read data while the acknowledge is up. The
+``clk`` side raises no acknowledge while ``rst_n`` is low, and its acknowledge flop is reset only by the configuration
+reset, so an acknowledge that is high stays high until the request falls.
+
+Every flop is a scan flop (ASAP7 ``SDFH``, whose chains invert). Chains are stitched by location after a first global
+placement: seven chains of ``clk`` flops and one of ``cfg_clk`` flops. Pipeline registers and large arrays are gated
+by ``prn_clock_gate``, whose test enable is ``scan_en``.
