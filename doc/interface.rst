@@ -75,7 +75,6 @@ Port                Dir  Width  Description
 ==================  ===  =====  ================================================================
 iq_valid            out  1      a renamed group is presented; no ready signal, credits govern
 iq_op_valid         out  8      copy of ``dec_op_valid``
-iq_src_valid        out  32     copy of ``dec_src_valid`` for present ops
 iq_src_tag          out  224    tag of slot *k* at bits [7 *k* +: 7]
 iq_src_ready        out  32     the source is ready (rules below)
 iq_src_ffr_wait     out  32     the source's producer is a fault-only-first load's FFR write
@@ -87,8 +86,9 @@ iq_ckpt             out  7      the snapshot's slot
 iq_credit_return    in   1      the issue queue frees one group's space
 ==================  ===  =====  ================================================================
 
-When ``iq_valid`` is 0 every ``iq_`` valid bit is 0. A tag, ready or wait field whose own valid bit is 0 is undefined,
-and so is ``iq_ckpt`` when ``iq_ckpt_valid`` is 0.
+When ``iq_valid`` is 0 every ``iq_`` valid bit is 0. The tag, ready and wait fields of a source that decode did not
+mark valid, the fields of an absent op, a destination tag whose valid bit is 0, and ``iq_ckpt`` when
+``iq_ckpt_valid`` is 0 are undefined. The issue queue knows from its own copy of the op which sources it reads.
 
 Wakeups (``wk_``, south edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -137,7 +137,8 @@ Normal operation
 Rename
 ~~~~~~
 
-A group taken in cycle *a* is presented on ``iq_*`` in cycle *a* + 3 when nothing stalls it. With tags, history slots,
+A group taken in cycle *a* is loaded into the input register at edge *a* and into the output register at edge
+*a* + 3, so it is presented on ``iq_*`` in cycle *a* + 4 when nothing stalls it. With tags, history slots,
 snapshot slots and credits to spare and no restore under way, ``dec_ready`` stays high, and groups can be taken and
 presented every cycle, dependent ones included.
 
@@ -226,7 +227,7 @@ Errors and recovery
 ~~~~~~~~~~~~~~~~~~~
 
 Each snapshot carries parity. A restore whose snapshot fails parity writes nothing and sets ``STATUS.PARITY_ERROR``.
-Rename then holds: no group is presented and ``dec_ready`` is low. The reorder buffer goes on retiring the groups older
+Rename then holds: no group is presented, and ``dec_ready`` falls once the input stage is full. The reorder buffer goes on retiring the groups older
 than *g*. When *g* would be the oldest group in flight, the committed map is the state before *g*, and the block restores
 it as a full flush does. The recovery latency counts from the later of the flush and the retire that leaves *g* the
 oldest to the first cycle in which a group can be presented again. It is not a restore and the bound on *L* does not apply to it.
@@ -234,6 +235,9 @@ oldest to the first cycle in which a group can be presented again. It is not a r
 A restore that finds a tag free in its snapshot that is neither free, staged nor waiting for the wakeup drain after the
 restore sets ``STATUS.CONSISTENCY_ERROR``. The restore still completes. Chicken bit ``PARITY_OFF`` makes a restore
 ignore parity.
+
+Each history entry carries parity too. A retire whose entry fails parity sets ``STATUS.HISTORY_ERROR`` and still
+applies the entry as read, since the history buffer holds the only copy of the old tags.
 
 Register port
 -------------
@@ -262,10 +266,12 @@ Address  Name          Access  Reset       Fields
                                            is taken as 25 and one above ``NUM_PREGS`` as ``NUM_PREGS``, and a
                                            read returns the value in force
 2        STATUS        RW1C    0           [0] CONSISTENCY_ERROR, sticky; [1] PARITY_ERROR, sticky;
-                                           [2] RECOVERY, read only: a parity recovery is under way
+                                           [2] RECOVERY, read only: a parity recovery is under way;
+                                           [3] HISTORY_ERROR, sticky
 3        INJECT        RW      0           [0] PARITY: flip one bit of the next snapshot in bank [2:1];
                                            [3] FREE: mark every tag free in the next snapshot, parity kept
-                                           right; each arm bit clears when a snapshot has used it
+                                           right; [4] HISTORY: flip the parity of op slot 0 in the next
+                                           history entry; each arm bit clears when it has been used
 4        ID            RO      see right   [7:0] ``NUM_PREGS``; [15:8] ``IQ_CREDITS``
 =======  ============  ======  ==========  ==================================================================
 

@@ -93,7 +93,8 @@ Unit ports
 ~~~~~~~~~~
 
 Packed arrays are written ``[N][W]`` and flattened as ``[N*W-1:0]`` with element *n* at bits [W *n* +: W]. Every
-unit also has ``clk``, ``rst_n`` (synchronous, active low) and ``scan_en`` (the clock gates' test enable).
+unit also has ``clk`` and ``rst_n`` (synchronous, active low), and each unit with a clock gate has ``scan_en`` (the
+gates' test enable).
 
 ``prn_decode_stage``: inputs the ``dec_*`` ports except ``dec_ready``, ``advance`` (R1 takes the group at the stage
 output at this edge) and ``squash`` (drop every group held; a group transferred in the same cycle is kept). Outputs
@@ -139,8 +140,9 @@ Tags come back in three ways:
 * Retire frees the old tags of the committing ops and clears the stamps of their new tags.
 * A flush frees every tag whose stamp is valid and names a squashed group, and clears those stamps. Comparing stamps
   is needed because the snapshot's free vector alone leaks tags freed at retire after the snapshot and reallocated.
-* A full flush frees every tag not in the committed map, after the retire of the same cycle, and clears all stamps.
-  Staged tags are returned too, so no tag is handed out twice.
+* A full flush frees every tag whose stamp is valid, apart from the new tags that commit in the same cycle, and
+  clears all stamps. This is the set of tags outside the committed map that are neither free nor staged. Staged and
+  picked tags stay where they are, so no tag is handed out twice.
 
 Tags freed by a flush or full flush are held from the pick until the wakeup drain has ended.
 

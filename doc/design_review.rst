@@ -1,0 +1,87 @@
+Design review
+=============
+
+The plan was reviewed once before design work by reviewers who had no part in it and saw only the requirements and the
+plan. Each reviewer hunted one kind of failure across the whole design: ordinary operation, limits with errors and mode
+changes, and the budgets. Every finding came with a failing case worked step by step. The table keeps each finding, its
+severity, the fix taken into the plan (or the reason for none), and the test or run that covers it. Bench runs are
+named as ``signoff`` names them (``test=NAME``), and each check is named as the bench prints it when it fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - An op on ``iq_*`` in cycle *m* had its ready bits formed from wakeup flops loaded at the start of *m* − 1, so
+       wakeups of *m* − 1 and *m* never reached it, although the plan promised both. Reaching *m* would need a path
+       from ``wk_`` to ``iq_`` pins, and 625 + 570 ps of outside budget alone exceeds the period.
+     - serious
+     - The renamer reflects wakeups up to *m* − 2; the issue queue applies those of *m* − 1 and *m* to the entries it
+       writes in *m* (interface, Ready bits and wakeups).
+     - TBD
+   * - R2
+     - Flush 1 squashes groups 40 to 45 and frees tag T, whose stamp still names group 42. T waits in staging. The
+       refetch passes group 45, flush 2 goes to group 41, and T's stale stamp frees it again while staged, so two
+       destinations share T.
+     - serious
+     - A restore clears the stamps of the tags it frees, and a full flush clears them all.
+     - TBD
+   * - R3
+     - Group G snapshots free vector F, the pick then stages tags 30 and 31 from F, and G is flushed. Both tags are
+       staged, neither free nor stamped, so the rule "every tag free in the snapshot is free after restore" set the
+       sticky error on a normal flush.
+     - serious
+     - Staged and drain-held tags count as unallocated; parity errors get their own sticky bit.
+     - TBD
+   * - R4
+     - A flipped bit turns P3's tag 21 into 23 in a snapshot. The plan set the sticky bit but still wrote the map, so
+       23 could be issued twice and 21 leaked.
+     - serious
+     - On a parity error nothing is written, rename holds, older groups retire, and when the flushed group would be at
+       the history head the committed map is restored as for a full flush. Its latency is a figure of its own.
+     - TBD
+   * - R5
+     - The ``cfg_clk`` side raises a request, the ``clk`` side acknowledges, and ``rst_n`` falls before the
+       ``cfg_clk`` side has seen the acknowledge. The acknowledge dropped for less than a ``cfg_clk`` period, the read
+       was served twice, and a core reset alone also dropped the pool limit and chicken bits.
+     - serious
+     - Configuration registers are reset only by ``cfg_rst_n``; no acknowledge rises during a core reset, and one
+       already high stays high until the request falls.
+     - TBD
+   * - R6
+     - A flush frees an unissued first-fault load's FFR tag T with its wait bit set. T goes to a compare writing P1,
+       whose plain wakeup is ignored, so P1 never becomes ready. The issue queue also couldn't tell which FFR sources
+       wait for the partial write.
+     - serious
+     - Every allocation writes the wait bit, and each source on ``iq_*`` carries ``iq_src_ffr_wait``.
+     - TBD
+   * - R7
+     - The oldest group G at head h is prefetched, mispredicts, and its refetch G' is written into entry h. The head
+       never moved, so the prefetch still held G's words, and retiring G' freed a live tag and committed a free one.
+     - serious
+     - Every flush drops prefetched entries at or younger than the flushed group, and an entry is prefetched only
+       after its write or takes the write on an address match.
+     - TBD
+   * - R8
+     - The stage table had four rows, which read as four cycles from the input register to the output register,
+       against the limit of three.
+     - serious
+     - Four registers (input, R1, R2, output) with the one-hot decode in the first cycle, about 300 ps of logic.
+     - TBD
+   * - R9
+     - At about 14,600 um² a square L has a 70 um notch edge. Two 33.6 um macros stacked with halos need 73 um, so
+       four checkpoint macros fit only as a row across the leg, leaving 9 um for the west-edge logic.
+     - minor
+     - A bounding box taller than wide, near 128 x 152 um, gives a 76 um edge that holds two columns of two.
+     - TBD
+   * - R10
+     - 3% of 0.63 V is 18.9 mV, and the core's top adds its own drop above the block.
+     - rejected
+     - The requirements give 3% to this block and ``prn`` is one level, so nothing inside the project shares it. The
+       core's top budgets its own drop above the block's M9 pins.
+     - TBD
