@@ -1,0 +1,49 @@
+# TOOLS
+# Every tool runs on at most eight threads, pinned to the same cores.
+CPUS    ?= 0-7
+THREADS ?= 8
+PIN     := taskset -c $(CPUS)
+
+# A tool that is missing stops the first recipe that needs it.
+GATESYN = $(or $(shell command -v gatesyn),$(error gatesyn is not installed))
+LAYPNR  = $(or $(shell command -v laypnr),$(error laypnr is not installed))
+EQCHECK = $(or $(shell command -v eqcheck),$(error eqcheck is not installed))
+POPPY   = $(or $(shell command -v poppy),$(error poppy is not installed))
+
+# SYNTHESIS
+# $(call SYNTHESIZE,out_dir,file_list,sdc,parameters)
+SYNTHESIZE = $(PIN) $(GATESYN) tools/synth.tcl $(1) $(2) $(3) $(4)
+
+# Reference for equivalence: the RTL as word-level cells, without the scan outputs. The RTL
+# instantiates clock gate cells, so their libraries come along.
+# $(call REFERENCE,out_file,file_list,parameters)
+NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+REFERENCE = $(PIN) $(GATESYN) ref --top prn_top --threads $(THREADS) \
+  $(foreach vt,L R SL,--lib $(NLDM)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib) \
+  --lib $(NLDM)/fakeregfile_128x64.lib \
+  --remove-port scan_out $(foreach parameter,$(3),-G $(parameter)) -f $(2) -o $(1) --findings $(1).findings
+
+# Lines that sum up a run
+SYNTH_SUMMARY       := FLOW-040|PROOF-001
+EQUIVALENCE_SUMMARY := Verdict
+
+# Messages that stop the flow: a constraint that names nothing, in synthesis or in layout.
+SYNTH_LOG_FAULTS  := SDC-002\] [^ ]*\.sdc:
+LAYOUT_LOG_FAULTS := WARNING STA-0(349|363|366|471|473)
+
+# PLACE AND ROUTE
+# The stock flow, with the router as its OpenROAD.
+# $(call LAYOUT,work_dir,netlist,targets)
+LAYOUT = $(PIN) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+  WORK_HOME=$(abspath $(1)) SYNTH_NETLIST_FILES=$(abspath $(2)) FLOW_VARIANT=base \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) $(3)
+
+# EQUIVALENCE
+# The checker refuses paths through links, so it runs in the real folder of its job.
+# $(call EQUIVALENCE,run_dir,job arguments)
+EQUIVALENCE = python3 tools/eqcheck_job.py $(1) $(2) \
+  && (cd $$(realpath $(1)) && $(PIN) $(EQCHECK) --config job.yaml)
+
+# SIMULATION
+# $(call SIMULATE,file_list,top,seed)
+SIMULATE = $(PIN) $(POPPY) sim -f $(1) --top $(2) --seed $(3)
