@@ -1,0 +1,55 @@
+export DESIGN_NAME     = prn_top
+export DESIGN_NICKNAME = prn
+export PLATFORM        = asap7
+
+FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+
+# SYNTHESIS
+# The netlist comes from our own synthesis step as SYNTH_NETLIST_FILES; the flow only reads it.
+export SDC_FILE            = $(FLOW_DIR)../constraints/prn_func.sdc
+export ASAP7_USE_VT        = LVT RVT SLVT
+export CORNER              = WC
+
+# MACROS
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# FLOORPLAN
+# The L is derived from the netlist's area: 46 % of the L's core holds the cells (flops at
+# their scan size) and the macros, and the bounding box is 152 by 128 in shape.
+export CORE_UTILIZATION  = 46
+export CORE_ASPECT_RATIO = 1.1875
+export CORE_MARGIN       = 1.08
+export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)scan_swap.tcl
+export IO_CONSTRAINTS     = $(FLOW_DIR)pins.tcl
+export REMOVE_ABC_BUFFERS = 0
+
+# MACRO PLACEMENT
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)macro_place.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 1
+export MACRO_ROWS_HALO_Y   = 1
+
+# TAPS AND POWER GRID
+export TAPCELL_TCL = $(FLOW_DIR)tapcell.tcl
+export PDN_TCL     = $(FLOW_DIR)pdn.tcl
+
+# ROUTING LAYERS
+# Signals stay on M1 to M7 (cell pins on M1, routes from M2); M8 and M9 carry the grid.
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+export IO_PLACER_H           = M4
+export IO_PLACER_V           = M5
+
+# PLACEMENT
+export PLACE_DENSITY                  = 0.60
+export GPL_TIMING_DRIVEN              = 1
+export GPL_ROUTABILITY_DRIVEN         = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL          = $(FLOW_DIR)report_placed.tcl
+# The platform sets its own list later, so this one is an override.
+override export DONT_USE_CELLS        = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DFFASR* DHL* DLL* SDF* ICG*
+export SKIP_REPORT_METRICS            = 1

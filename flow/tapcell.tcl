@@ -1,0 +1,8 @@
+# TAPS
+# Rows are cut around the macros by the halo, and every row piece gets an end cap and taps
+# close enough for the kit's well rule.
+tapcell -distance 25 \
+  -tapcell_master $::env(TAP_CELL_NAME) \
+  -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $::env(MACRO_ROWS_HALO_X) \
+  -halo_width_y $::env(MACRO_ROWS_HALO_Y)

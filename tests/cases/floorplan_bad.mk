@@ -1,0 +1,6 @@
+export CORE_UTILIZATION  = 46
+export CORE_MARGIN       = 1.08
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PLACE_DENSITY     = 0.60
+export MAX_ROUTING_LAYER = M9
