@@ -2,7 +2,7 @@ Libourne-PRN interface
 ======================
 
 The block renames the predicate registers P0 to P15 and the first-fault register (FFR) of one core onto a pool of
-``NUM_PREGS`` physical predicates (112 as built, 96 to 128 legal). It takes a group of eight decoded ops per cycle from
+``NUM_PREGS`` physical predicates (128 as built, 96 to 128 legal). It takes a group of eight decoded ops per cycle from
 decode, gives every predicate source its physical tag and ready bit, gives every destination a new tag, and presents the
 group to the issue queues. This note states what is seen at the ports and registers, and is the reference for the
 testbench and its model.
@@ -21,7 +21,7 @@ Parameters
 =============  =======  ==============================================================
 Name           Value    Meaning
 =============  =======  ==============================================================
-NUM_PREGS      112      physical predicates, 96 to 128
+NUM_PREGS      128      physical predicates, 96 to 128
 IQ_CREDITS     16       groups on ``iq_*`` that the issue queue can hold unreturned
 =============  =======  ==============================================================
 

@@ -15,7 +15,7 @@ Sizes
 ==========================  ==========  =============================================================
 Item                        Size        Derivation
 ==========================  ==========  =============================================================
-Physical predicates         112         96 to 128 accepted; 7-bit tags at every size
+Physical predicates         128         96 to 128 accepted; the count that comes nearest 48,000 cells
 Map                         17 x 7      speculative and committed copies, 119 bits each
 Map read ports              40          32 sources (8 ops x 4 slots) and 8 old destinations
 Snapshot                    256 bits    map 119 + free vector ``NUM_PREGS`` + 4 parity bits;

@@ -1,6 +1,6 @@
 // Checkpoint store of map and free-vector snapshots, with the restore and its error recovery.
 module prn_checkpoint #(
-  parameter int NUM_PREGS = 112
+  parameter int NUM_PREGS = 128
 ) (
   input  logic                 clk,
   input  logic                 rst_n,

@@ -1,6 +1,6 @@
 // Free vector of the physical predicates, the two-stage tag pick, staging and allocation stamps.
 module prn_free_list #(
-  parameter int NUM_PREGS = 112
+  parameter int NUM_PREGS = 128
 ) (
   input  logic                 clk,
   input  logic                 rst_n,

@@ -1,6 +1,6 @@
 // Configuration and status registers behind the request and acknowledge port of cfg_clk.
 module prn_regs #(
-  parameter int NUM_PREGS = 112,
+  parameter int NUM_PREGS = 128,
   parameter int IQ_CREDITS = 16
 ) (
   input  logic        clk,

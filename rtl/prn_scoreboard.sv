@@ -1,6 +1,6 @@
 // Ready and FFR wait bits of the physical predicates, with registered wakeups and bypassed reads.
 module prn_scoreboard #(
-  parameter int NUM_PREGS = 112
+  parameter int NUM_PREGS = 128
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,6 +1,6 @@
 // Top level of the predicate and FFR renamer, with its pipeline control and output register.
 module prn_top #(
-  parameter int NUM_PREGS = 112,
+  parameter int NUM_PREGS = 128,
   parameter int IQ_CREDITS = 16
 ) (
   input  logic         clk,
