@@ -45,5 +45,10 @@ EQUIVALENCE = python3 tools/eqcheck_job.py $(1) $(2) \
   && (cd $$(realpath $(1)) && $(PIN) $(EQCHECK) --config job.yaml)
 
 # SIMULATION
-# $(call SIMULATE,file_list,top,seed)
-SIMULATE = $(PIN) $(POPPY) sim -f $(1) --top $(2) --seed $(3)
+# Four-state simulation, compiled and run at once; the cache folder keeps the compiled design.
+# $(call SIMULATE,file_list,other_files,top,cache_dir,plusargs)
+SIMULATE = $(PIN) $(POPPY) sim --cache $(4) -f $(1) $(2) --top $(3) --seed 1 $(5)
+
+# CLOCK TREE
+# The router's tree builder spends skew on timing unless a bound is given (ps).
+export CTS_TOOL_ARGS := -max_skew 30
