@@ -259,7 +259,7 @@ All registers are 32 bits. Bits not listed read 0 and ignore writes. Addresses 5
 =======  ============  ======  ==========  ==================================================================
 Address  Name          Access  Reset       Fields
 =======  ============  ======  ==========  ==================================================================
-0        CONTROL       RW      0           [0] THROTTLE: take at most one group every other cycle;
+0        CONTROL       RW      0           [0] THROTTLE: present at most one group every other cycle;
                                            [1] SNAPSHOT_ALL: every group takes a snapshot;
                                            [2] PARITY_OFF: restores ignore snapshot parity
 1        POOL_LIMIT    RW      NUM_PREGS   [7:0] tags at or above this number are not taken; a write below 25

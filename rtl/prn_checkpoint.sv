@@ -38,8 +38,8 @@ module prn_checkpoint #(
   localparam int DATA_BITS = 63;
 
   // SLOTS
-  // Live slots run from head to tail. A retiring group with a snapshot releases every older
-  // slot, because the committed state then covers them.
+  // Live slots run from head to tail. Once a group with a snapshot is the oldest in flight,
+  // every older slot is released, since no flush can name an older group.
   logic [7:0] head;
   logic [7:0] tail;
   logic [7:0] head_released;

@@ -142,7 +142,25 @@ module prn_history (
     assign commit_tag[7 * i +: 7] = read_slot[i][19:13];
   end
 
-  assign release_valid = retire & read_slot[8][7];
+  // A group's snapshot releases every older slot once the group is the oldest in flight. The
+  // head's word is current only if the head was renamed at least three edges ago, since its
+  // write follows the rename by one edge and the read returns the word from before its edge.
+  logic       renamed_last;
+  logic       renamed_before;
+  logic [1:0] recent_renames;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      renamed_last <= 1'b0;
+      renamed_before <= 1'b0;
+    end else begin
+      renamed_last <= rename;
+      renamed_before <= renamed_last;
+    end
+  end
+
+  assign recent_renames = {1'b0, renamed_last} + {1'b0, renamed_before};
+  assign release_valid = (group_count > {6'b0, recent_renames}) & read_slot[8][7];
   assign release_ckpt = read_slot[8][6:0];
   assign parity_error = retire & |slot_error;
 

@@ -231,37 +231,32 @@ module prn_top #(
   logic [7:0] group_count;
   logic [7:0] live_count;
   logic [4:0] credits;
-  logic       advanced;
   logic       group_snapshot;
   logic       tags_ok;
   logic       history_ok;
   logic       slot_ok;
   logic       credit_ok;
-  logic       throttle_ok;
   logic       present;
 
   assign r1_snapshot = r1_has_branch | r1_snapshot_all;
-  assign rename = r1_valid & ~squash & ~busy;
+  assign rename = r1_valid & ~squash & ~busy & ~(throttle & r2_valid);
 
   assign group_snapshot = group_has_branch | snapshot_all;
   assign tags_ok = stage_count_next >= group_dst_count;
   assign history_ok = (group_count + {7'b0, r1_valid}) < 8'd128;
   assign slot_ok = ~group_snapshot | ((live_count + {7'b0, r1_valid & r1_snapshot}) < 8'd128);
   assign credit_ok = credits > ({4'b0, r1_valid} + {4'b0, r2_valid});
-  assign throttle_ok = ~(throttle & advanced);
-  assign advance = group_valid & ~squash & (~r1_valid | rename) & tags_ok & history_ok & slot_ok & credit_ok & throttle_ok;
+  assign advance = group_valid & ~squash & (~r1_valid | rename) & tags_ok & history_ok & slot_ok & credit_ok;
   assign present = r2_valid & ~squash;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       r1_valid <= 1'b0;
       r2_valid <= 1'b0;
-      advanced <= 1'b0;
       credits <= 5'(IQ_CREDITS);
     end else begin
       r1_valid <= advance | (r1_valid & ~rename & ~squash);
       r2_valid <= rename;
-      advanced <= advance;
       credits <= credits - {4'b0, present} + {4'b0, credit_return_port};
     end
   end
