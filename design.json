@@ -16,18 +16,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.143, "target_ns": 1.143},
-    {"port": "cfg_clk", "period_ns": 10, "target_ns": 10}
+    {
+      "port": "clk",
+      "period_ns": 1.143,
+      "target_ns": 1.143
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 10,
+      "target_ns": 10
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": true}],
-  "bench": {"top": "prn_tb", "files": ["tb/prn_tb.sv"], "inc": [], "data": [], "seconds": 40,
-            "plusargs": ["+test=workload"]},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "prn_tb",
+    "files": [
+      "tb/prn_model.sv",
+      "tb/prn_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 10,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=restore",
+      "+test=parity",
+      "+test=limits",
+      "+test=ffr",
+      "+test=wakeup",
+      "+test=regs",
+      "+test=reset_core",
+      "+test=reset_cfg",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "tb/prn_model.sv",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/prn_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/prn_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
