@@ -23,28 +23,28 @@ named as ``signoff`` names them (``test=NAME``), and each check is named as the 
      - serious
      - The renamer reflects wakeups up to *m* − 2; the issue queue applies those of *m* − 1 and *m* to the entries it
        writes in *m* (interface, Ready bits and wakeups).
-     - TBD
+     - Bench ``test=wakeup``: a wakeup at every offset from *m* − 3 to *m* + 1, plain and first-fault; check ``source_ready`` (also in every run).
    * - R2
      - Flush 1 squashes groups 40 to 45 and frees tag T, whose stamp still names group 42. T waits in staging. The
        refetch passes group 45, flush 2 goes to group 41, and T's stale stamp frees it again while staged, so two
        destinations share T.
      - serious
      - A restore clears the stamps of the tags it frees, and a full flush clears them all.
-     - TBD
+     - Bench ``test=restore``: a flush during a restore at offsets 1 to 4, and a younger flush, refetch, then an older one with a tag still staged; checks ``tag_free``, ``tag_distinct``, ``tag_leak``.
    * - R3
      - Group G snapshots free vector F, the pick then stages tags 30 and 31 from F, and G is flushed. Both tags are
        staged, neither free nor stamped, so the rule "every tag free in the snapshot is free after restore" set the
        sticky error on a normal flush.
      - serious
      - Staged and drain-held tags count as unallocated; parity errors get their own sticky bit.
-     - TBD
+     - Bench ``test=restore``: a flush with tags staged sets no error, and an injected ``FREE`` mismatch sets it; checks ``consistency_error``, ``register_read``.
    * - R4
      - A flipped bit turns P3's tag 21 into 23 in a snapshot. The plan set the sticky bit but still wrote the map, so
        23 could be issued twice and 21 leaked.
      - serious
      - On a parity error nothing is written, rename holds, older groups retire, and when the flushed group would be at
        the history head the committed map is restored as for a full flush. Its latency is a figure of its own.
-     - TBD
+     - Bench ``test=parity``: a flipped bit in each bank, with older groups in flight and as the oldest group; checks ``parity_error``, ``recovery_hold``, ``recovery``, ``source_tag``; ``FIGURE recovery_cycles_max``.
    * - R5
      - The ``cfg_clk`` side raises a request, the ``clk`` side acknowledges, and ``rst_n`` falls before the
        ``cfg_clk`` side has seen the acknowledge. The acknowledge dropped for less than a ``cfg_clk`` period, the read
@@ -52,36 +52,36 @@ named as ``signoff`` names them (``test=NAME``), and each check is named as the 
      - serious
      - Configuration registers are reset only by ``cfg_rst_n``; no acknowledge rises during a core reset, and one
        already high stays high until the request falls.
-     - TBD
+     - Bench ``test=reset_core``: ``rst_n`` pulses of 1 to 20 cycles across reads and writes, a request raised during a reset, a request in the first cycle after; ``test=reset_cfg``; checks ``cfg_core_reset``, ``cfg_protocol``, ``cfg_rdata_stable``, ``reset_first_cycle``, ``cfg_reset``.
    * - R6
      - A flush frees an unissued first-fault load's FFR tag T with its wait bit set. T goes to a compare writing P1,
        whose plain wakeup is ignored, so P1 never becomes ready. The issue queue also couldn't tell which FFR sources
        wait for the partial write.
      - serious
      - Every allocation writes the wait bit, and each source on ``iq_*`` carries ``iq_src_ffr_wait``.
-     - TBD
+     - Bench ``test=ffr``: an unissued first-fault load is flushed and its tag comes back as a plain predicate write; checks ``ffr_wait``, ``source_ready``.
    * - R7
      - The oldest group G at head h is prefetched, mispredicts, and its refetch G' is written into entry h. The head
        never moved, so the prefetch still held G's words, and retiring G' freed a live tag and committed a free one.
      - serious
      - Every flush drops prefetched entries at or younger than the flushed group, and an entry is prefetched only
        after its write or takes the write on an address match.
-     - TBD
+     - Bench ``test=restore``: a mispredict in the oldest group with 128 groups in flight, and with one or two; checks ``source_tag``, ``tag_free``, ``tag_leak``.
    * - R8
      - The stage table had four rows, which read as four cycles from the input register to the output register,
        against the limit of three.
      - serious
      - Four registers (input, R1, R2, output) with the one-hot decode in the first cycle, about 300 ps of logic.
-     - TBD
+     - Every bench run: check ``latency_3`` (a group taken in cycle *a* is on ``iq_*`` in cycle *a* + 4, three register stages), ``ready_no_stall`` and ``throughput``.
    * - R9
      - At about 14,600 um² a square L has a 70 um notch edge. Two 33.6 um macros stacked with halos need 73 um, so
        four checkpoint macros fit only as a row across the leg, leaving 9 um for the west-edge logic.
      - minor
      - A bounding box taller than wide, near 128 x 152 um, gives a 76 um edge that holds two columns of two.
-     - TBD
+     - Floorplan check ``scripts/check_floorplan.tcl`` on the placed DEF (run place-128 in ``runs/``): bounding box 136.4 x 162.0 um, two columns of two checkpoint macros against the notch's vertical edge.
    * - R10
      - 3% of 0.63 V is 18.9 mV, and the core's top adds its own drop above the block.
      - rejected
      - The requirements give 3% to this block and ``prn`` is one level, so nothing inside the project shares it. The
        core's top budgets its own drop above the block's M9 pins.
-     - TBD
+     - Sign-off's ``ir`` check in the whole run (not yet run at this commit).

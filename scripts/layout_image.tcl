@@ -1,4 +1,5 @@
-# openroad -exit scripts/layout_image.tcl, with DEF and IMAGE in the environment
+# openroad -exit scripts/layout_image.tcl, with DEF, IMAGE and optionally WIDTH (pixels) in the
+# environment
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
@@ -11,4 +12,8 @@ set hidden {}
 foreach control {Nets/Power Nets/Ground Layers/M8 Layers/M9 Layers/M7 Layers/M6 Layers/M5 Layers/V5 Layers/V6 Layers/V7 Layers/V8} {
   lappend hidden -display_option [list $control false]
 }
-save_image -resolution 0.1 {*}$hidden $::env(IMAGE)
+set size {-resolution 0.1}
+if {[info exists ::env(WIDTH)]} {
+  set size [list -width $::env(WIDTH)]
+}
+save_image {*}$size {*}$hidden $::env(IMAGE)

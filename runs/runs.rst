@@ -1,0 +1,70 @@
+Runs
+====
+
+One row per run that reached a stage. Timing is at SS (0.63 V, 100 C) with 5% derates (10% on the macros),
+uncertainty, scan flops and clock gates in. Placed timing has ideal clocks. Area is standard cells plus macros.
+A dash means the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um²)
+     - Record
+   * - count-96
+     - e913a71 (RTL before the history injection bit)
+     - synthesis
+     - +2 (estimate)
+     - —
+     - —
+     - —
+     - —
+     - 6,136
+     - :doc:`001-pool-size`
+   * - count-112
+     - same
+     - synthesis
+     - +3 (estimate)
+     - —
+     - —
+     - —
+     - —
+     - 6,591
+     - :doc:`001-pool-size`
+   * - count-128
+     - same
+     - synthesis
+     - +4 (estimate)
+     - —
+     - —
+     - —
+     - —
+     - 6,936
+     - :doc:`001-pool-size`
+   * - place-112
+     - e913a71
+     - global and detailed placement
+     - +71.1
+     - 0
+     - +21.1
+     - 0 (27.6% of tracks)
+     - —
+     - 6,591 synthesized
+     - :doc:`002-first-placement`
+   * - place-128
+     - 54de7f8
+     - global and detailed placement
+     - +89.0
+     - 0
+     - +20.8
+     - 0
+     - —
+     - 6,955 synthesized
+     - :doc:`002-first-placement`
