@@ -7,7 +7,7 @@ Seventeen architectural registers (P0 to P15 and FFR) map onto a pool of ``NUM_P
 is one hardened level, ``prn``, with top module ``prn_top``, built in ASAP7 for 875 MHz (1.143 ns) at SS, 0.63 V,
 100 C. It holds seven ``fakeregfile_128x64`` macros: four for the checkpoint store and three for the history buffer.
 
-What is seen at the ports and registers is specified in :doc:`interface`. This note covers how the block is built.
+What is seen at the ports and registers is specified in the interface note, *Libourne-PRN interface*. This note covers how the block is built.
 
 Sizes
 -----
@@ -157,7 +157,7 @@ flight. A flush releases the restored slot and every younger one.
 A flush reads the four banks at the named slot in parallel. The restore checks parity, writes the snapshot's map into
 the speculative map, frees the squashed groups' tags by their stamps, and checks the snapshot's free vector against the
 new state: a tag free in the snapshot must be free, staged or in the drain afterwards. A parity error writes nothing and
-starts the recovery of :doc:`interface`, which waits for the flushed group to reach the history head and then acts as a
+starts the recovery that the interface note describes, which waits for the flushed group to reach the history head and then acts as a
 full flush.
 
 The history buffer has one entry for each group in flight, 128 deep. Retire reads the head entry from a prefetch
@@ -190,3 +190,75 @@ reset, so an acknowledge that is high stays high until the request falls.
 Every flop is a scan flop (ASAP7 ``SDFH``, whose chains invert). Chains are stitched by location after a first global
 placement: seven chains of ``clk`` flops and one of ``cfg_clk`` flops. Pipeline registers and large arrays are gated
 by ``prn_clock_gate``, whose test enable is ``scan_en``.
+
+Timing budgets
+--------------
+
+Port budgets count from the mean clock arrival at the block's registers. Every port meets a register inside the
+block, so the inside share of each budget holds a clock-to-output or a setup time and the wire to the pin.
+
+===========================  ===========  ==========================================================
+Interface                    Outside      Inside share of 1,143 ps, less 35 ps uncertainty
+===========================  ===========  ==========================================================
+``dec_*`` in and out         515 ps       593 ps
+``iq_*`` out, credit in      570 ps       538 ps
+``wk_*`` in                  625 ps       483 ps
+``rob_*`` in                 460 ps       648 ps
+``cfg_*`` (10 ns)            4 ns         5,965 ps
+``rst_n``, ``scan_*``        half period  the specification gives no outside figure, so half the clock's
+                                          period goes to each side (571 ps, or 5 ns in mode ``shift``)
+===========================  ===========  ==========================================================
+
+The crossings between ``clk`` and ``cfg_clk`` go through two-flop synchronizers or carry data held stable by a
+synchronized request or acknowledge, so they are bounded by one ``clk`` period of wire and logic with no hold check.
+``cfg_rst_n`` enters the ``clk`` domain through its own synchronizer and has its 4 ns port budget on top.
+
+Floorplan
+---------
+
+The outline is an L: the bounding box less its north-east quarter, where the vector-register renamer sits. The flow
+derives it from the synthesized netlist. Standard cells (flops at the size of their scan twins) and macros fill 46% of
+the L's core, because the logic is wire-bound, and the bounding box is 1.19 times as tall as it is wide. At
+``NUM_PREGS`` 128 that gives 136.4 x 162.0 um, a core of 15,933 um² inside a 1.08 um margin, and a notch whose inner
+edges are 68.2 um (horizontal) and 81.0 um (vertical) long.
+
+============================  =====================================================================
+Part                          Place
+============================  =====================================================================
+Checkpoint macros (4)         north-west leg, two columns of two against the notch's vertical edge,
+                              where the flush enters
+History macros (3)            south-east leg, in a row under the notch's horizontal edge, where
+                              retire enters
+Map table, scoreboard, free   the elbow, where the read ports, wakeups and restore paths meet
+list
+Decode stage, dependence      along the west edge
+Output and wakeup registers   along the south edge
+============================  =====================================================================
+
+The macros are 8.36 x 33.6 um with every signal pin on M4 along one long edge. They stand R0 (or MY) with that edge
+facing the logic and a channel of 3.5 um in front of it, which holds the five or so hold buffers that each macro
+input takes at the fast corner, at the placement density. The second column of checkpoint macros reaches the logic
+through the channel between the columns.
+
+=======================================  ============================  =====
+Interface                                Edge                          Pins
+=======================================  ============================  =====
+``dec_*``                                west                          202
+``iq_*``, ``wk_*``                       south                         449
+``rob_retire_*``                         notch, horizontal inner edge  9
+``rob_flush_*``                          notch, vertical inner edge    16
+``cfg_*``, ``scan_*``, clocks, resets    north                         93
+=======================================  ============================  =====
+
+Signals route on M2 to M7 (cell pins on M1). The grid has rails on M1 and M2, a mesh on M5 and M6 at a 5.4 um pitch,
+sparse M7 straps that carry the vias up, and its main straps on M8 and M9 at a 21.6 um pitch. The block's supply pins
+are its M9 straps. The macros' M4 supply bars join the M5 mesh that crosses them. Static IR drop is at most 3% on each
+rail with each macro taken at 1.5 mW.
+
+Cell count
+----------
+
+The instance count is taken from synthesis: standard cells with scan flops and clock gates, without fill, tap or decap
+cells, plus the seven macros. Flops are swapped one for one into scan flops after the floorplan, so the count does not
+change there. The count at each pool size is in ``runs/``; ``NUM_PREGS`` is 128, the size that comes nearest the
+planned 48,000.

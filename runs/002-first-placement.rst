@@ -4,20 +4,20 @@
 The first full flow took the synthesized netlist through the floorplan, scan flop swap, macro and pin placement, taps,
 the M8/M9 grid, scan stitching by location and timing-driven global and detailed placement (``make ci-flow``).
 
-=================================  ============  ============
-Figure                             place-112     place-128
-=================================  ============  ============
-Synthesized cells, with macros     35,760        38,383
-Placed instances, no taps or fill  39,266        42,452
-Bounding box                       132.8 x 158.2 136.4 x 162.0 um
-Core area of the L                 15,139 um²    15,933 um²
-Utilization at the floorplan       45.9%         46%
-Utilization after placement        47.5%         47.8%
-WNS at SS, ideal clocks            +71.1 ps      +89.0 ps
-TNS                                0             0
-Hold WNS                           +21.1 ps      +20.8 ps
-SLVT share                         1.7%          2.1%
-=================================  ============  ============
+=================================  ================  ================
+Figure                             place-112         place-128
+=================================  ================  ================
+Synthesized cells, with macros     35,760            38,383
+Placed instances, no taps or fill  39,266            42,452
+Bounding box                       132.8 x 158.2 um  136.4 x 162.0 um
+Core area of the L                 15,139 um²        15,933 um²
+Utilization at the floorplan       45.9%             46%
+Utilization after placement        47.5%             47.8%
+WNS at SS, ideal clocks            +71.1 ps          +89.0 ps
+TNS                                0                 0
+Hold WNS                           +21.1 ps          +20.8 ps
+SLVT share                         1.7%              2.1%
+=================================  ================  ================
 
 The outline follows the netlist's area, so the L grew with the pool. The bounding box is taller than wide (1.19), which
 gives the notch's vertical inner edge about 81 um, enough for two checkpoint macros stacked with their halos. All

@@ -27,7 +27,7 @@ A dash means the stage did not produce the figure.
      - —
      - —
      - 6,136
-     - :doc:`001-pool-size`
+     - 001
    * - count-112
      - same
      - synthesis
@@ -37,7 +37,7 @@ A dash means the stage did not produce the figure.
      - —
      - —
      - 6,591
-     - :doc:`001-pool-size`
+     - 001
    * - count-128
      - same
      - synthesis
@@ -47,7 +47,7 @@ A dash means the stage did not produce the figure.
      - —
      - —
      - 6,936
-     - :doc:`001-pool-size`
+     - 001
    * - place-112
      - e913a71
      - global and detailed placement
@@ -57,7 +57,7 @@ A dash means the stage did not produce the figure.
      - 0 (27.6% of tracks)
      - —
      - 6,591 synthesized
-     - :doc:`002-first-placement`
+     - 002
    * - place-128
      - 54de7f8
      - global and detailed placement
@@ -67,4 +67,4 @@ A dash means the stage did not produce the figure.
      - 0
      - —
      - 6,955 synthesized
-     - :doc:`002-first-placement`
+     - 002
