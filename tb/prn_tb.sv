@@ -1224,6 +1224,33 @@ module prn_tb;
       audit_tags("after a flush of the only group");
     end
 
+    // A flush squashes a group of eight destinations in R1. A core reset first puts tag 2 alone
+    // among the low tags on the free list, and the group ahead takes two tags, so tag 2 waits in
+    // the seventh staging register while the restore runs. Every tag must still be taken once.
+    for (int offset = -1; offset <= 1; offset++) begin
+      dec_group_t big;
+      longint taken;
+      traffic_off();
+      retire_mode = 0;
+      wait_pipeline_empty();
+      cmd_reset_cycles = 3;
+      tick(8);
+      send(with_op(empty_group(), 0, 2));
+      wait_presented();
+      retire_one();
+      tick(4);
+      send(writer_group(1, 5, 0));
+      send(writer_group(2, 6, 1));
+      taken = cycle;
+      big = writer_group(8, 8, 0);
+      big.not_before = taken + 8;
+      dec_script.push_back(big);
+      tick(7 + offset);
+      flush_group(youngest());
+      wait_presented();
+      audit_tags("after a flush of a group held in R1");
+    end
+
     // a flush with tags staged sets no error; an injected FREE mismatch does
     reset_window();
     send(plain_group(1, 1));
