@@ -211,3 +211,118 @@ bench-sim:
 	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
 	done; exit $$failed
 
+
+# CONTINUOUS INTEGRATION OF THE FUNCTION
+# The locked limits, the design description, every bench run on the RTL, coverage and mutants, then the
+# testbench in the simulator, then the flow through global placement. Each step counts once.
+CI_STEPS := signoff-function bench-sim ci-flow
+
+.PHONY: ci signoff-function
+
+signoff-function:
+	taskset -c $(CPUS) signoff run signoff/prn.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-function
+
+ci:
+	passed=0; failed=0; for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "step $$step failed"; fi; \
+	done; echo "ci: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# CELL MODELS FOR NETLIST SIMULATION
+# Functional models of the kit's cells, read from the slow Liberty files. The reader skips the
+# clock gate's state table, so the clock gate and the macro take the models in models/.
+CELL_LIBS      := $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT RVT SLVT,\
+  $(wildcard $(NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
+CELL_MODELS    := $(BUILD)/cells/cells.v
+NETLIST_MODELS := models/ICGx1_ASAP7_75t_R.sv models/fakeregfile_128x64.sv
+
+$(CELL_MODELS):
+	mkdir -p $(dir $@)
+	test $(words $(CELL_LIBS)) -eq 15 || { echo "found $(words $(CELL_LIBS)) of 15 Liberty files"; exit 1; }
+	TMPDIR=/tmp yosys -q -p "$(foreach lib,$(CELL_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.part" \
+	  > $(dir $@)yosys.log 2>&1 || { tail -20 $(dir $@)yosys.log; exit 1; }
+	mv $@.part $@
+
+# SCAN SHIFT
+# Every chain of the placed netlist is traced from scan_in to scan_out, then a pattern is
+# shifted through all chains in mode shift and must leave each one after exactly its length,
+# with its polarity.
+SCAN_NETLIST ?= $(PLACED_V)
+SCAN_DIR     ?= $(BUILD)/scan
+SCAN_TRACE    = QT_QPA_PLATFORM=offscreen taskset -c $(CPUS) openroad -exit -no_init scripts/scan_shift.tcl
+
+.PHONY: scan-shift scan-shift-fails
+
+scan-shift: $(CELL_MODELS)
+	mkdir -p $(SCAN_DIR)
+	rm -f $(SCAN_DIR)/chains.f $(SCAN_DIR)/shift.log
+	NETLIST=$(SCAN_NETLIST) CHAINS=$(SCAN_DIR)/chains.f $(SCAN_TRACE) > $(SCAN_DIR)/trace.log 2>&1 \
+	  || { grep -E "^(Error|chain|[0-9]+ )" $(SCAN_DIR)/trace.log; exit 1; }
+	grep -E "^chain|scan flops" $(SCAN_DIR)/trace.log
+	printf '%s\n' $(SCAN_NETLIST) $(CELL_MODELS) > $(SCAN_DIR)/netlist.f
+	$(call SIMULATE,$(SCAN_DIR)/netlist.f,$(NETLIST_MODELS) tb/prn_scan_shift_tb.sv,prn_scan_shift_tb,$(SCAN_DIR)/cache,$$(cat $(SCAN_DIR)/chains.f)) \
+	  > $(SCAN_DIR)/shift.log 2>&1 || { grep -E -A1 "^(ERROR|SCAN)" $(SCAN_DIR)/shift.log | head -20; exit 1; }
+	grep -E "^SCAN PASS" $(SCAN_DIR)/shift.log
+
+# The check must fail on a netlist with one chain link cut, which the trace finds, and on one
+# with a flop that does not shift, which the simulation finds.
+scan-shift-fails: $(CELL_MODELS)
+	mkdir -p $(SCAN_DIR)/broken
+	tclsh tests/cases/scan_break.tcl $(SCAN_NETLIST) $(SCAN_DIR)/broken/link_cut.v SI
+	! $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(SCAN_DIR)/broken/link_cut.v \
+	  SCAN_DIR=$(SCAN_DIR)/broken/link_cut > $(SCAN_DIR)/broken/link_cut.log 2>&1
+	grep -E "^[1-9][0-9]* faults in the scan chains" $(SCAN_DIR)/broken/link_cut/trace.log
+	tclsh tests/cases/scan_break.tcl $(SCAN_NETLIST) $(SCAN_DIR)/broken/no_shift.v SE
+	! $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(SCAN_DIR)/broken/no_shift.v \
+	  SCAN_DIR=$(SCAN_DIR)/broken/no_shift > $(SCAN_DIR)/broken/no_shift.log 2>&1
+	grep -E "^SCAN FAIL [1-9]" $(SCAN_DIR)/broken/no_shift/shift.log
+
+# KNOWN OUTPUTS AFTER RESET
+# Four-state runs of the RTL and of the placed netlist with every input known. From the third
+# edge of each reset on, no control output may be unknown.
+KNOWN_NETLIST ?= $(PLACED_V)
+KNOWN_DIR     ?= $(BUILD)/known
+KNOWN_BENCH   := tb/prn_reset_known_tb.sv
+
+.PHONY: reset-known reset-known-rtl reset-known-netlist reset-known-fails
+
+reset-known: reset-known-rtl reset-known-netlist
+
+reset-known-rtl:
+	mkdir -p $(KNOWN_DIR)
+	$(call SIMULATE,$(RTL_FILES),$(NETLIST_MODELS) $(KNOWN_BENCH),prn_reset_known_tb,$(KNOWN_DIR)/rtl_cache,) \
+	  > $(KNOWN_DIR)/rtl.log 2>&1 || { grep -E "^(KNOWN|[0-9]+ groups)|edges, last at" $(KNOWN_DIR)/rtl.log; exit 1; }
+	grep -E "^KNOWN PASS" $(KNOWN_DIR)/rtl.log
+
+reset-known-netlist: $(CELL_MODELS)
+	mkdir -p $(KNOWN_DIR)
+	printf '%s\n' $(KNOWN_NETLIST) $(CELL_MODELS) > $(KNOWN_DIR)/netlist.f
+	$(call SIMULATE,$(KNOWN_DIR)/netlist.f,$(NETLIST_MODELS) $(KNOWN_BENCH),prn_reset_known_tb,$(KNOWN_DIR)/netlist_cache,) \
+	  > $(KNOWN_DIR)/netlist.log 2>&1 || { grep -E "^(KNOWN|[0-9]+ groups)|edges, last at" $(KNOWN_DIR)/netlist.log; exit 1; }
+	grep -E "^KNOWN PASS" $(KNOWN_DIR)/netlist.log
+
+# The check must fail on a copy of the RTL that drops the reset of one control flop.
+reset-known-fails:
+	rm -rf $(KNOWN_DIR)/broken
+	mkdir -p $(KNOWN_DIR)/broken
+	cp -r rtl $(KNOWN_DIR)/broken/
+	patch -s -p1 -d $(KNOWN_DIR)/broken < tests/cases/reset_dropped.patch
+	sed 's#^#$(KNOWN_DIR)/broken/#' $(RTL_FILES) > $(KNOWN_DIR)/broken/files.f
+	! $(call SIMULATE,$(KNOWN_DIR)/broken/files.f,$(NETLIST_MODELS) $(KNOWN_BENCH),prn_reset_known_tb,$(KNOWN_DIR)/broken/cache,) \
+	  > $(KNOWN_DIR)/broken/rtl.log 2>&1
+	grep -E "^KNOWN FAIL [1-9]" $(KNOWN_DIR)/broken/rtl.log
+
+# INSTANCE COUNT
+# Cells of the synthesized netlist, scan flops and clock gates included, against the
+# specification's 48,000 instances, and their SLVT share.
+COUNT_NETLIST ?= $(NETLIST)
+
+.PHONY: instance-count instance-count-fails
+
+instance-count:
+	tclsh scripts/instance_count.tcl $(COUNT_NETLIST)
+
+# The check must fail on a netlist with too many SLVT cells, and say so rather than crash.
+instance-count-fails:
+	mkdir -p $(BUILD)
+	! tclsh scripts/instance_count.tcl tests/cases/instance_count_bad.v > $(BUILD)/instance_count_bad.txt 2>&1
+	grep -E "^SLVT share .* MISS$$" $(BUILD)/instance_count_bad.txt

@@ -53,3 +53,14 @@ export POST_DETAIL_PLACE_TCL          = $(FLOW_DIR)report_placed.tcl
 # The platform sets its own list later, so this one is an override.
 override export DONT_USE_CELLS        = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DFFASR* DHL* DLL* SDF* ICG*
 export SKIP_REPORT_METRICS            = 1
+
+# CORNERS
+# Timing and repair see the slow and the fast corner at once. The register file
+# has a typical view only, which serves both.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# CLOCK TREE, REPAIR AND ROUTING
+include $(FLOW_DIR)clock_tree.mk
+include $(FLOW_DIR)route.mk

@@ -55,6 +55,29 @@ set halo [lindex $::env(MACRO_PLACE_HALO) 0]
 set channel [expr {ceil(($channel + $halo) / $site_width) * $site_width}]
 puts [format "Macro channel: %d driven inputs, %.2f um in front of each pin edge" $inputs $channel]
 
+# PLACEMENT GRID
+# Every macro pin is an M4 bar on the west edge, which the router reaches only along an M4
+# track. The macros therefore move on a grid common to the rows, the sites and the M4 and M5
+# tracks, offset by half an M5 pitch: with an M5 track right over the pin column the router
+# stacks vias on it that it can't space, and the pins must leave on M4 instead.
+proc gcd {a b} {
+  while {$b != 0} { lassign [list $b [expr {$a % $b}]] a b }
+  return $a
+}
+proc track_step {layer axis} {
+  set grid [[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer $layer]]
+  lindex [$grid getGridPattern$axis 0] 2
+}
+set row_step [expr {round($row_height * $dbu)}]
+set site_step [expr {round($site_width * $dbu)}]
+set m4_step [track_step M4 Y]
+set m5_step [track_step M5 X]
+set y_grid [expr {double($row_step / [gcd $row_step $m4_step] * $m4_step) / $dbu}]
+set x_grid [expr {double($site_step / [gcd $site_step $m5_step] * $m5_step) / $dbu}]
+set x_offset 0
+while {$x_offset % $m5_step != $m5_step / 2} { incr x_offset $site_step }
+set x_offset [expr {double($x_offset) / $dbu}]
+
 proc snap_down {value pitch} {
   expr {floor($value / $pitch + 1e-6) * $pitch}
 }
@@ -70,16 +93,37 @@ proc place_facing_west {inst x y channel} {
   set blockage [odb::dbBlockage_create [ord::get_db_block] [expr {[$box xMin] - round($channel * $dbu)}] \
     [$box yMin] [$box xMin] [$box yMax]]
   $blockage setSoft
+
+  # The register file leaves a gap on M4 between its pin column and its obstruction, across
+  # which its supply bars reach out to 24 nm from the pins. A via dropped into that gap can't
+  # keep its spacing to the bars, so M5 is closed over the gap and pins are entered from the west.
+  set master [$inst getMaster]
+  set pins_east 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] { set pins_east [expr {max($pins_east, [$shape xMax])}] }
+    }
+  }
+  set obstruction_west [$master getWidth]
+  foreach shape [$master getObstructions] {
+    if {[[$shape getTechLayer] getName] eq "M4"} {
+      set obstruction_west [expr {min($obstruction_west, [$shape xMin])}]
+    }
+  }
+  set m5 [[[ord::get_db] getTech] findLayer M5]
+  odb::dbObstruction_create [ord::get_db_block] $m5 [expr {[$box xMin] + $pins_east}] [$box yMin] \
+    [expr {[$box xMin] + $obstruction_west}] [$box yMax]
 }
 
 # CHECKPOINT STORE
 # Two columns of two against the notch's vertical inner edge, where the flush enters, with the
 # pins on the west edge facing the logic. The gap between the rows lies at three quarters of the
 # height, where the flush pins are.
-set east_x [snap_down [expr {$corner_x - $macro_width}] $site_width]
-set west_x [snap_down [expr {$east_x - $channel - $macro_width}] $site_width]
-set low_y [snap_up $corner_y $row_height]
-set high_y [snap_down [expr {$top - $macro_height}] $row_height]
+set east_x [expr {[snap_down [expr {$corner_x - $macro_width - $x_offset}] $x_grid] + $x_offset}]
+set west_x [expr {[snap_down [expr {$east_x - $channel - $macro_width - $x_offset}] $x_grid] + $x_offset}]
+set low_y [snap_up $corner_y $y_grid]
+set high_y [snap_down [expr {$top - $macro_height}] $y_grid]
 foreach inst $checkpoint {x y} [list $west_x $low_y $west_x $high_y $east_x $low_y $east_x $high_y] {
   place_facing_west $inst $x $y $channel
 }
@@ -88,8 +132,8 @@ foreach inst $checkpoint {x y} [list $west_x $low_y $west_x $high_y $east_x $low
 # A row under the notch's horizontal inner edge, next to the elbow where retire enters, each
 # macro with its own channel.
 set x [expr {$corner_x + $channel}]
-set y [snap_down [expr {$corner_y - $macro_height}] $row_height]
+set y [snap_down [expr {$corner_y - $macro_height}] $y_grid]
 foreach inst $history {
-  place_facing_west $inst [snap_up $x $site_width] $y $channel
+  place_facing_west $inst [expr {[snap_up [expr {$x - $x_offset}] $x_grid] + $x_offset}] $y $channel
   set x [expr {$x + $macro_width + $channel}]
 }

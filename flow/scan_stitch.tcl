@@ -68,10 +68,15 @@ dict for {domain numbers} $chains {
     set chain [lrange $flops 0 $length-1]
     set flops [lrange $flops $length end]
 
-    # Move a first stage away from the chain's end.
+    # The chain ends on the last flop that a reset sets and that is no first stage, so scan_out
+    # is known after reset in functional mode. Synthesis tags a register with a synchronous
+    # reset or set as $_SDFF in its name.
     set last [expr {[llength $chain] - 1}]
-    for {set i $last} {$i >= 0 && [is_first_stage [lindex $chain $i] $domain $domains]} {incr i -1} {}
-    if {$i < 0} { error "chain $number holds only first stages" }
+    for {set i $last} {$i >= 0} {incr i -1} {
+      set flop [lindex $chain $i]
+      if {[string match {*$_SDFF*} [$flop getName]] && ![is_first_stage $flop $domain $domains]} break
+    }
+    if {$i < 0} { error "chain $number holds no reset flop that may end it" }
     set chain [concat [lreplace $chain $i $i] [list [lindex $chain $i]]]
 
     set scan_in [$block findBTerm "scan_in\[$number\]"]
