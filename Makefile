@@ -25,7 +25,7 @@ FINAL_GDS       := $(RESULTS)/6_final.gds
 ORFS_GIVEN := -o $(abspath $(RESULTS)/1_2_yosys.v) -o $(abspath $(RESULTS)/1_2_yosys.sdc)
 
 .PHONY: synth floorplan place cts grt route final gds eqcheck early check-floorplan check-floorplan-fails \
-  layout-image ci-flow clock-skew clock-skew-fails signoff signoff-slack
+  layout-image readme-image ci-flow clock-skew clock-skew-fails signoff signoff-slack
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -115,9 +115,18 @@ clock-skew-fails:
 	grep -E "^[1-9][0-9]* port registers? outside the bound" $(BUILD)/clock_skew_bad.txt
 
 # SIGN-OFF
-# Rebuilds every stage to GDS and runs the whole sign-off and the project's own checks.
-signoff: $(FINAL_GDS) eqcheck check-floorplan check-floorplan-fails clock-skew clock-skew-fails
-	taskset -c $(CPUS) signoff run signoff/prn.toml -j 4
+# Rebuilds every stage to GDS and runs the whole sign-off, then the project's own checks on the
+# routed netlist, each with its run on a bad input. A miss in one does not stop the others.
+FINAL_V    := $(RESULTS)/6_final.v
+OWN_CHECKS := eqcheck check-floorplan check-floorplan-fails clock-skew clock-skew-fails scan-shift scan-shift-fails \
+  reset-known reset-known-fails instance-count instance-count-fails
+
+signoff: $(FINAL_GDS)
+	taskset -c $(CPUS) signoff run signoff/prn.toml -j 4; verdict=$$?; \
+	passed=0; failed=0; for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FINAL_V) KNOWN_NETLIST=$(FINAL_V); then \
+	    passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "own check $$check failed"; fi; \
+	done; echo "own checks: $$passed passed, $$failed failed"; [ $$verdict -eq 0 ] && [ $$failed -eq 0 ]
 
 # Timing, limits and the tree alone, between layouts.
 signoff-slack: $(FINAL_GDS)
@@ -166,6 +175,12 @@ check-floorplan-fails:
 	grep -E "^[1-9][0-9]* figures miss their targets" $(BUILD)/check_floorplan_bad.txt
 
 # PICTURE OF THE PLACED DESIGN
+# The README's picture: the routed layout without the grid, scaled down. Needs ImageMagick.
+readme-image: $(FINAL_DEF)
+	DEF=$(FINAL_DEF) IMAGE=$(BUILD)/final.png QT_QPA_PLATFORM=offscreen \
+	  taskset -c $(CPUS) openroad -exit -no_init scripts/layout_image.tcl > $(BUILD)/final_image.log 2>&1
+	magick $(BUILD)/final.png -resize 420x doc/images/prn_layout.png
+
 layout-image: $(PLACED_DEF)
 	DEF=$(PLACED_DEF) IMAGE=$(BUILD)/placed/prn_top.png QT_QPA_PLATFORM=offscreen \
 	  taskset -c $(CPUS) openroad -exit -no_init scripts/layout_image.tcl > $(BUILD)/placed/image.log 2>&1

@@ -68,3 +68,13 @@ A dash means the stage did not produce the figure.
      - —
      - 6,955 synthesized
      - 002
+   * - signoff-1
+     - e6b2efc (RTL), flow before 287ae1c
+     - routed, GDS, whole sign-off
+     - +46.8 (SS)
+     - 0
+     - +12.3 (FF)
+     - 0 after detailed routing
+     - 0
+     - 5,989 cells + 1,966 macros
+     - 003
