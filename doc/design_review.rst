@@ -78,10 +78,10 @@ named as ``signoff`` names them (``test=NAME``), and each check is named as the 
        four checkpoint macros fit only as a row across the leg, leaving 9 um for the west-edge logic.
      - minor
      - A bounding box taller than wide, near 128 x 152 um, gives a 76 um edge that holds two columns of two.
-     - Floorplan check ``scripts/check_floorplan.tcl`` on the placed DEF (run place-128 in ``runs/``): bounding box 136.4 x 162.0 um, two columns of two checkpoint macros against the notch's vertical edge.
+     - Floorplan check ``scripts/check_floorplan.tcl`` on the placed DEF (runs place-128 and signoff-2 in ``runs/``): bounding box 136.8 x 162.5 um, an 81.3 um vertical notch edge, two columns of two checkpoint macros against it.
    * - R10
      - 3% of 0.63 V is 18.9 mV, and the core's top adds its own drop above the block.
      - rejected
      - The requirements give 3% to this block and ``prn`` is one level, so nothing inside the project shares it. The
        core's top budgets its own drop above the block's M9 pins.
-     - Sign-off's ``ir`` check in the whole run (not yet run at this commit).
+     - Sign-off's ``ir`` check in the whole run: 1.88% (13.2 mV) with each macro at 1.5 mW, runs signoff-1 and signoff-2.

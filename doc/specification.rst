@@ -262,3 +262,21 @@ The instance count is taken from synthesis: standard cells with scan flops and c
 cells, plus the seven macros. Flops are swapped one for one into scan flops after the floorplan, so the count does not
 change there. The count at each pool size is in ``runs/``; ``NUM_PREGS`` is 128, the size that comes nearest the
 planned 48,000.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit e6b2efc, after a whole sign-off run of the routed block in both modes. From here an RTL
+change needs a reason from a report, a review or a failing test, and is recorded in ``runs/``. The outline is frozen
+with it:
+
+=====================================  ==========================================
+Figure                                 Value
+=====================================  ==========================================
+Die bounding box                       136.836 x 162.540 um (22,241 um²)
+Die area of the L                      16,681 um² (the north-east quarter,
+                                       68.418 x 81.270 um, is not the block's)
+Core area of the L                     16,039 um², 1.08 um inside the die edge
+Utilization at the first placement     46.0% at the floorplan, 47.8% after
+                                       global placement
+=====================================  ==========================================

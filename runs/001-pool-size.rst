@@ -18,7 +18,9 @@ Each count includes the seven macros. The free list grows fastest with the pool 
 the tag count), so cells rise by about 270 a tag.
 
 Even 128 stays 20% below 48,000, and nothing is added to reach a size, so we took the largest legal pool, 128, as the
-one that comes nearest. After the history entry's parity gained its injection bit the count at 128 is 38,383 (run
-place-128). The instance target stays open as a miss of the project's own count script, with this figure.
+one that comes nearest. After the history entry's parity gained its injection bit the count at 128 was 38,383 (run
+place-128), and after the release and throttle fixes of commit e6b2efc it is 39,404, of which 39,397 are standard
+cells (runs signoff-1 and signoff-2; synthesis moves the count by about a thousand cells between small edits). The
+instance target stays open as a miss of the project's own count script, with this figure.
 
 The runs were made on the RTL of commit e913a71 in build/flow/count96, count112 and count128.

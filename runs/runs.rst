@@ -78,3 +78,13 @@ A dash means the stage did not produce the figure.
      - 0
      - 5,989 cells + 1,966 macros
      - 003
+   * - signoff-2
+     - 63bba62 (RTL of e6b2efc)
+     - routed, GDS, whole sign-off: PASS
+     - +53.4 (SS)
+     - 0
+     - +11.4 (FF)
+     - 0 after detailed routing
+     - 0
+     - 5,967 cells + 1,966 macros
+     - 004
