@@ -42,7 +42,7 @@ The project's own checks on the routed netlist of this run:
 ==============================  ===============================================================  ========
 Check                           Figure                                                           Verdict
 ==============================  ===============================================================  ========
-scan shift                      chains 0 to 5 of 641 flops, 6 of 635, 7 of 25, all shift through  pass
+scan shift                      chains 0 to 5 of 641 flops, 6 of 635, 7 of 25, all shift         pass
 known after reset               every control output and ``scan_out`` known, RTL and netlist     pass
 floorplan and scan              L at 46.0%, pins on their edges, macros R0, chains by domain     pass
 clock skew at port registers    within 5% of the period at SS and FF                             pass
