@@ -24,7 +24,7 @@ FINAL_GDS       := $(RESULTS)/6_final.gds
 # The flow takes our netlist as its synthesis result, so make must not remake these two.
 ORFS_GIVEN := -o $(abspath $(RESULTS)/1_2_yosys.v) -o $(abspath $(RESULTS)/1_2_yosys.sdc)
 
-.PHONY: synth floorplan place cts grt route final gds eqcheck early check-floorplan check-floorplan-fails \
+.PHONY: synth floorplan place cts grt route final gds equivalence early check-floorplan check-floorplan-fails \
   layout-image readme-image ci-flow clock-skew clock-skew-fails signoff signoff-slack
 
 # SYNTHESIS
@@ -118,7 +118,7 @@ clock-skew-fails:
 # Rebuilds every stage to GDS and runs the whole sign-off, then the project's own checks on the
 # routed netlist, each with its run on a bad input. A miss in one does not stop the others.
 FINAL_V    := $(RESULTS)/6_final.v
-OWN_CHECKS := eqcheck check-floorplan check-floorplan-fails clock-skew clock-skew-fails scan-shift scan-shift-fails \
+OWN_CHECKS := equivalence check-floorplan check-floorplan-fails clock-skew clock-skew-fails scan-shift scan-shift-fails \
   reset-known reset-known-fails instance-count instance-count-fails
 
 signoff: $(FINAL_GDS)
@@ -137,7 +137,7 @@ signoff-slack: $(FINAL_GDS)
 # stages, then that netlist against the placed one, register by register with scan held off.
 EQ_DIR := $(BUILD)/equivalence
 
-eqcheck: $(EQ_DIR)/passed
+equivalence: $(EQ_DIR)/passed
 
 $(EQ_DIR)/reference.v: $(RTL_FILES) $(shell cat $(RTL_FILES) 2>/dev/null)
 	mkdir -p $(EQ_DIR)
@@ -186,7 +186,7 @@ layout-image: $(PLACED_DEF)
 	  taskset -c $(CPUS) openroad -exit -no_init scripts/layout_image.tcl > $(BUILD)/placed/image.log 2>&1
 
 # CONTINUOUS INTEGRATION
-ci-flow: place eqcheck early check-floorplan check-floorplan-fails
+ci-flow: place equivalence early check-floorplan check-floorplan-fails
 
 # TESTBENCH
 # Every run of the self-checking testbench, in the simulator and in Verilator. A run passes when

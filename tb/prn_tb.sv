@@ -907,7 +907,7 @@ module prn_tb;
   endtask
 
   // SERVICES
-  // Long helper sequences run in one process each, which keeps the compiled bench small.
+  // Long directed sequences run in one process each, which keeps the compiled bench small.
   int    service_op = 0;
   string service_arg;
   int    service_posted = 0;
@@ -1002,7 +1002,7 @@ module prn_tb;
     finish_run();
   end
 
-  // DIRECTED HELPERS
+  // DIRECTED SEQUENCES
   // flush g with a group offered in cycle f+1, so that the model measures the restore exactly
   task automatic flush_measured(prn_group g);
     if (!dec_on) begin
