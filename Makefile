@@ -194,7 +194,7 @@ ci-flow: place equivalence early check-floorplan check-floorplan-fails
 BENCH_MODELS  := models/fakeregfile_128x64.sv models/ICGx1_ASAP7_75t_R.sv
 BENCH_SOURCES := tb/prn_model.sv tb/prn_tb.sv
 BENCH_RUNS    := test=workload test=restore test=parity test=limits test=ffr test=wakeup test=regs \
-  test=reset_core test=reset_cfg test=random+seed=1 test=random+seed=2
+  test=reset_core test=reset_cfg test=overlap test=random+seed=1 test=random+seed=2
 BENCH_PERIOD  := 1.143
 BENCH_DIR     := $(BUILD)/bench
 
@@ -227,10 +227,29 @@ bench-sim:
 	done; exit $$failed
 
 
+# The overlap run must fail on each copy of the RTL that mishandles a flush meeting a restore, a
+# recovery or a group on its way out.
+OVERLAP_CASES := overlap_recovery_kept overlap_restore_kept overlap_credit_spent
+
+.PHONY: bench-overlap-fails
+
+bench-overlap-fails:
+	failed=0; for case in $(OVERLAP_CASES); do \
+	  work=$(BENCH_DIR)/broken/$$case; rm -rf $$work; mkdir -p $$work; cp -r rtl $$work/; \
+	  patch -s -p1 -d $$work < tests/cases/$$case.patch; \
+	  sed "s#^#$$work/#" $(RTL_FILES) > $$work/files.f; \
+	  $(call SIMULATE,$$work/files.f,$(BENCH_MODELS) $(BENCH_SOURCES),prn_tb,$$work/cache,+test=overlap +period_ns=$(BENCH_PERIOD)) \
+	    > $$work/overlap.log 2>&1; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$work/overlap.log | tail -1); \
+	  echo "$$case: $${verdict:-no verdict}"; \
+	  case "$$verdict" in "BENCH FAIL"*) ;; *) failed=1 ;; esac; \
+	done; exit $$failed
+
 # CONTINUOUS INTEGRATION OF THE FUNCTION
 # The locked limits, the design description, every bench run on the RTL, coverage and mutants, then the
-# testbench in the simulator, then the flow through global placement. Each step counts once.
-CI_STEPS := signoff-function bench-sim ci-flow
+# testbench in the simulator and its overlap run on broken copies, then the flow through global
+# placement. Each step counts once.
+CI_STEPS := signoff-function bench-sim bench-overlap-fails ci-flow
 
 .PHONY: ci signoff-function
 

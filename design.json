@@ -59,6 +59,7 @@
       "+test=regs",
       "+test=reset_core",
       "+test=reset_cfg",
+      "+test=overlap",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

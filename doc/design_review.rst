@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed once before design work by reviewers who had no part in it and saw only the requirements and the
-plan. Each reviewer hunted one kind of failure across the whole design: ordinary operation, limits with errors and mode
+The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the
+plan. A second review read the same two documents after RTL freeze and added R11 to R13. Each reviewer hunted one kind of failure across the whole design: ordinary operation, limits with errors and mode
 changes, and the budgets. Every finding came with a failing case worked step by step. The table keeps each finding, its
 severity, the fix taken into the plan (or the reason for none), and the test or run that covers it. Bench runs are
 named as ``signoff`` names them (``test=NAME``), and each check is named as the bench prints it when it fails.
@@ -85,3 +85,41 @@ named as ``signoff`` names them (``test=NAME``), and each check is named as the 
      - The requirements give 3% to this block and ``prn`` is one level, so nothing inside the project shares it. The
        core's top budgets its own drop above the block's M9 pins.
      - Sign-off's ``ir`` check in the whole run: 1.88% (13.2 mV) with each macro at 1.5 mW, runs signoff-1 and signoff-2.
+   * - R11
+     - The reorder buffer flushes in cycle *f*. At the edge that samples it, younger group X moves from R2 to the output
+       register and is on ``iq_*`` in *f* + 1. An issue queue that cleared itself in *f* takes X as new work, and X's
+       wakeup later marks the next owner of its tag ready too early. The plan named neither the last cycle of squashed
+       groups on the ports nor who returns their credits.
+     - serious
+     - None needed in the RTL. The interface already squashed groups on ``iq_*`` in *f* and *f* + 1 and groups taken
+       from decode in *f* or earlier; it now says so in one list. The issue queue drops the former and returns their
+       credits, and groups killed inside the block spend none.
+     - Bench ``test=overlap``: flushes and full flushes under traffic with a group in every stage (11 of 14 met a
+       group presented in *f* + 1), then exactly ``IQ_CREDITS`` groups out with no credit returned; checks
+       ``group_match``, ``credits``, ``credit_restore``. A copy of the RTL that spends a credit on a group squashed in
+       R2 fails ``credit_restore``.
+   * - R12
+     - A flush to group 20 fails parity, so rename holds until 20 would be the oldest. A branch in group 15 then
+       mispredicts. If the hold stays, the history head stops at 15 and the block hangs. If rename resumes with the
+       recovery pending, the refetched group 20 reaches the head and the committed map overwrites live mappings. A
+       full flush one cycle after a flush can likewise be overwritten by the flush's restore.
+     - serious
+     - None needed in the RTL, where every flush and full flush clears the restore sequence and the recovery flag.
+       The interface had left a flush during a parity recovery out, and the reference model took it as illegal
+       stimulus. Both now state that it drops the recovery, and that a flush in *f* + 1 or *f* + 2 drops the restore
+       before its parity check.
+     - Bench ``test=overlap``: an older flush 1, 2, 3, 4, 5, 8 and 20 cycles after a flush whose snapshot fails
+       parity, a second failing snapshot during the recovery, full flushes 1 to 5 cycles after a failing flush and 1
+       to 4 cycles after a good one; checks ``source_tag``, ``tag_free``, ``tag_leak``, ``register_read``,
+       ``ready_no_stall``. A copy of the RTL whose recovery ignores a later flush fails ``ready_no_stall``; one whose
+       restore ignores a full flush fails ``source_tag``.
+   * - R13
+     - Rename runs with a pool limit of 63, and ``cfg_rst_n`` alone returns the register to 128. If the free list read
+       a ``cfg_clk`` register, its flops could sample different or metastable limits in one cycle and lose a tag. If
+       it read a copy loaded only by the handshake, it would go on using 63.
+     - serious
+     - None needed. The registers live in the ``clk`` domain and ``cfg_rst_n`` reaches them through a two-flop
+       synchronizer, so a configuration reset changes every field at one ``clk`` edge, as a write does. The crossing
+       is checked by sign-off's crossing analysis (run signoff-2).
+     - Bench ``test=reset_cfg``: configuration resets under traffic, the last from a pool limit of 63, then every tag
+       below 128 is taken once; checks ``register_read``, ``pool_limit``, ``tag_leak``.

@@ -189,14 +189,20 @@ prefix: the ops in it commit and the rest are squashed by the full flush.
 Flush to a snapshot
 ~~~~~~~~~~~~~~~~~~~
 
-``rob_flush_valid`` in cycle *f* names a group *g* that took a snapshot in slot *c*, and that is still in flight. It
-squashes *g* and every younger group: those presented on ``iq_*`` before *f*, those presented in cycles *f* and *f* + 1
-(the issue queue drops them) and every group taken in cycle *f* or earlier that has not yet reached ``iq_*``. The map
+``rob_flush_valid`` in cycle *f* names a group *g* that took a snapshot in slot *c*, that was presented on ``iq_*``
+before cycle *f*, and that is still in flight. It squashes *g* and every younger group: those presented on ``iq_*``
+before *f*, those presented in cycles *f* and *f* + 1, and every group taken in cycle *f* or earlier that has not yet
+reached ``iq_*``. The map
 returns to its state before *g*, every tag taken by a squashed group is freed, slot *c* and every younger slot are
 released, and the next group takes number *g* and the next snapshot slot *c*.
 
-No group is presented from cycle *f* + 2 until the restore has finished. Groups taken from cycle *f* + 1 on belong to the
-corrected path and rename against the restored map.
+The ports are registered, so squashed groups still cross them for a cycle after the flush:
+
+* On ``iq_*``, groups presented in cycles *f* and *f* + 1 are squashed. The issue queue must drop them and return
+  their credits, and the pipes never execute them. No group is presented from cycle *f* + 2 until the restore has
+  finished.
+* On ``dec_*``, a group taken in cycle *f* or earlier is squashed, and the block holds no credit for it. Groups taken
+  from cycle *f* + 1 on belong to the corrected path and rename against the restored map.
 
 The restore latency *L* counts from the edge that samples the flush to the edge that writes the restored map and free
 state. *L* is at most 4. At the ports, when decode presents a group from cycle *f* + 1 on and nothing else stalls, the
@@ -226,11 +232,16 @@ further destinations can still take tags at or above it (those already staged), 
 Errors and recovery
 ~~~~~~~~~~~~~~~~~~~
 
-Each snapshot carries parity. A restore whose snapshot fails parity writes nothing and sets ``STATUS.PARITY_ERROR``.
+Each snapshot carries parity, which the restore checks in cycle *f* + 3. A restore whose snapshot fails parity writes
+nothing and sets ``STATUS.PARITY_ERROR``.
 Rename then holds: no group is presented, and ``dec_ready`` falls once the input stage is full. The reorder buffer goes on retiring the groups older
 than *g*. When *g* would be the oldest group in flight, the committed map is the state before *g*, and the block restores
 it as a full flush does. The recovery latency counts from the later of the flush and the retire that leaves *g* the
 oldest to the first cycle in which a group can be presented again. It is not a restore and the bound on *L* does not apply to it.
+
+A later flush or full flush ends a pending recovery at once (see `Requests that meet on one resource`_). A flush or
+full flush in cycle *f* + 1 or *f* + 2 drops the restore before its check, so a bad snapshot that is never used sets no
+error.
 
 A restore that finds a tag free in its snapshot that is neither free, staged nor waiting for the wakeup drain after the
 restore sets ``STATUS.CONSISTENCY_ERROR``. The restore still completes. Chicken bit ``PARITY_OFF`` makes a restore
@@ -290,6 +301,10 @@ Retire and full flush in the same cycle             The retire applies first, wi
 Flush during a restore                              It must name an older group, since younger ones are squashed. The
                                                     running restore is dropped and the new one starts; *L* counts from
                                                     the new flush.
+Flush during a parity recovery                      It must name a group older than the one whose snapshot failed,
+                                                    since that group and every younger one are squashed. The
+                                                    recovery is dropped and a restore to the new group starts, with
+                                                    its own parity check. ``STATUS.PARITY_ERROR`` stays set.
 Full flush during a restore or a parity recovery    The restore or recovery is dropped and the full flush is done.
 Flush and full flush in the same cycle              The full flush is done and the flush is ignored.
 Two flushes                                         The port carries one a cycle; see flush during a restore.
@@ -319,10 +334,12 @@ Resets
 
 ``cfg_rst_n`` alone (configuration reset)
     ``CONTROL``, ``POOL_LIMIT``, ``STATUS`` and ``INJECT`` return to their reset values in the ``clk`` domain within
-    four ``clk`` cycles of the first ``cfg_clk`` edge that samples it low. ``cfg_ack`` is 0 and any access under way is
+    four ``clk`` cycles of the first ``cfg_clk`` edge that samples it low. Every field changes at one ``clk`` edge, as
+    for a write, so a pool limit that returns to ``NUM_PREGS`` under traffic loses no tag. ``cfg_ack`` is 0 and any access under way is
     dropped. Rename goes on. In the first ``cfg_clk`` cycle after the reset a request can be raised. Where the ``clk``
     side still holds an acknowledge from before the reset, the block waits for it to fall before it serves the new
     request, so the request is delayed and not lost.
 
 Both resets
-    As each alone.
+    As each alone. At power-up both must be asserted, since the configuration registers take their reset values
+    only from ``cfg_rst_n``.

@@ -160,6 +160,11 @@ new state: a tag free in the snapshot must be free, staged or in the drain after
 starts the recovery that the interface note describes, which waits for the flushed group to reach the history head and then acts as a
 full flush.
 
+A flush or full flush clears the restore sequence's valid flags and the recovery flag in the cycle after it is
+sampled. A later flush therefore always wins over an unfinished restore or a pending recovery, and only its own
+sequence goes on. The restore registers the macros' read data next to them in cycle *f* + 2, so the parity check and
+the map write fall in cycle *f* + 3, and a flush in cycle *f* + 1 or *f* + 2 drops the restore before its check.
+
 The history buffer has one entry for each group in flight, 128 deep. Retire reads the head entry from a prefetch
 register, so a retire can be taken every cycle. A prefetched entry is only valid for the group that was written there:
 every flush drops prefetched entries at or younger than the flushed group, and an entry is prefetched only after its
@@ -181,7 +186,9 @@ uses 5% OCV, and the macros, which have only a typical view, take 10%.
 
 Both resets are active low and synchronous to their own clocks. The registers of ``prn_regs`` live in the ``clk``
 domain and are reset by ``cfg_rst_n`` through a synchronizer, never by ``rst_n``, so a core reset alone keeps the
-configuration and the first group after it renames with the values in force. The ``cfg_clk`` side raises a request,
+configuration and the first group after it renames with the values in force. Because the registers and their reset
+are both in the ``clk`` domain, a configuration reset changes every field at one ``clk`` edge, and the free list sees
+a pool limit that returns to its reset value exactly as it sees a write. The ``cfg_clk`` side raises a request,
 which crosses through a ``prn_sync``; the ``clk`` side serves it and raises its acknowledge, which crosses back. The
 address and write data are held stable while the request is up, and the read data while the acknowledge is up. The
 ``clk`` side raises no acknowledge while ``rst_n`` is low, and its acknowledge flop is reset only by the configuration

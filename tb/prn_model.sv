@@ -127,6 +127,17 @@ package prn_model_pkg;
       return 1;
     endfunction
 
+    // take back the entries made at time t
+    function void retract(realtime t);
+      for (int i = at.size() - 1; i > 0; i--) begin
+        if (at[i] == t) begin
+          at.delete(i);
+          value.delete(i);
+          other.delete(i);
+        end
+      end
+    endfunction
+
     function void prune(realtime horizon);
       while (at.size() > 1 && at[1] < horizon) begin
         void'(at.pop_front());
@@ -290,6 +301,9 @@ package prn_model_pkg;
     int       rec_takes = 0;
     int       recovery_max = 0;
     int       recovery_log[$];
+    int       recoveries_dropped = 0;
+    int       recoveries_unchecked = 0;
+    realtime  rec_flush_t = 0;
 
     // pool limit allowance after a lower limit is acknowledged
     int       allowance = 0;
@@ -314,6 +328,8 @@ package prn_model_pkg;
     longint   max_live = 0;
     longint   min_free = 0;
     longint   squashed_groups = 0;
+    longint   wp_groups = 0;
+    longint   flushes_seen = 0;
     longint   retired_groups = 0;
     int       latency_hist[int];
 
@@ -762,6 +778,7 @@ package prn_model_pkg;
 
       if (wp) begin
         squashed_groups++;
+        wp_groups++;
         for (int i = 0; i < 8; i++)
           if (g.writes(i) && drain_until[dst_tags[i]] < wp_flush + 3) drain_until[dst_tags[i]] = wp_flush + 3;
       end else begin
@@ -1083,6 +1100,25 @@ package prn_model_pkg;
       end
     endfunction
 
+    // A flush or full flush drops a parity recovery under way. One in cycle f+1 or f+2 of the
+    // failing flush drops the restore before its parity check in cycle f+3, so no error is set.
+    function void drop_recovery(string by);
+      recovering = 0;
+      if (cycle - rec_flush <= 2) begin
+        $display("RECOVERY flush_cycle=%0d dropped before its check by the %s in cycle %0d", rec_flush, by, cycle);
+        recoveries_unchecked++;
+        st_parity.retract(rec_flush_t);
+        st_parity.retract(rec_flush_t + clk_ns(6));
+        st_recovery.retract(rec_flush_t);
+        st_recovery.retract(rec_flush_t + clk_ns(6));
+      end else begin
+        $display("RECOVERY flush_cycle=%0d dropped by the %s in cycle %0d", rec_flush, by, cycle);
+        recoveries_dropped++;
+      end
+      st_recovery.set(t_now, 0, 1);
+      st_recovery.set(t_now + clk_ns(6), 0);
+    endfunction
+
     // FLUSH TO A SNAPSHOT
     function void flush(int group, int slot);
       prn_group g;
@@ -1098,7 +1134,8 @@ package prn_model_pkg;
         fail("stimulus", $sformatf("a flush names group %0d with slot %0d, which it does not hold", group, slot));
         return;
       end
-      if (recovering) fail("stimulus", "a flush comes during a parity recovery");
+      if (recovering) drop_recovery("flush");
+      flushes_seen++;
       save_wrong_path();
       squash_from(idx);
       while (live.size() > 0 && live[live.size()-1].seq >= g.seq) void'(live.pop_back());
@@ -1122,6 +1159,7 @@ package prn_model_pkg;
           rec_ready = inflight.size() == 0 ? cycle : -1;
           rec_slot = g.slot;
           rec_takes = 0;
+          rec_flush_t = t_now;
           st_parity.set(t_now, 1, st_parity.last());
           st_parity.set(t_now + clk_ns(6), 1);
           st_recovery.set(t_now, 1, st_recovery.last());
@@ -1142,12 +1180,8 @@ package prn_model_pkg;
 
     // FULL FLUSH
     function void flush_all();
-      if (recovering) begin
-        $display("RECOVERY flush_cycle=%0d dropped by the full flush in cycle %0d", rec_flush, cycle);
-        recovering = 0;
-        st_recovery.set(t_now, 0, 1);
-        st_recovery.set(t_now + clk_ns(6), 0);
-      end
+      if (recovering) drop_recovery("full flush");
+      flushes_seen++;
       save_wrong_path();
       squash_from(0);
       live.delete();
@@ -1386,6 +1420,8 @@ package prn_model_pkg;
                ready_seen, wait_seen);
       $display("SUMMARY max_inflight=%0d max_live_snapshots=%0d min_free_tags=%0d restores=%0d cfg_reads=%0d cfg_writes=%0d",
                max_inflight, max_live, min_free, restores_measured, cfg_reads, cfg_writes);
+      $display("SUMMARY presented_after_flush=%0d recoveries=%0d recoveries_dropped=%0d recoveries_dropped_unchecked=%0d",
+               wp_groups, recovery_log.size(), recoveries_dropped, recoveries_unchecked);
       foreach (latency_hist[k]) line = {line, $sformatf(" %0d:%0d", k, latency_hist[k])};
       $display("SUMMARY edges_from_take_to_present%s", line);
       line = "";

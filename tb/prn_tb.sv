@@ -427,7 +427,7 @@ module prn_tb;
       end else if (cmd_retire) begin
         cmd_retire = 0;
         retire_now = can_retire(1);
-      end else if (!model.recovering && rng.per_mille(flush_per_mille)) begin
+      end else if (rng.per_mille(flush_per_mille)) begin
         flush_now = pick_flush(flush_group, flush_slot);
       end else if (rng.per_mille(flush_all_per_mille)) begin
         flush_all_now = 1;
@@ -995,6 +995,7 @@ module prn_tb;
       "regs":       test_regs();
       "reset_core": test_reset_core();
       "reset_cfg":  test_reset_cfg();
+      "overlap":    test_overlap();
       "random":     test_random();
       default:      stimulus_fail({"unknown test ", test_name});
     endcase
@@ -1908,8 +1909,180 @@ module prn_tb;
       cfg_check(STATUS);
       tick(rng.range(20, 200));
     end
+
+    // the reset alone takes a pool limit of 63 back to the full pool under traffic
+    cfg_wr(POOL_LIMIT, 63);
+    cfg_check(POOL_LIMIT);
+    tick(150);
+    cfg_rst_n = 0;
+    repeat (2) cfg_edge();
+    cfg_rst_n = 1;
+    cfg_edge();
+    cfg_check(POOL_LIMIT);
+    tick(150);
     traffic_off();
     audit_tags("after the configuration resets");
+  endtask
+
+  // OVERLAPPING FLUSHES
+  // Flushes that meet groups in every stage, an unfinished restore or a parity recovery.
+  task automatic test_overlap();
+    prn_group g;
+    prn_group older;
+    dec_group_t gs[$];
+    longint wp_before;
+    longint flushes_before;
+    longint presented_before;
+    int n;
+    int offsets[7] = '{1, 2, 3, 4, 5, 8, 20};
+
+    // Under traffic a flush finds groups in the input stage, R1, R2 and the output register.
+    // The one in R2 is presented in cycle f+1, and the issue queue drops it and returns its credit.
+    retire_mode = 2;
+    retire_pct = 50;
+    retire_age = 3;
+    branch_pct = 25;
+    dec_on = 1;
+    tick(60);
+    wp_before = model.wp_groups;
+    flushes_before = model.flushes_seen;
+    for (int i = 0; i < 16; i++) begin
+      wait_snapshot_in_flight(i % 2 == 0, g);
+      if (i % 4 == 3) full_flush();
+      else if (g != null) flush_group(g);
+      tick(rng.range(12, 25));
+    end
+    traffic_off();
+    wait_pipeline_empty();
+    $display("INFO %0d of %0d flushes met a group presented in cycle f+1", model.wp_groups - wp_before,
+             model.flushes_seen - flushes_before);
+    if (2 * (model.wp_groups - wp_before) < model.flushes_seen - flushes_before)
+      stimulus_fail("fewer than half of the flushes met a group on its way to iq_*");
+
+    // every credit comes back: with the issue queue holding them, exactly IQ_CREDITS groups go out
+    n = 0;
+    while (model.outstanding() > 0 && n < 200) begin
+      tick();
+      n++;
+    end
+    iq_hold = 1;
+    presented_before = model.groups_presented;
+    for (int i = 0; i < 20; i++) dec_script.push_back(plain_group(3, 0));
+    tick(80);
+    if (model.groups_presented - presented_before != IQ_CREDITS)
+      model.fail("credit_restore", $sformatf("%0d groups presented after the flushes with no credit returned",
+                                             model.groups_presented - presented_before));
+    else model.pass("credit_restore");
+    iq_hold = 0;
+    wait_presented();
+
+    // a full flush 1 to 4 cycles after a flush, while its restore runs
+    for (int offset = 1; offset <= 4; offset++) begin
+      reset_window();
+      gs.delete();
+      for (int i = 0; i < 6; i++) gs.push_back(writer_group(3, 2 * i, i % 2 == 0));
+      send_queue(gs);
+      wait_presented();
+      g = find_snapshot(1);
+      dec_on = 1;
+      flush_group(g);
+      tick(offset - 1);
+      full_flush_measured(offset % 2, 8'h03);
+      tick(30);
+      traffic_off();
+    end
+    audit_tags("after full flushes during restores");
+
+    // An older flush during a parity recovery. The younger snapshot fails parity, and the
+    // flush to an older group comes 1 to 20 cycles later, before or after the check.
+    foreach (offsets[k]) begin
+      reset_window();
+      retire_mode = 0;
+      gs.delete();
+      gs.push_back(writer_group(3, 0, 0));
+      gs.push_back(writer_group(3, 4, 1));
+      gs.push_back(writer_group(2, 9, 0));
+      send_queue(gs);
+      wait_presented();
+      cfg_wr(INJECT, 32'(1 | ((k % 4) << 1)));
+      tick(4);
+      gs.delete();
+      gs.push_back(writer_group(4, 2, 1));
+      gs.push_back(writer_group(4, 8, 0));
+      send_queue(gs);
+      wait_presented();
+      cfg_check(INJECT);
+      g = find_snapshot(1);
+      older = find_snapshot(0);
+      dec_on = 1;
+      branch_pct = 0;
+      flush_group(g);
+      tick(offsets[k] - 1);
+      flush_measured(older);
+      tick(30);
+      cfg_check(STATUS);
+      traffic_off();
+      cfg_wr(STATUS, 32'h3);
+    end
+
+    // both snapshots fail parity: the older flush starts a second recovery, which ends when
+    // the groups ahead of it retire
+    reset_window();
+    retire_mode = 0;
+    send(writer_group(3, 0, 0));
+    cfg_wr(INJECT, 32'h3);
+    tick(4);
+    send(writer_group(3, 4, 1));
+    wait_presented();
+    cfg_check(INJECT);
+    send(writer_group(2, 9, 0));
+    cfg_wr(INJECT, 32'h5);
+    tick(4);
+    send(writer_group(4, 2, 1));
+    wait_presented();
+    cfg_check(INJECT);
+    g = find_snapshot(1);
+    older = find_snapshot(0);
+    dec_on = 1;
+    branch_pct = 0;
+    flush_group(g);
+    tick(10);
+    flush_group(older);
+    tick(20);
+    expect_field("second_recovery", STATUS, 32'h6, 32'h6);
+    retire_mode = 1;
+    retire_age = 1;
+    tick(40);
+    traffic_off();
+    expect_field("second_recovery", STATUS, 32'h6, 32'h2);
+    cfg_wr(STATUS, 32'h2);
+
+    // a full flush 1 to 5 cycles after a flush whose snapshot fails parity
+    for (int offset = 1; offset <= 5; offset++) begin
+      reset_window();
+      retire_mode = 0;
+      send(writer_group(3, 0, 0));
+      cfg_wr(INJECT, 32'(1 | ((offset % 4) << 1)));
+      tick(4);
+      send(writer_group(3, 5, 1));
+      send(writer_group(2, 9, 0));
+      wait_presented();
+      cfg_check(INJECT);
+      dec_on = 1;
+      branch_pct = 0;
+      flush_group(find_snapshot(0));
+      tick(offset - 1);
+      full_flush_measured();
+      tick(30);
+      traffic_off();
+      cfg_check(STATUS);
+      cfg_wr(STATUS, 32'h3);
+    end
+    audit_tags("after the overlapping flushes");
+
+    if (model.recoveries_dropped == 0 || model.recoveries_unchecked == 0 || model.recovery_log.size() != 1)
+      stimulus_fail($sformatf("recoveries: %0d dropped after the check, %0d before it, %0d completed",
+                              model.recoveries_dropped, model.recoveries_unchecked, model.recovery_log.size()));
   endtask
 
   // RANDOM
