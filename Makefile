@@ -226,21 +226,23 @@ bench-sim:
 	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
 	done; exit $$failed
 
-
 # The overlap run must fail on each copy of the RTL that mishandles a flush meeting a restore, a
-# recovery or a group on its way out.
-OVERLAP_CASES := overlap_recovery_kept overlap_restore_kept overlap_credit_spent
+# recovery or a group on its way out, and the restore run on one that miscounts staged tags in the
+# consistency check. Each case is a patch and the run that must catch it.
+BROKEN_CASES := overlap_recovery_kept:overlap overlap_restore_kept:overlap overlap_credit_spent:overlap \
+  consistency_staged_miscount:restore
 
-.PHONY: bench-overlap-fails
+.PHONY: bench-fails
 
-bench-overlap-fails:
-	failed=0; for case in $(OVERLAP_CASES); do \
+bench-fails:
+	failed=0; for pair in $(BROKEN_CASES); do \
+	  case=$${pair%%:*}; test=$${pair#*:}; \
 	  work=$(BENCH_DIR)/broken/$$case; rm -rf $$work; mkdir -p $$work; cp -r rtl $$work/; \
 	  patch -s -p1 -d $$work < tests/cases/$$case.patch; \
 	  sed "s#^#$$work/#" $(RTL_FILES) > $$work/files.f; \
-	  $(call SIMULATE,$$work/files.f,$(BENCH_MODELS) $(BENCH_SOURCES),prn_tb,$$work/cache,+test=overlap +period_ns=$(BENCH_PERIOD)) \
-	    > $$work/overlap.log 2>&1; \
-	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$work/overlap.log | tail -1); \
+	  $(call SIMULATE,$$work/files.f,$(BENCH_MODELS) $(BENCH_SOURCES),prn_tb,$$work/cache,+test=$$test +period_ns=$(BENCH_PERIOD)) \
+	    > $$work/$$test.log 2>&1; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$work/$$test.log | tail -1); \
 	  echo "$$case: $${verdict:-no verdict}"; \
 	  case "$$verdict" in "BENCH FAIL"*) ;; *) failed=1 ;; esac; \
 	done; exit $$failed
@@ -249,7 +251,7 @@ bench-overlap-fails:
 # The locked limits, the design description, every bench run on the RTL, coverage and mutants, then the
 # testbench in the simulator and its overlap run on broken copies, then the flow through global
 # placement. Each step counts once.
-CI_STEPS := signoff-function bench-sim bench-overlap-fails ci-flow
+CI_STEPS := signoff-function bench-sim bench-fails ci-flow
 
 .PHONY: ci signoff-function
 

@@ -37,7 +37,7 @@ named as ``signoff`` names them (``test=NAME``), and each check is named as the 
        sticky error on a normal flush.
      - serious
      - Staged and drain-held tags count as unallocated; parity errors get their own sticky bit.
-     - Bench ``test=restore``: a flush with tags staged sets no error, and an injected ``FREE`` mismatch sets it; checks ``consistency_error``, ``register_read``.
+     - Bench ``test=restore``: a flush with tags staged sets no error, also when a tag free in the snapshot is the last of 1, 3, 5 or 7 staged tags, and an injected ``FREE`` mismatch sets it; checks ``consistency_error``, ``register_read``.
    * - R4
      - A flipped bit turns P3's tag 21 into 23 in a snapshot. The plan set the sticky bit but still wrote the map, so
        23 could be issued twice and 21 leaked.

@@ -144,12 +144,15 @@ Tags come back in three ways:
   clears all stamps. This is the set of tags outside the committed map that are neither free nor staged. Staged and
   picked tags stay where they are, so no tag is handed out twice.
 
-Tags freed by a flush or full flush are held from the pick until the wakeup drain has ended.
+Tags freed by a flush or full flush need no hold from the pick, because the pipeline outlasts the wakeup drain. A tag
+freed at edge *f* + 1 or later is picked at *f* + 2, staged at *f* + 3 and renamed at *f* + 4 at the earliest, so its
+new allocation reaches the scoreboard at *f* + 5, after the last squashed wakeup (cycle *f* + 3) has been applied at
+*f* + 4. The bench's ``tag_drain`` check covers every allocation.
 
 Checkpoints, restore and retire
 -------------------------------
 
-Snapshot slots are allocated in order. A group with a branch stalls in R1 when all 128 slots are live. Release follows
+Snapshot slots are allocated in order. A group with a branch waits in the input stage when all 128 slots are live. Release follows
 checkpoint repair (Exception recovery mechanism for multi-path execution, section 3.2.1): slots go oldest first, and
 the oldest is held until the second oldest becomes the in-order state, that is, until its group is the oldest in
 flight. A flush releases the restored slot and every younger one.

@@ -1261,6 +1261,29 @@ module prn_tb;
     tick(20);
     cfg_check(STATUS);
     expect_field("consistency_error", STATUS, 32'h1, 32'h0);
+
+    // A retire frees tag 5 while the nine tags below a pool limit of 26 fill staging and the pick,
+    // so tag 5 is free in the next branch group's snapshot and is staged after it. The restore
+    // then finds it in the last of 7, 5, 3 or 1 staging registers, and must not flag it.
+    cfg_wr(POOL_LIMIT, 26);
+    for (int count = 2; count <= 8; count += 2) begin
+      traffic_off();
+      retire_mode = 0;
+      wait_pipeline_empty();
+      cmd_reset_cycles = 3;
+      tick(8);
+      send(with_op(empty_group(), 0, 5));
+      wait_presented();
+      retire_one();
+      tick(4);
+      send(writer_group(count, 8, 1));
+      wait_presented();
+      flush_measured(youngest());
+      tick(20);
+      expect_field("consistency_error", STATUS, 32'h1, 32'h0);
+    end
+    cfg_wr(POOL_LIMIT, NUM_PREGS);
+
     reset_window();
     send(writer_group(2, 0, 0));
     cfg_wr(INJECT, 32'h8);
