@@ -38,6 +38,12 @@ LAYOUT = $(PIN) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/co
   WORK_HOME=$(abspath $(1)) SYNTH_NETLIST_FILES=$(abspath $(2)) FLOW_VARIANT=base \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) $(3)
 
+# ROUTER SESSIONS
+# A script of OpenROAD commands in the router alone, outside the make flow. Its settings come
+# from the environment.
+# $(call ROUTER,script)
+ROUTER = $(PIN) $(LAYPNR) -exit -no_init -threads $(THREADS) $(1)
+
 # EQUIVALENCE
 # The checker refuses paths through links, so it runs in the real folder of its job.
 # $(call EQUIVALENCE,run_dir,job arguments)
