@@ -116,10 +116,11 @@ clock-skew-fails:
 
 # SIGN-OFF
 # Rebuilds every stage to GDS and runs the whole sign-off, then the project's own checks on the
-# routed netlist, each with its run on a bad input. A miss in one does not stop the others.
+# routed netlist, each with its run on a bad input, and writes the hand-off views. A miss in one
+# does not stop the others.
 FINAL_V    := $(RESULTS)/6_final.v
 OWN_CHECKS := equivalence check-floorplan check-floorplan-fails clock-skew clock-skew-fails scan-shift scan-shift-fails \
-  reset-known reset-known-fails instance-count instance-count-fails
+  reset-known reset-known-fails instance-count instance-count-fails views views-fails
 
 signoff: $(FINAL_GDS)
 	taskset -c $(CPUS) signoff run signoff/prn.toml -j 4; verdict=$$?; \
@@ -362,3 +363,67 @@ instance-count-fails:
 	mkdir -p $(BUILD)
 	! tclsh scripts/instance_count.tcl tests/cases/instance_count_bad.v > $(BUILD)/instance_count_bad.txt 2>&1
 	grep -E "^SLVT share .* MISS$$" $(BUILD)/instance_count_bad.txt
+
+# HAND-OFF VIEWS
+# The routed block as the core's top takes it. The GDS, the netlist and the parasitics are the
+# final stage's own, and its GDS is the last file that it writes. Each timing model comes from a
+# session with one corner loaded, in mode func.
+VIEWS      := $(BUILD)/views
+FINAL_ODB  := $(RESULTS)/6_final.odb
+FINAL_SPEF := $(RESULTS)/6_final.spef
+VIEW_FILES := $(addprefix $(VIEWS)/prn_top,.gds .v .lef .spef _ss.lib _tt.lib _ff.lib _func.sdc _shift.sdc)
+
+# The kit's Liberty files of one corner, in the three Vt flavours. The register file has a typical
+# view only, which stands in at every corner.
+corner_libs = $(foreach vt,LVT RVT SLVT,$(foreach file,AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib,$(NLDM)/asap7sc7p5t_$(file))) \
+  $(NLDM)/fakeregfile_128x64.lib
+CORNER_ss := SS
+CORNER_tt := TT
+CORNER_ff := FF
+
+.PHONY: views views-fails
+
+views: $(VIEW_FILES)
+	tclsh scripts/check_views.tcl $(VIEWS)
+
+$(addprefix $(VIEWS)/prn_top.,gds v spef): $(VIEWS)/prn_top.%: $(FINAL_GDS)
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.$* $@
+
+$(VIEWS)/prn_top.lef: $(FINAL_GDS) flow/views_abstract.tcl
+	mkdir -p $(VIEWS)/logs
+	ODB=$(FINAL_ODB) LEF=$@.part $(call ROUTER,flow/views_abstract.tcl) > $(VIEWS)/logs/abstract.log 2>&1 \
+	  || { tail -20 $(VIEWS)/logs/abstract.log; exit 1; }
+	mv $@.part $@
+
+$(addprefix $(VIEWS)/prn_top_,ss.lib tt.lib ff.lib): $(VIEWS)/prn_top_%.lib: $(FINAL_GDS) $(FUNC_SDC) \
+  flow/views_timing.tcl
+	mkdir -p $(VIEWS)/logs
+	LIB_FILES="$(call corner_libs,$(CORNER_$*))" ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) SDC=$(FUNC_SDC) \
+	  MODEL_SDC=$(VIEWS)/logs/model_$*.sdc CORNER=$* LIBERTY=$@.part REPORT=$(VIEWS)/logs/ports_$*.rpt \
+	  $(call ROUTER,flow/views_timing.tcl) > $(VIEWS)/logs/timing_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS)/logs/timing_$*.log; exit 1; }
+	! grep -E "$(LAYOUT_LOG_FAULTS)" $(VIEWS)/logs/timing_$*.log
+	mv $@.part $@
+
+# Each mode's constraints as the top reads them, with the port budgets' reference pins taken on
+# the routed block at the slow corner.
+$(addprefix $(VIEWS)/prn_top_,func.sdc shift.sdc): $(VIEWS)/prn_top_%.sdc: constraints/prn_%.sdc $(FINAL_GDS) \
+  flow/views_sdc.tcl
+	mkdir -p $(VIEWS)/logs
+	LIB_FILES="$(call corner_libs,SS)" ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) SDC=$< HANDOFF_SDC=$@.part \
+	  $(call ROUTER,flow/views_sdc.tcl) > $(VIEWS)/logs/sdc_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS)/logs/sdc_$*.log; exit 1; }
+	! grep -E "$(LAYOUT_LOG_FAULTS)" $(VIEWS)/logs/sdc_$*.log
+	mv $@.part $@
+
+# The check must fail on views whose slow model lacks a port and one pin's arcs, and whose
+# abstract is empty, and find all three faults.
+views-fails: $(VIEW_FILES)
+	rm -rf $(BUILD)/views_bad
+	tclsh tests/cases/views_break.tcl $(VIEWS) $(BUILD)/views_bad
+	! tclsh scripts/check_views.tcl $(BUILD)/views_bad > $(BUILD)/views_bad/check.txt 2>&1
+	grep "^FAULT" $(BUILD)/views_bad/check.txt
+	grep -E "^3 faults in the views" $(BUILD)/views_bad/check.txt

@@ -257,12 +257,13 @@ Interface                                Edge                          Pins
 ``iq_*``, ``wk_*``                       south                         449
 ``rob_retire_*``                         notch, horizontal inner edge  9
 ``rob_flush_*``                          notch, vertical inner edge    16
-``cfg_*``, ``scan_*``, clocks, resets    north                         93
+``cfg_*``, ``scan_*``, clocks, resets    north                         91
 =======================================  ============================  =====
 
 Signals route on M2 to M7 (cell pins on M1). The grid has rails on M1 and M2, a mesh on M5 and M6 at a 5.4 um pitch,
-sparse M7 straps that carry the vias up, and its main straps on M8 and M9 at a 21.6 um pitch. The block's supply pins
-are its M9 straps. The macros' M4 supply bars join the M5 mesh that crosses them. Static IR drop is at most 3% on each
+M7 straps that carry the vias up, and its main straps on M8 and M9 at a 10.8 um pitch for each net. At 21.6 um the
+register files by the notch drew their current 17 um along M6 and dropped 6%. The block's supply pins are its M9
+straps. The macros' M4 supply bars join the M5 mesh that crosses them. Static IR drop is at most 3% on each
 rail with each macro taken at 1.5 mW.
 
 Cell count
