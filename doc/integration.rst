@@ -7,8 +7,8 @@ seen at the ports is specified in the interface note, *Libourne-PRN interface*, 
 the specification, *Libourne-PRN specification* (section Timing budgets). These notes repeat only the figures that
 the top works to.
 
-Unless a row names another source, figures come from ``make views`` on the routed database of run signoff-2
-(layout of commit 63bba62), and the file named in each table.
+Unless a row names another source, figures come from ``make views`` on the routed database of run signoff-3
+(commit 4c5ecae, whose layout equals that of run signoff-2), and the file named in each table.
 
 Views
 -----
@@ -90,7 +90,7 @@ Clock        Corner  Mean arrival  Earliest and       Sources
 
 The mean is taken midway between early and late arrival with the 5% OCV, as the budgets are. The earliest and latest
 register are the models' clock-tree arcs at a clock slew of 0, without derates. On its own extraction, sign-off
-reports a clock latency of 239.0 ps (run signoff-2).
+reports a clock latency of 239.0 ps (run signoff-3).
 
 We compared the slow model with the block's own timing report from the same session. For an input, the report's
 equivalent setup constraint is the period less the uncertainty, the slack and the port arrival. For an output, the
@@ -171,7 +171,7 @@ The top must feed every M9 strap. The straps stop 1.07 um inside the die edge, s
 through V9. The abstract leaves the Pad layer open over the L for this, and on M9 the gaps between strap pairs.
 
 The block's own static drop is 13.2 mV (1.88%) per rail at TT (0.70 V), with every M9 strap taken as a source and
-each register file at 1.5 mW (run signoff-2). The top's drop above the M9 straps adds to it. To keep the
+each register file at 1.5 mW (run signoff-3). The top's drop above the M9 straps adds to it. To keep the
 specification's 3% at the cells, the top may lose at most 7.8 mV (1.12%) between its own sources and the block's
 straps.
 
@@ -196,7 +196,7 @@ Chain  Clock        Flops  First flop                                           
 =====  ===========  =====  =======================================================  =============================================
 
 Flop names are given without the synthesis suffix (``$_DFF_P_`` and the like). Chain lengths and last flops are
-from the scan shift check on the routed netlist (run signoff-2), the first flops from ``prn_top.v``. Every chain
+from the scan shift check on the routed netlist (run signoff-3), the first flops from ``prn_top.v``. Every chain
 inverts from ``scan_in`` to ``scan_out``.
 
 ``scan_en`` is held by case analysis in both modes (0 in ``func``, 1 in ``shift``), so neither mode times it and the
@@ -213,7 +213,7 @@ bits 8 to 11 and 13 to 31 are constant, so the models give those pins no arc.
 Known limits
 ------------
 
-- The block is not signed off. The sign-off command passes (run signoff-2), but the project's instance count
+- The block is not signed off. The sign-off command passes (run signoff-3), but the project's instance count
   misses the specification's 48,000 and stands in ``signoff/pending``.
 - The register-file macros have a typical view only. Every model times them with that view and a 10% derate, so
   their macro paths are estimates. Their cells in the GDS are empty, so the top's DRC and LVS see them as black
@@ -225,9 +225,9 @@ Known limits
   the top must give that crossing its own bound, as the hand-off SDC does.
 - The views rest on the flow's extraction, one model for every corner. The slow model gives ``clk`` a minimum
   period of 1,108.6 ps, a setup WNS of +34.4 ps inside the block, against +53.4 ps on sign-off's own extraction
-  (run signoff-2).
+  (run signoff-3).
 - The block's hold margin was set for a top that reads hold a few ps worse in flat timing than the block alone.
-  Sign-off's hold WNS is +11.4 ps at FF (run signoff-2).
+  Sign-off's hold WNS is +11.4 ps at FF (run signoff-3).
 - The abstract was tried only in a small test top with four nets, two of them on the notch pins, which routed with
   no violation on the block. No core top has been built against it, and its placement with the vector-register
   renamer in the notch is untried.

@@ -88,3 +88,13 @@ A dash means the stage did not produce the figure.
      - 0
      - 5,967 cells + 1,966 macros
      - 004
+   * - signoff-3
+     - 4c5ecae (RTL of e6b2efc), clean checkout
+     - routed, GDS, whole sign-off: PASS, views
+     - +53.4 (SS)
+     - 0
+     - +11.4 (FF)
+     - 0 after detailed routing
+     - 0
+     - 5,967 cells + 1,966 macros
+     - 005
