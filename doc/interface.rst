@@ -306,6 +306,8 @@ Flush during a parity recovery                      It must name a group older t
                                                     recovery is dropped and a restore to the new group starts, with
                                                     its own parity check. ``STATUS.PARITY_ERROR`` stays set.
 Full flush during a restore or a parity recovery    The restore or recovery is dropped and the full flush is done.
+Retire during a parity recovery                     Allowed, and needed: the recovery ends once the retires leave the
+                                                    failed group the oldest in flight.
 Flush and full flush in the same cycle              The full flush is done and the flush is ignored.
 Two flushes                                         The port carries one a cycle; see flush during a restore.
 Wakeup in the rename cycle                          Wakeups up to cycle *m* − 2 are in ``iq_src_ready`` for a group in
@@ -314,6 +316,15 @@ Wakeup and allocation of one tag                    Not allowed: the pipes wake 
                                                     squashed tags drain by *f* + 3.
 Two wakeup ports with one tag                       The same as one.
 Pool limit written under traffic                    See `Pool limit`_; groups are not stalled by the write itself.
+``CONTROL`` written under traffic                   ``THROTTLE`` governs every cycle after ``cfg_ack`` rises,
+                                                    ``SNAPSHOT_ALL`` every group taken after it and ``PARITY_OFF``
+                                                    every flush after it. For groups and flushes while the write
+                                                    crosses, the order is free.
+``STATUS`` cleared as the same error is set         The new error wins and the bit stays set.
+``INJECT`` written while snapshots are taken        The arm bits apply to the first snapshot, or history entry,
+                                                    written after they are in force. One written while the write
+                                                    crosses may take the old or the new bits. A write replaces arm
+                                                    bits that are still unused.
 Retire and a lower pool limit                       Freed tags at or above the limit stay unused.
 Credit return with a group presented                Both count; the order is free.
 Register access during ``rst_n``                    ``cfg_ack`` does not rise while ``rst_n`` is low; one already high
