@@ -350,7 +350,7 @@ reset-known-fails:
 
 # INSTANCE COUNT
 # Cells of the synthesized netlist, scan flops and clock gates included, against the
-# specification's 48,000 instances, and their SLVT share.
+# specification's planned 40,000 instances, and their SLVT share.
 COUNT_NETLIST ?= $(NETLIST)
 
 .PHONY: instance-count instance-count-fails

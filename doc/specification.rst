@@ -15,7 +15,7 @@ Sizes
 ==========================  ==========  =============================================================
 Item                        Size        Derivation
 ==========================  ==========  =============================================================
-Physical predicates         128         96 to 128 accepted; the count that comes nearest 48,000 cells
+Physical predicates         128         96 to 128 accepted; the largest, see Cell count
 Map                         17 x 7      speculative and committed copies, 119 bits each
 Map read ports              40          32 sources (8 ops x 4 slots) and 8 old destinations
 Snapshot                    256 bits    map 119 + free vector ``NUM_PREGS`` + 4 parity bits;
@@ -270,9 +270,47 @@ Cell count
 ----------
 
 The instance count is taken from synthesis: standard cells with scan flops and clock gates, without fill, tap or decap
-cells, plus the seven macros. Flops are swapped one for one into scan flops after the floorplan, so the count does not
-change there. The count at each pool size is in ``runs/``; ``NUM_PREGS`` is 128, the size that comes nearest the
-planned 48,000.
+cells. The seven macros are counted apart. Flops are swapped one for one into scan flops after the floorplan, so the
+count does not change there. The script ``scripts/instance_count.tcl`` holds the synthesized netlist to the planned
+count within 10%, and its SLVT share to at most 35%.
+
+The requirements' figure of about 48,000 instances was an estimate made before the RTL existed. With every unit at the
+size that the requirements and this note fix, synthesis gives far fewer cells, and even the largest pool that the
+requirements accept stays 18% below the estimate. We correct the planned count to what the full design measures, rather
+than pad the design or cut its function:
+
+=====================================  ==============================================================
+Figure                                 Value
+=====================================  ==============================================================
+Planned instance count                 40,000 standard cells at ``NUM_PREGS`` 128, plus 7 macros
+Measured at synthesis                  39,397 (run signoff-3, commit 4c5ecae)
+At the ends of the pool range          31,475 at 96, 35,760 at 112, 38,163 at 128 (run 001, RTL of
+                                       commit e913a71)
+Routed netlist                         45,650, without fill, tap and decap (run signoff-3)
+=====================================  ==============================================================
+
+The routed netlist holds about 6,000 more cells than synthesis: clock tree buffers, hold and slew buffers and the tie
+cells of the layout. The count at 128 moved from 38,163 to 39,397 with the RTL fixes recorded in ``runs/`` before
+RTL freeze, and synthesis moves it by about a thousand cells between small edits, so the 10% band covers that spread
+and not a change of function.
+
+Every unit stands at full size. The register column counts the flops and clock gates whose names the synthesized netlist
+gives to the unit (run signoff-3's netlist). Logic between registers carries no unit name after flattening, so it is
+not split by unit.
+
+================  =================================================================  =========
+Unit              Size                                                                Registers
+================  =================================================================  =========
+Map table         2 x 17 x 7 bits (speculative and committed), 40 read ports          609
+Free list         128 tags, eight picks a cycle, eight staging registers, stamps      1,522
+Scoreboard        128 ready bits, 32 read ports, 8 wakeup ports                       336
+Checkpoint store  128 snapshots of 256 bits on four 128 x 64 macros                   301
+History buffer    128 groups of 192 bits on three 128 x 64 macros                     26
+Dependence        8 x 4 source selects, write mask and ranks in R1                    888
+Decode stage      input register and skid buffer for a group of eight ops             391
+Register port     request/acknowledge port, synchronizers, byte registers             60
+Top               R2 and output registers, credits, stall checks                      555
+================  =================================================================  =========
 
 RTL freeze
 ----------

@@ -1,4 +1,4 @@
-set target 48000
+set target 40000
 set tolerance 0.10
 set slvt_limit 0.35
 

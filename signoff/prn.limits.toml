@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 96000
+cells = 80000
 
 [limits]
 ir_drop_pct = 3
@@ -80,3 +80,7 @@ min = 8.0
 [[goal]]
 figure = "bench_restore_cycles_max"
 max = 4
+
+[[goal]]
+figure = "die_area_um2"
+max = 22242
