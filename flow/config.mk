@@ -16,10 +16,9 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export GDS_ALLOW_EMPTY = fake.*
 
 # FLOORPLAN
-# The L is derived from the netlist's area: 46 % of the L's core holds the cells (flops at
-# their scan size) and the macros, and the bounding box is 152 by 128 in shape.
+# The L is frozen in floorplan.tcl. CORE_UTILIZATION is the share of the L's core that cells
+# (flops at their scan size) and macros fill at the floorplan, which the floorplan check holds.
 export CORE_UTILIZATION  = 46
-export CORE_ASPECT_RATIO = 1.1875
 export CORE_MARGIN       = 1.08
 export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)scan_swap.tcl

@@ -1,7 +1,8 @@
 # L OUTLINE
-# The north-east quarter of the bounding box belongs to the neighbouring block. We size the L
-# so that cells and macros fill CORE_UTILIZATION of its core, with every flop counted at the
-# size of its scan twin, which replaces it right after the floorplan.
+# The outline is frozen: a bounding box of 136.836 x 162.540 um less its north-east quarter.
+# It was sized so that cells and macros fill 46 % of the L's core, with every flop counted at
+# the size of its scan twin, which replaces it right after the floorplan. The utilization is
+# still printed, and the floorplan check holds it to its target.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -28,23 +29,11 @@ foreach lib [$db getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set margin $::env(CORE_MARGIN)
-set target [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
 
 # Half the die is a whole number of sites and rows, so the notch corner lies exactly at the
 # middle of the bounding box and every leg of the core starts on the row grid.
-proc l_core_area {half_width half_height margin} {
-  set south [expr {(2 * $half_width - 2 * $margin) * ($half_height - 2 * $margin)}]
-  set north [expr {($half_width - 2 * $margin) * $half_height}]
-  expr {$south + $north}
-}
-set half_width [expr {sqrt($target / 3.0 / $::env(CORE_ASPECT_RATIO))}]
-set half_width [expr {ceil($half_width / $site_width) * $site_width}]
-set half_height [expr {ceil($half_width * $::env(CORE_ASPECT_RATIO) / $row_height) * $row_height}]
-while {[l_core_area $half_width $half_height $margin] < $target} {
-  set half_width [expr {$half_width + $site_width}]
-  set half_height [expr {ceil($half_width * $::env(CORE_ASPECT_RATIO) / $row_height) * $row_height}]
-}
-
+set half_width [expr {1267 * $site_width}]
+set half_height [expr {301 * $row_height}]
 set width [expr {2 * $half_width}]
 set height [expr {2 * $half_height}]
 set die [list 0 0  $width 0  $width $half_height  $half_width $half_height  $half_width $height  0 $height]
@@ -52,7 +41,7 @@ set inner_x [expr {$half_width - $margin}]
 set inner_y [expr {$half_height - $margin}]
 set core [list $margin $margin  [expr {$width - $margin}] $margin  [expr {$width - $margin}] $inner_y \
           $inner_x $inner_y  $inner_x [expr {$height - $margin}]  $margin [expr {$height - $margin}]]
-set core_area [l_core_area $half_width $half_height $margin]
+set core_area [expr {(2 * $half_width - 2 * $margin) * ($half_height - 2 * $margin) + ($half_width - 2 * $margin) * $half_height}]
 
 puts [format "L outline: cells %.1f um2, macros %.1f um2, bounding box %.3f x %.3f um, core %.1f um2, utilization %.1f %%" \
   $cell_area $macro_area $width $height $core_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]

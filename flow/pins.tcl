@@ -29,6 +29,13 @@ set clock_x [expr {$track_offset + $track_x * round(($notch_x - 4 - $track_offse
 place_pin -pin_name clk -layer M5 -location [list $clock_x [expr {$height - $pin_length / 2}]] \
   -pin_size [list 0.024 $pin_length]
 
+# NOTCH PINS
+# The router counts the notch as an obstruction of wide metal, and the kit wants 72 nm between
+# wide metal and any other, so a pin drawn up to the notch edge is a short and an end-of-line
+# fault. The notch pins stop that far inside the edge, and the abstract leaves the gap open
+# for the top's wire.
+set notch_spacing 0.072
+
 # The flush enters on the notch's vertical inner edge, in the gap between the two rows of
 # checkpoint macros, which the macro placement keeps at three quarters of the height.
 set flush [port_names rob_flush_*]
@@ -37,7 +44,7 @@ set pitch 0.288
 set first [expr {$gap_middle - $pitch * ([llength $flush] - 1) / 2}]
 foreach port $flush {
   set y [expr {$track_offset + $track_x * round(($first - $track_offset) / $track_x)}]
-  place_pin -pin_name $port -layer M4 -location [list [expr {$notch_x - $pin_length / 2}] $y] \
+  place_pin -pin_name $port -layer M4 -location [list [expr {$notch_x - $notch_spacing - $pin_length / 2}] $y] \
     -pin_size [list $pin_length 0.024]
   set first [expr {$first + $pitch}]
 }
@@ -47,7 +54,7 @@ foreach port $flush {
 set x [expr {$notch_x + 0.5}]
 foreach port [port_names rob_retire_*] {
   set x [expr {$track_offset + $track_x * round(($x - $track_offset) / $track_x)}]
-  place_pin -pin_name $port -layer M5 -location [list $x [expr {$notch_y - $pin_length / 2}]] \
+  place_pin -pin_name $port -layer M5 -location [list $x [expr {$notch_y - $notch_spacing - $pin_length / 2}]] \
     -pin_size [list 0.024 $pin_length]
   set x [expr {$x + $pitch}]
 }
