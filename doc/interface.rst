@@ -308,6 +308,12 @@ Flush during a parity recovery                      It must name a group older t
 Full flush during a restore or a parity recovery    The restore or recovery is dropped and the full flush is done.
 Retire during a parity recovery                     Allowed, and needed: the recovery ends once the retires leave the
                                                     failed group the oldest in flight.
+Retire while all 128 snapshot slots are live        A retire in cycle *r* frees a history slot for a group presented
+                                                    from cycle *r* + 5 on. It frees a snapshot slot only when it
+                                                    leaves a group with a snapshot the oldest in flight, and then for
+                                                    a group presented from cycle *r* + 6 on. A waiting group that
+                                                    nothing else holds is presented in that cycle, and ``dec_ready``,
+                                                    if low, rises two cycles before.
 Flush and full flush in the same cycle              The full flush is done and the flush is ignored.
 Two flushes                                         The port carries one a cycle; see flush during a restore.
 Wakeup in the rename cycle                          Wakeups up to cycle *m* − 2 are in ``iq_src_ready`` for a group in

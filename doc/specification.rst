@@ -152,10 +152,42 @@ new allocation reaches the scoreboard at *f* + 5, after the last squashed wakeup
 Checkpoints, restore and retire
 -------------------------------
 
-Snapshot slots are allocated in order. A group with a branch waits in the input stage when all 128 slots are live. Release follows
-checkpoint repair (Exception recovery mechanism for multi-path execution, section 3.2.1): slots go oldest first, and
-the oldest is held until the second oldest becomes the in-order state, that is, until its group is the oldest in
-flight. A flush releases the restored slot and every younger one.
+Snapshot slots are allocated in order, one at the edge at which a group that takes a snapshot enters R2. Release
+follows checkpoint repair (Exception recovery mechanism for multi-path execution, section 3.2.1): slots go oldest
+first, and the oldest is held until the second oldest becomes the in-order state, that is, until its group is the
+oldest in flight. A flush releases the restored slot and every younger one.
+
+The stall checks in R1 count from registers. The history check counts the groups that have entered R2 and whose
+retire has not been applied (*G*), and the slot check counts the live slots (*L*), both as they stand after the
+previous edge. A retire sampled at the reorder-buffer port at edge *r* is applied to the history buffer at edge
+*r* + 1, so *G* drops in cycle *r* + 2. The new head's entry is read at that edge, and the slots older than its slot
+are released at edge *r* + 2, so *L* drops in cycle *r* + 3. A head that entered R2 fewer than three edges before
+has no entry to read yet and releases nothing until it has one, which never happens while the window is full.
+
+The head group of the input stage enters R1 at edge *c* when R1 is empty or passes its group on at that edge, at
+least as many tags are staged as it has destinations, a credit is left for it beyond the groups in R1 and R2, and:
+
+* *G* + *h* < 128, where *h* is 1 when R1 holds a group (history check);
+* the group takes no snapshot, or *L* + *s* < 128, where *s* is 1 when R1 holds a group that takes a snapshot
+  (slot check).
+
+Otherwise it waits in the input stage. ``dec_ready`` is low in cycle *c* + 1 exactly when both entries of the input
+stage are full after edge *c*.
+
+While every group in flight holds a snapshot, the oldest live slot is the oldest group's own, and *L* equals *G*.
+After each retire *L* is then one above *G* for one cycle, in which a group without a snapshot can enter R1 while a
+group with one waits. With 128 groups in flight and a retire sampled at edge *r*, a waiting group moves as follows:
+
+=========  ====  ====  ========================================  ========================================
+Cycle      *G*   *L*   With a snapshot                           Without a snapshot
+=========  ====  ====  ========================================  ========================================
+*r* + 1    128   128   waits                                     waits (history check)
+*r* + 2    127   128   waits (slot check)                        enters R1, on ``iq_*`` in cycle *r* + 5
+*r* + 3    127   127   enters R1, on ``iq_*`` in cycle *r* + 6
+=========  ====  ====  ========================================  ========================================
+
+The limits run of the testbench predicts ``dec_ready`` and ``iq_valid`` from these rules in every cycle while it fills
+the window, offers groups with and without a branch against it and retires one group at a time.
 
 A flush reads the four banks at the named slot in parallel. The restore checks parity, writes the snapshot's map into
 the speculative map, frees the squashed groups' tags by their stamps, and checks the snapshot's free vector against the

@@ -171,6 +171,8 @@ package prn_model_pkg;
     int         inject_bank;
     bit         inject_free;
     bit         inject_history;
+    longint     renamed_at;       // edge at which it entered R2, in the stall prediction
+    bit         takes_slot;
 
     function int src_reg(int k);
       int op = k / 4;
@@ -309,6 +311,28 @@ package prn_model_pkg;
     int       allowance = 0;
     int       allowance_ceiling = 0;
     int       allowance_used = 0;
+
+    // STALL PREDICTION
+    // The input stage, R1, R2 and the output register, with the counts that the history and slot
+    // checks see, cycle by cycle. It holds without flushes, THROTTLE or a change of SNAPSHOT_ALL,
+    // so a test turns it on in an empty window.
+    bit       timing_asked = 0;
+    bit       timing_on = 0;
+    prn_group stage_groups[$];
+    prn_group r1_group;
+    bit       r1_slot = 0;
+    prn_group r2_group;
+    prn_group out_group;
+    prn_group counted_groups[$];     // groups that the history check counts
+    prn_group slot_groups[$];        // groups whose slot is live, oldest first
+    bit       retire_port = 0;
+    bit       ready_expected = 1;
+    longint   returned_lag = 0;      // credit returns sampled two edges ago or earlier
+    longint   returned_seen = 0;
+    longint   timed_cycles = 0;
+    longint   ready_low_cycles = 0;
+    longint   slot_holds = 0;        // a group with a snapshot held by the slot check alone
+    longint   full_entries = 0;      // a group without one entering R1 with every slot taken
 
     // calm: nothing but the pipeline itself may delay a group
     longint   last_noncalm = 0;
@@ -494,6 +518,8 @@ package prn_model_pkg;
       recovering = 0;
       allowance = 0;
       allowance_used = 0;
+      returned_lag = 0;
+      returned_seen = 0;
       last_noncalm = cycle;
       last_res_bad = cycle;
       st_consistency.set(t_now, 0);
@@ -571,6 +597,9 @@ package prn_model_pkg;
         else pass("reset_first_cycle");
       end
       if (s.rst_n !== 1'b1) begin
+        if (timing_on || timing_asked) fail("stimulus", "a core reset while the stall prediction is on");
+        timing_on = 0;
+        timing_asked = 0;
         core_reset();
         rst_prev = 0;
         return;
@@ -589,12 +618,17 @@ package prn_model_pkg;
       if (cycle == squash_at) squash_pending();
 
       // INPUTS OF THIS CYCLE
+      returned_lag = returned_seen;
+      returned_seen = returned;
       if (s.iq_credit_return === 1'b1) returned++;
       wakeups(s);
       if (s.rob_retire_valid === 1'b1) retire(s);
       if (s.rob_flush_all === 1'b1) flush_all();
       else if (s.rob_flush_valid === 1'b1) flush(int'(s.rob_flush_group), int'(s.rob_flush_ckpt));
-      if (s.dec_valid === 1'b1 && s.dec_ready === 1'b1) take(s);
+      if (s.dec_valid === 1'b1 && s.dec_ready === 1'b1) begin
+        take(s);
+        timing_step(s, xfer[xfer.size()-1]);
+      end else timing_step(s, null);
       if (recovering && rec_ready < 0 && cycle > rec_flush && s.dec_valid === 1'b1 && s.dec_ready === 1'b1) begin
         rec_takes++;
         if (rec_takes > HOLD_TAKES)
@@ -1012,6 +1046,126 @@ package prn_model_pkg;
       pass("recovery");
     endfunction
 
+    // STALL PREDICTION
+    function void predict_stalls(bit on);
+      timing_asked = on;
+      if (!on) timing_on = 0;
+    endfunction
+
+    function void timing_start();
+      timing_asked = 0;
+      if (xfer.size() != 0 || inflight.size() != 0 || live.size() != 0 || cycle - last_flush < 14 || recovering) begin
+        fail("stimulus", "the stall prediction starts with groups in flight or a flush under way");
+        return;
+      end
+      stage_groups.delete();
+      counted_groups.delete();
+      slot_groups.delete();
+      r1_group = null;
+      r2_group = null;
+      out_group = null;
+      retire_port = 0;
+      ready_expected = 1;
+      timing_on = 1;
+    endfunction
+
+    function int pending_dsts();
+      int n = 0;
+      foreach (xfer[i]) n += xfer[i].dst_count();
+      return n;
+    endfunction
+
+    // The state going in is that of cycle c, as the registers hold it after edge c - 1; the state
+    // going out is that of cycle c + 1.
+    function void timing_step(prn_sample_t s, prn_group taken);
+      bit       snapshot_all;
+      bit       r1_valid;
+      bit       r2_valid;
+      bit       head_slot;
+      bit       history_ok;
+      bit       slot_ok;
+      bit       credit_ok;
+      bit       advance;
+      int       slots_seen;
+      longint   credits;
+      prn_group head;
+      prn_group oldest;
+
+      if (timing_asked) timing_start();
+      if (!timing_on) return;
+      if (s.rob_flush_valid === 1'b1 || s.rob_flush_all === 1'b1 || !control_bit_certain(0, 0) ||
+          !(control_bit_certain(1, 0) || control_bit_certain(1, 1))) begin
+        fail("stimulus", "a flush, THROTTLE or a change of SNAPSHOT_ALL while the stall prediction is on");
+        timing_on = 0;
+        return;
+      end
+      snapshot_all = control_bit_certain(1, 1);
+
+      // outputs of this cycle
+      if (s.dec_ready !== ready_expected)
+        fail("ready_timing", $sformatf("dec_ready is %b, expected %0d with %0d groups in the input stage",
+                                       s.dec_ready, ready_expected, stage_groups.size()));
+      else pass("ready_timing");
+      if (s.iq_valid !== (out_group != null))
+        fail("present_timing", $sformatf("iq_valid is %b, expected %0d", s.iq_valid, out_group != null));
+      else if (out_group != null && (last_present != cycle || last_group != out_group))
+        fail("present_timing", "the group on iq_* is not the one that left R2");
+      else pass("present_timing");
+      timed_cycles++;
+      if (s.dec_ready !== 1'b1) ready_low_cycles++;
+
+      // checks of the input stage's head group
+      r1_valid = r1_group != null;
+      r2_valid = r2_group != null;
+      head = stage_groups.size() > 0 ? stage_groups[0] : null;
+      head_slot = head != null && (head.snap_request() || snapshot_all);
+      if (head != null && head.dst_count() > 0 && free_settled() - pending_dsts() < 8) begin
+        fail("stimulus", "a group with destinations is offered with few tags while the stall prediction is on");
+        timing_on = 0;
+        return;
+      end
+      credits = IQ_CREDITS - presented + returned_lag;
+      slots_seen = slot_groups.size() + ((r1_valid && r1_slot) ? 1 : 0);
+      history_ok = counted_groups.size() + (r1_valid ? 1 : 0) < 128;
+      slot_ok = !head_slot || slots_seen < 128;
+      credit_ok = credits > (r1_valid ? 1 : 0) + (r2_valid ? 1 : 0);
+      advance = head != null && history_ok && slot_ok && credit_ok;
+      if (head != null && history_ok && credit_ok) begin
+        if (!slot_ok) slot_holds++;
+        else if (!head_slot && slots_seen >= 128) full_entries++;
+      end
+
+      // Slots older than the history head's are released once its entry has been written and
+      // read back, which takes three edges from its rename.
+      if (counted_groups.size() > 0) begin
+        oldest = counted_groups[0];
+        if (oldest.takes_slot && oldest.renamed_at <= cycle - 3)
+          while (slot_groups.size() > 0 && slot_groups[0] != oldest) void'(slot_groups.pop_front());
+      end
+
+      // edge c
+      if (retire_port) begin
+        if (counted_groups.size() == 0) fail("stimulus", "a retire with no group counted in the history buffer");
+        else void'(counted_groups.pop_front());
+      end
+      if (r1_valid) begin
+        r1_group.renamed_at = cycle;
+        r1_group.takes_slot = r1_slot;
+        counted_groups.push_back(r1_group);
+        if (r1_slot) slot_groups.push_back(r1_group);
+      end
+      out_group = r2_group;
+      r2_group = r1_group;
+      r1_group = null;
+      if (advance) begin
+        r1_group = stage_groups.pop_front();
+        r1_slot = head_slot;
+      end
+      if (taken != null) stage_groups.push_back(taken);
+      ready_expected = stage_groups.size() < 2;
+      retire_port = s.rob_retire_valid === 1'b1;
+    endfunction
+
     // SQUASH OF GROUPS NOT YET PRESENTED
 
     function void squash_pending();
@@ -1422,6 +1576,9 @@ package prn_model_pkg;
                max_inflight, max_live, min_free, restores_measured, cfg_reads, cfg_writes);
       $display("SUMMARY presented_after_flush=%0d recoveries=%0d recoveries_dropped=%0d recoveries_dropped_unchecked=%0d",
                wp_groups, recovery_log.size(), recoveries_dropped, recoveries_unchecked);
+      if (timed_cycles > 0)
+        $display("SUMMARY stall_prediction cycles=%0d ready_low=%0d slot_holds=%0d entries_with_every_slot_taken=%0d",
+                 timed_cycles, ready_low_cycles, slot_holds, full_entries);
       foreach (latency_hist[k]) line = {line, $sformatf(" %0d:%0d", k, latency_hist[k])};
       $display("SUMMARY edges_from_take_to_present%s", line);
       line = "";

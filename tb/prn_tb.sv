@@ -1436,8 +1436,9 @@ module prn_tb;
     else model.pass("tag_stall");
     dec_script.delete();
 
-    // 128 groups in flight and 128 live snapshots
+    // 128 groups in flight and 128 live snapshots, with dec_ready and iq_valid predicted every cycle
     reset_window();
+    model.predict_stalls(1);
     retire_mode = 0;
     send(plain_group(1, 1));
     send(plain_group(1, 0));
@@ -1469,8 +1470,24 @@ module prn_tb;
     tick(30);
     if (model.groups_presented != count_then + 2) model.fail("snapshot_stall", "rename did not resume after two retires");
     else model.pass("snapshot_stall");
+
+    // Decode offers groups back to back while the window stays full, and the oldest group retires
+    // one at a time after gaps of zero to five cycles. One group in 144 has no branch and leaves
+    // the window 16 retires before the next one comes, so that in between every group in flight
+    // holds a snapshot and each branch group waits a cycle for the late release.
+    for (int i = 0; i < 400; i++) dec_script.push_back(plain_group(1 + i % 8, i % 144 != 143));
+    for (int n = 0; (dec_script.size() > 0 || model.pending_count() > 0) && n < 600; n++) begin
+      retire_one();
+      tick(rng.range(0, 5));
+    end
+    $display("INFO cycle %0d: %0d cycles predicted, dec_ready low in %0d, %0d holds by the slot check alone, %0d entries with every slot live",
+             cycle, model.timed_cycles, model.ready_low_cycles, model.slot_holds, model.full_entries);
+    if (dec_script.size() > 0 || model.ready_low_cycles == 0 || model.slot_holds == 0 || model.full_entries == 0)
+      model.fail("window_cases", "the full window did not fill the input stage, hold a group by the slot check alone and let one without a snapshot in");
+    else model.pass("window_cases");
     dec_script.delete();
     drain_all();
+    model.predict_stalls(0);
 
     // credits
     reset_window();
