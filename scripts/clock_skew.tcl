@@ -25,8 +25,6 @@ read_def $::env(DEF)
 set clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 set routed [expr {[[[$block findBTerm clk] getNet] getWire] ne "NULL"}]
 if {$routed} {
@@ -41,7 +39,19 @@ if {$routed} {
   close $rc
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+
+  # Extraction annotates one corner alone, and the other then times the clock's wires as if
+  # they had no resistance (about 75 ps early at SS). Written out and read back, the same SPEF
+  # serves both corners, as the kit's one set of rules does in sign-off.
+  close [file tempfile spef .spef]
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  file delete $spef
 } else {
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 
