@@ -115,19 +115,20 @@ clock-skew-fails:
 	grep -E "^[1-9][0-9]* port registers? outside the bound" $(BUILD)/clock_skew_bad.txt
 
 # SIGN-OFF
-# Rebuilds every stage to GDS and runs the whole sign-off, then the project's own checks on the
-# routed netlist, each with its run on a bad input, and writes the hand-off views. A miss in one
+# Rebuilds every stage to GDS and runs the project's own checks, then the whole sign-off, which
+# plants each bad input of [[fault]] in a copy of the project and its build, so those checks run
+# first. The views take sign-off's parasitics from a timing run of their own. A miss in one check
 # does not stop the others.
 FINAL_V    := $(RESULTS)/6_final.v
-OWN_CHECKS := equivalence check-floorplan check-floorplan-fails clock-skew clock-skew-fails scan-shift scan-shift-fails \
-  reset-known reset-known-fails instance-count instance-count-fails views views-fails
+OWN_CHECKS := equivalence check-floorplan clock-skew scan-shift reset-known instance-count views abstract-check
 
-signoff: $(FINAL_GDS)
-	taskset -c $(CPUS) signoff run signoff/prn.toml -j 4; verdict=$$?; \
+signoff: $(FINAL_GDS) $(PLACED_DEF)
 	passed=0; failed=0; for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FINAL_V) KNOWN_NETLIST=$(FINAL_V); then \
 	    passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "own check $$check failed"; fi; \
-	done; echo "own checks: $$passed passed, $$failed failed"; [ $$verdict -eq 0 ] && [ $$failed -eq 0 ]
+	done; echo "own checks: $$passed passed, $$failed failed"; \
+	taskset -c $(CPUS) signoff run signoff/prn.toml -j 4; verdict=$$?; \
+	echo "own checks: $$passed passed, $$failed failed"; [ $$verdict -eq 0 ] && [ $$failed -eq 0 ]
 
 # Timing, limits and the tree alone, between layouts.
 signoff-slack: $(FINAL_GDS)
@@ -297,7 +298,7 @@ scan-shift: $(CELL_MODELS)
 	grep -E "^chain|scan flops" $(SCAN_DIR)/trace.log
 	printf '%s\n' $(SCAN_NETLIST) $(CELL_MODELS) > $(SCAN_DIR)/netlist.f
 	$(call SIMULATE,$(SCAN_DIR)/netlist.f,$(NETLIST_MODELS) tb/prn_scan_shift_tb.sv,prn_scan_shift_tb,$(SCAN_DIR)/cache,$$(cat $(SCAN_DIR)/chains.f)) \
-	  > $(SCAN_DIR)/shift.log 2>&1 || { grep -E -A1 "^(ERROR|SCAN)" $(SCAN_DIR)/shift.log | head -20; exit 1; }
+	  > $(SCAN_DIR)/shift.log 2>&1 || { grep -E -A1 "^ERROR" $(SCAN_DIR)/shift.log | head -10; grep -E "^SCAN" $(SCAN_DIR)/shift.log; exit 1; }
 	grep -E "^SCAN PASS" $(SCAN_DIR)/shift.log
 
 # The check must fail on a netlist with one chain link cut, which the trace finds, and on one
@@ -427,3 +428,52 @@ views-fails: $(VIEW_FILES)
 	! tclsh scripts/check_views.tcl $(BUILD)/views_bad > $(BUILD)/views_bad/check.txt 2>&1
 	grep "^FAULT" $(BUILD)/views_bad/check.txt
 	grep -E "^3 faults in the views" $(BUILD)/views_bad/check.txt
+
+# ABSTRACT IN A TEST TOP
+# The abstract is checked against the routed block's L, then placed in a test top with the
+# neighbour in the notch, which leaves a routing channel of ABSTRACT_CHANNEL um in front of the
+# reorder buffer's pins. Every signal pin gets a net to a pin of the top, both supplies get
+# straps on Pad, and the router must end with no violation and no open net.
+KIT_LEF          := $(FLOW_HOME)/platforms/asap7/lef
+KIT_TRACKS       := $(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
+ABSTRACT_LEF     ?= $(VIEWS)/prn_top.lef
+ABSTRACT_DEF     ?= $(FINAL_DEF)
+ABSTRACT_DIR     ?= $(BUILD)/abstract
+ABSTRACT_CHANNEL ?= 2.88
+ABSTRACT_TIMEOUT ?= 600
+
+.PHONY: abstract-check abstract-check-fails
+
+abstract-check: $(ABSTRACT_LEF)
+	rm -rf $(ABSTRACT_DIR)
+	mkdir -p $(ABSTRACT_DIR)
+	tclsh scripts/check_abstract.tcl $(ABSTRACT_LEF) $(ABSTRACT_DEF) $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_TRACKS) \
+	  > $(ABSTRACT_DIR)/check.txt 2>&1; shapes=$$?; cat $(ABSTRACT_DIR)/check.txt; \
+	ABSTRACT=$(ABSTRACT_LEF) WORK=$(ABSTRACT_DIR) CHANNEL=$(ABSTRACT_CHANNEL) TRACKS=$(KIT_TRACKS) \
+	  TECH_LEF=$(KIT_LEF)/asap7_tech_1x_201209.lef SC_LEF=$(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+	  PLACE_SITE=asap7sc7p5t timeout $(ABSTRACT_TIMEOUT) $(call ROUTER,flow/abstract_top.tcl) \
+	  > $(ABSTRACT_DIR)/top.log 2>&1; top=$$?; \
+	grep -E "^(FAULT|abstract top|block at|[0-9]+ faults)" $(ABSTRACT_DIR)/top.log; \
+	[ $$top -ne 124 ] || echo "FAULT the test top ran past $(ABSTRACT_TIMEOUT) s"; \
+	grep -q -E "^(abstract top routed clean|[0-9]+ faults in the abstract top)" $(ABSTRACT_DIR)/top.log \
+	  || { echo "FAULT the test top did not finish"; tail -20 $(ABSTRACT_DIR)/top.log; }; \
+	[ $$shapes -eq 0 ] && [ $$top -eq 0 ]
+
+# The check must fail on a copy of the abstract with a flush pin moved into the L, the slot in
+# front of a retire pin closed and the notch obstructed again, and name each fault. The test top
+# on that copy must leave the flush pin open.
+ABSTRACT_BAD := $(BUILD)/abstract_bad
+
+abstract-check-fails: $(ABSTRACT_LEF)
+	rm -rf $(ABSTRACT_BAD)
+	mkdir -p $(ABSTRACT_BAD)
+	tclsh tests/cases/abstract_break.tcl $(ABSTRACT_LEF) $(ABSTRACT_BAD)/prn_top.lef
+	! $(MAKE) --no-print-directory abstract-check ABSTRACT_LEF=$(ABSTRACT_BAD)/prn_top.lef \
+	  ABSTRACT_DIR=$(ABSTRACT_BAD)/check > $(ABSTRACT_BAD)/check.log 2>&1
+	grep -E "^FAULT pin rob_flush_valid is not on the notch vertical edge" $(ABSTRACT_BAD)/check/check.txt
+	grep -E "^FAULT M4 leaves [0-9.]+ um2 of the L open outside the pin slots" $(ABSTRACT_BAD)/check/check.txt
+	grep -E "^FAULT pin rob_retire_valid is set back [0-9.]+ um .* obstructions on M5 cover [0-9.]+ um2 of its slot" \
+	  $(ABSTRACT_BAD)/check/check.txt
+	grep -E "^FAULT obstructions on M4 cover [0-9.]+ um2 of the notch" $(ABSTRACT_BAD)/check/check.txt
+	grep -E "^FAULT (net rob_flush_valid |router violation .* net:rob_flush_valid$$)" $(ABSTRACT_BAD)/check/top.log
+	grep -E "^[1-9][0-9]* faults in the abstract$$" $(ABSTRACT_BAD)/check/check.txt

@@ -75,6 +75,61 @@ foreach line [lrange $lines $start+1 $end-1] {
     error "obstruction line not read: $line"
   }
 }
+
+# SIGNAL LAYERS CLOSED
+# The grown shapes leave a third or more of the L open on some signal layers, and a top's
+# router takes those gaps and breaks spacing beside the pins. M1 to M7 are closed over the
+# whole L instead, so that the pins are reached from outside the block only.
+set box [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $dbu} }]
+set legs [cut_rect $box $notch]
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+  if {$layer ni $layers} { lappend layers $layer }
+  dict set shapes $layer $legs
+}
+
+# SLOTS IN FRONT OF THE NOTCH PINS
+# The notch pins stop one wide-metal spacing short of the notch edge, so the closed layers would
+# cover the last stretch of each pin's approach. A slot is cut from every such pin to the edge,
+# on the pin's layer. The router takes the slot walls as wide metal, which must stand 0.072 um
+# from the top's wire on the pin, and the margin is two track pitches, 0.024 um more than that.
+# Wider slots failed in the test top: the router carried each slot side down across the leg and
+# flagged south pins that lay 0.024 or 0.048 um beside that line.
+set slot_margin 0.096
+set slots 0
+lassign $notch notch_x1 notch_y1 notch_x2 notch_y2
+lassign $box west south east north
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} continue
+  foreach bpin [$bterm getBPins] {
+    foreach pin_box [$bpin getBoxes] {
+      set layer [[$pin_box getTechLayer] getName]
+      lassign [lmap value [list [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]] {
+        expr {double($value) / $dbu}
+      }] x1 y1 x2 y2
+      set to_edge [expr {min($x1 - $west, $east - $x2, $y1 - $south, $north - $y2)}]
+      set slot {}
+      if {$y1 >= $notch_y1 && $y2 <= $notch_y2} {
+        if {$x2 <= $notch_x1 && $notch_x1 - $x2 < $to_edge} {
+          set slot [list $x2 [expr {$y1 - $slot_margin}] $notch_x1 [expr {$y2 + $slot_margin}]]
+        } elseif {$x1 >= $notch_x2 && $x1 - $notch_x2 < $to_edge} {
+          set slot [list $notch_x2 [expr {$y1 - $slot_margin}] $x1 [expr {$y2 + $slot_margin}]]
+        }
+      } elseif {$x1 >= $notch_x1 && $x2 <= $notch_x2} {
+        if {$y2 <= $notch_y1 && $notch_y1 - $y2 < $to_edge} {
+          set slot [list [expr {$x1 - $slot_margin}] $y2 [expr {$x2 + $slot_margin}] $notch_y1]
+        } elseif {$y1 >= $notch_y2 && $y1 - $notch_y2 < $to_edge} {
+          set slot [list [expr {$x1 - $slot_margin}] $notch_y2 [expr {$x2 + $slot_margin}] $y1]
+        }
+      }
+      if {$slot eq "" || ![dict exists $shapes $layer]} continue
+      lassign [lmap value $slot { expr {round($value * $dbu)} }] slot_x1 slot_y1 slot_x2 slot_y2
+      if {$slot_x1 >= $slot_x2 || $slot_y1 >= $slot_y2} continue
+      dict set shapes $layer [concat {*}[lmap rect [dict get $shapes $layer] { cut_rect $rect $slot }]]
+      incr slots
+    }
+  }
+}
+
 set obstructions {}
 foreach layer $layers {
   if {![dict exists $shapes $layer]} continue
@@ -86,4 +141,5 @@ foreach layer $layers {
 set file [open $::env(LEF) w]
 puts -nonewline $file [join [concat [lrange $lines 0 $start] $obstructions [lrange $lines $end end]] "\n"]
 close $file
-puts [format "notch %.3f %.3f %.3f %.3f cut out of the obstructions on %d layers" {*}$notch [llength $layers]]
+puts [format "notch %.3f %.3f %.3f %.3f cut out of the obstructions on %d layers, M1 to M7 closed over the L, %d slots to notch pins" \
+  {*}$notch [llength $layers] $slots]
