@@ -124,7 +124,7 @@ OWN_CHECKS := equivalence check-floorplan clock-skew scan-shift reset-known inst
 
 signoff: $(FINAL_GDS) $(PLACED_DEF)
 	passed=0; failed=0; for check in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FINAL_V) KNOWN_NETLIST=$(FINAL_V); then \
+	  if $(MAKE) --no-print-directory -j 4 $$check SCAN_NETLIST=$(FINAL_V) KNOWN_NETLIST=$(FINAL_V); then \
 	    passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "own check $$check failed"; fi; \
 	done; echo "own checks: $$passed passed, $$failed failed"; \
 	taskset -c $(CPUS) signoff run signoff/prn.toml -j 4; verdict=$$?; \
@@ -366,13 +366,24 @@ instance-count-fails:
 	grep -E "^SLVT share .* MISS$$" $(BUILD)/instance_count_bad.txt
 
 # HAND-OFF VIEWS
-# The routed block as the core's top takes it. The GDS, the netlist and the parasitics are the
-# final stage's own, and its GDS is the last file that it writes. Each timing model comes from a
-# session with one corner loaded, in mode func.
-VIEWS      := $(BUILD)/views
-FINAL_ODB  := $(RESULTS)/6_final.odb
-FINAL_SPEF := $(RESULTS)/6_final.spef
-VIEW_FILES := $(addprefix $(VIEWS)/prn_top,.gds .v .lef .spef _ss.lib _tt.lib _ff.lib _func.sdc _shift.sdc)
+# The routed block as the core's top takes it, with sign-off's own parasitics from a timing run of
+# sign-off on this database. The views are refused when that run's report is of another database.
+VIEWS       ?= $(BUILD)/views
+VIEWS_BAD   ?= $(VIEWS)_bad
+SIGNOFF_OUT ?= build/signoff-views
+FINAL_ODB   := $(RESULTS)/6_final.odb
+VIEW_MODES   := func shift
+VIEW_CORNERS := ss tt ff
+MODELS      := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),prn_top_$(mode)_$(corner).lib))
+VIEW_FILES  := $(addprefix $(VIEWS)/,prn_top.gds prn_top.v prn_top.lef $(VIEW_CORNERS:%=prn_top_%.spef) $(MODELS) \
+  $(VIEW_MODES:%=prn_top_%.sdc))
+
+# Sign-off's outputs: its report, and one extraction for each corner.
+CORNER_ss      := SS
+CORNER_tt      := TT
+CORNER_ff      := FF
+SIGNOFF_REPORT := $(SIGNOFF_OUT)/report.json
+SIGNOFF_SPEFS  := $(foreach corner,$(VIEW_CORNERS),$(SIGNOFF_OUT)/parasitics/$(CORNER_$(corner)).spef)
 
 # The kit's Liberty files of one corner, in the three Vt flavours. The register file has a typical
 # view only, which stands in at every corner.
@@ -380,16 +391,29 @@ corner_libs = $(foreach vt,LVT RVT SLVT,$(foreach file,AO_$(vt)_$(1)_nldm_211120
   INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
   SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib,$(NLDM)/asap7sc7p5t_$(file))) \
   $(NLDM)/fakeregfile_128x64.lib
-CORNER_ss := SS
-CORNER_tt := TT
-CORNER_ff := FF
+
+# Sign-off's report lists each file that it read with its checksum.
+signed_off = grep -qF "\"$(1)\": \"$$(sha256sum $(1) | cut -c1-64)\"" $(SIGNOFF_REPORT) \
+  || { echo "Error: $(SIGNOFF_REPORT) is not of $(1); run sign-off on this database first" >&2; exit 1; }
+
+# The models and the hand-off SDC come from OpenROAD, the timer of sign-off. Given sign-off's
+# parasitics, libraries and constraints, the router's own timer read 11 ps less setup slack at SS.
+TIMER = QT_QPA_PLATFORM=offscreen $(PIN) openroad -exit -no_init -threads $(THREADS)
+view_mode   = $(word 1,$(subst _, ,$*))
+view_corner = $(CORNER_$(word 2,$(subst _, ,$*)))
 
 .PHONY: views views-fails
 
 views: $(VIEW_FILES)
-	tclsh scripts/check_views.tcl $(VIEWS)
+	tclsh scripts/check_views.tcl $(VIEWS) $(SIGNOFF_REPORT)
 
-$(addprefix $(VIEWS)/prn_top.,gds v spef): $(VIEWS)/prn_top.%: $(FINAL_GDS)
+$(SIGNOFF_REPORT): $(FINAL_GDS)
+	taskset -c $(CPUS) signoff run signoff/prn.toml -j 4 --only parasitics,slack --out $(SIGNOFF_OUT)
+
+$(SIGNOFF_SPEFS): $(SIGNOFF_REPORT)
+
+$(VIEWS)/prn_top.gds $(VIEWS)/prn_top.v: $(VIEWS)/prn_top.%: $(SIGNOFF_REPORT)
+	$(call signed_off,$(FINAL_DEF))
 	mkdir -p $(VIEWS)
 	cp $(RESULTS)/6_final.$* $@
 
@@ -399,35 +423,50 @@ $(VIEWS)/prn_top.lef: $(FINAL_GDS) flow/views_abstract.tcl
 	  || { tail -20 $(VIEWS)/logs/abstract.log; exit 1; }
 	mv $@.part $@
 
-$(addprefix $(VIEWS)/prn_top_,ss.lib tt.lib ff.lib): $(VIEWS)/prn_top_%.lib: $(FINAL_GDS) $(FUNC_SDC) \
-  flow/views_timing.tcl
+# The parasitics that sign-off timed, one file for each corner.
+$(VIEWS)/prn_top_%.spef: $(SIGNOFF_SPEFS) $(SIGNOFF_REPORT)
+	$(call signed_off,$(FINAL_DEF))
+	mkdir -p $(VIEWS)
+	cp $(SIGNOFF_OUT)/parasitics/$(CORNER_$*).spef $@
+
+# One timing model for each mode and corner, each from a session of its own.
+$(MODELS:%=$(VIEWS)/%): $(VIEWS)/prn_top_%.lib: $(SIGNOFF_SPEFS) $(SIGNOFF_REPORT) constraints/prn_func.sdc \
+  constraints/prn_shift.sdc flow/views_timing.tcl
+	$(call signed_off,$(FINAL_DEF))
 	mkdir -p $(VIEWS)/logs
-	LIB_FILES="$(call corner_libs,$(CORNER_$*))" ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) SDC=$(FUNC_SDC) \
-	  MODEL_SDC=$(VIEWS)/logs/model_$*.sdc CORNER=$* LIBERTY=$@.part REPORT=$(VIEWS)/logs/ports_$*.rpt \
-	  $(call ROUTER,flow/views_timing.tcl) > $(VIEWS)/logs/timing_$*.log 2>&1 \
+	LIB_FILES="$(call corner_libs,$(view_corner))" DEF=$(FINAL_DEF) SPEF=$(SIGNOFF_OUT)/parasitics/$(view_corner).spef \
+	  SDC=constraints/prn_$(view_mode).sdc MODE=$(view_mode) CORNER=$(view_corner) WORK=$(VIEWS)/logs/$* \
+	  LIBERTY=$@.part REPORT=$(VIEWS)/logs/ports_$*.rpt \
+	  $(TIMER) flow/views_timing.tcl > $(VIEWS)/logs/timing_$*.log 2>&1 \
 	  || { tail -20 $(VIEWS)/logs/timing_$*.log; exit 1; }
 	! grep -E "$(LAYOUT_LOG_FAULTS)" $(VIEWS)/logs/timing_$*.log
 	mv $@.part $@
 
 # Each mode's constraints as the top reads them, with the port budgets' reference pins taken on
 # the routed block at the slow corner.
-$(addprefix $(VIEWS)/prn_top_,func.sdc shift.sdc): $(VIEWS)/prn_top_%.sdc: constraints/prn_%.sdc $(FINAL_GDS) \
-  flow/views_sdc.tcl
+$(VIEW_MODES:%=$(VIEWS)/prn_top_%.sdc): $(VIEWS)/prn_top_%.sdc: constraints/prn_%.sdc $(SIGNOFF_SPEFS) \
+  $(SIGNOFF_REPORT) flow/views_sdc.tcl
+	$(call signed_off,$(FINAL_DEF))
 	mkdir -p $(VIEWS)/logs
-	LIB_FILES="$(call corner_libs,SS)" ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) SDC=$< HANDOFF_SDC=$@.part \
-	  $(call ROUTER,flow/views_sdc.tcl) > $(VIEWS)/logs/sdc_$*.log 2>&1 \
+	LIB_FILES="$(call corner_libs,SS)" DEF=$(FINAL_DEF) SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef SDC=$< \
+	  WORK=$(VIEWS)/logs/sdc_$* HANDOFF_SDC=$@.part $(TIMER) flow/views_sdc.tcl > $(VIEWS)/logs/sdc_$*.log 2>&1 \
 	  || { tail -20 $(VIEWS)/logs/sdc_$*.log; exit 1; }
 	! grep -E "$(LAYOUT_LOG_FAULTS)" $(VIEWS)/logs/sdc_$*.log
 	mv $@.part $@
 
-# The check must fail on views whose slow model lacks a port and one pin's arcs, and whose
-# abstract is empty, and find all three faults.
+# The check must fail on views whose slow functional model lacks a port and one pin's arcs, whose
+# fast shift model states a setup slack that sign-off did not find, and whose abstract is empty,
+# and it must name all four faults.
 views-fails: $(VIEW_FILES)
-	rm -rf $(BUILD)/views_bad
-	tclsh tests/cases/views_break.tcl $(VIEWS) $(BUILD)/views_bad
-	! tclsh scripts/check_views.tcl $(BUILD)/views_bad > $(BUILD)/views_bad/check.txt 2>&1
-	grep "^FAULT" $(BUILD)/views_bad/check.txt
-	grep -E "^3 faults in the views" $(BUILD)/views_bad/check.txt
+	rm -rf $(VIEWS_BAD)
+	tclsh tests/cases/views_break.tcl $(VIEWS) $(VIEWS_BAD)
+	! tclsh scripts/check_views.tcl $(VIEWS_BAD) $(SIGNOFF_REPORT) > $(VIEWS_BAD)/check.txt 2>&1
+	grep "^FAULT" $(VIEWS_BAD)/check.txt
+	grep -q "^FAULT prn_top_func_ss.lib has no pin wk_valid\[3\]$$" $(VIEWS_BAD)/check.txt
+	grep -q "^FAULT prn_top_func_ss.lib has no timing arc on data pin rob_flush_valid$$" $(VIEWS_BAD)/check.txt
+	grep -q "^FAULT prn_top_shift_ff.lib states setup slack .* sign-off found" $(VIEWS_BAD)/check.txt
+	grep -q "^FAULT prn_top.lef is empty$$" $(VIEWS_BAD)/check.txt
+	grep -E "^4 faults in the views$$" $(VIEWS_BAD)/check.txt
 
 # ABSTRACT IN A TEST TOP
 # The abstract is checked against the routed block's L, then placed in a test top with the

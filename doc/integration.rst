@@ -3,62 +3,215 @@ Libourne-PRN integration notes
 
 ``prn`` is the predicate and FFR renamer of one core, hardened as a single block with top module ``prn_top``. It
 is an L-shaped macro of 136.836 x 162.540 um whose north-east quarter belongs to the vector-register renamer. What is
-seen at the ports is specified in the interface note, *Libourne-PRN interface*, and the port budgets are derived in
-the specification, *Libourne-PRN specification* (section Timing budgets). These notes repeat only the figures that
-the top works to.
+seen at the ports and registers is specified in the interface note, *Libourne-PRN interface*, and the port budgets
+are derived in the specification, *Libourne-PRN specification* (section Timing budgets). These notes repeat only the
+figures that the top works to.
 
-Unless a row names another source, figures come from ``make views`` on the routed database of run signoff-3
-(commit 4c5ecae, whose layout equals that of run signoff-2), and the file named in each table.
+Unless a row names another source, figures come from ``make views`` on the routed database of run signoff-4 and from
+that run's sign-off report (``build/signoff/prn/report.json``), and the file named in each table.
 
 Views
 -----
 
-``make views`` writes the views into ``$(BUILD)/views`` (``build/prn/views`` by default) and then checks that each is
-present and not empty, that each timing model has cell ``prn_top`` with a pin for every port of the netlist and an arc
-on every ``dec_``, ``iq_``, ``wk_`` and ``rob_`` pin, and that the abstract has every port. ``make views-fails`` runs
-the same check on a damaged copy and must see it fail. Session logs and the port reports stay in ``logs/``.
+``make views`` writes the views into ``$(BUILD)/views`` (``build/prn/views`` by default, or ``VIEWS``) once sign-off
+has run on the routed database. It reads the database and sign-off's own parasitics, and stops with an error when
+sign-off's report lists the final DEF or GDS with another checksum, so the views always describe the layout that
+sign-off judged.
 
-=====================  ===============================================================================
-File                   Contents
-=====================  ===============================================================================
-``prn_top.gds``        the final merged GDS, top cell ``prn_top``, boundary as an L on layer 235/0
-``prn_top.v``          the routed netlist, flat, without supply connections and without fill, tap and
-                       decap cells. It matches the SPEF and serves flat timing and gate-level simulation
-``prn_top.lef``        the abstract with pins, supply pins and obstructions, described under Floorplan
-``prn_top.spef``       the router's extraction of the final database. The kit's extraction rules hold one
-                       model, so this file serves SS, TT and FF alike
-``prn_top_ss.lib``     timing model at SS (0.63 V, 100 C), mode ``func``
-``prn_top_tt.lib``     timing model at TT, mode ``func``
-``prn_top_ff.lib``     timing model at FF, mode ``func``
-``prn_top_func.sdc``   constraints of mode ``func``
-``prn_top_shift.sdc``  constraints of mode ``shift``
-=====================  ===============================================================================
+The views are then checked. Each must be present and not empty. Each timing model must have cell ``prn_top`` with a
+pin for every port of the netlist, an arc on every ``dec_``, ``iq_``, ``wk_``, ``rob_``, ``scan_in`` and ``scan_out``
+pin, and a clock insertion delay, and its internal worst slacks must lie within 2 ps of sign-off's at the same mode
+and corner. The abstract must have every port. ``make views-fails`` runs the same check on a damaged copy and must see
+it name four faults. Session logs and the port reports stay in ``logs/``.
 
-Each timing model is written in a session that has only its own corner loaded, with the SPEF above and the
-functional constraints without their ``set_driving_cell`` lines. Writing all three from one session would give the
-fast model the slow clock-to-output and hide hold misses at the top.
+==============================  ======================================================================
+File                            Contents
+==============================  ======================================================================
+``prn_top.gds``                 the final merged GDS, top cell ``prn_top``, boundary as an L on layer
+                                235/0
+``prn_top.v``                   the routed netlist, flat, without supply connections and without fill,
+                                tap and decap cells. It matches the SPEF files and serves flat timing
+                                and gate-level simulation
+``prn_top.lef``                 the abstract, described under Abstract
+``prn_top_ss.spef``             sign-off's extraction of the final layout for SS, with the hierarchy
+                                divider ``/``
+``prn_top_tt.spef``             the same for TT
+``prn_top_ff.spef``             the same for FF
+``prn_top_MODE_CORNER.lib``     six timing models, one for each mode (``func``, ``shift``) and corner
+                                (``ss``, ``tt``, ``ff``), for example ``prn_top_func_ss.lib``. Every
+                                model has cell ``prn_top``
+``prn_top_func.sdc``            constraints of mode ``func``
+``prn_top_shift.sdc``           constraints of mode ``shift``
+==============================  ======================================================================
+
+Sign-off extracts the layout afresh for each corner, with the kit's via resistance (17.2 ohm a cut on V1 to V3, 11.8
+on V4 and V5, 8.2 on V6 and V7). ASAP7's extraction rules hold one model, so the three SPEF files hold the same
+extraction. Each is handed over under its own corner's name because each model was timed with the file of its
+corner, and a later kit with corner rules would give three different files.
 
 The two SDC files are the block's own constraint files with two changes. Port budgets count from the register
 nearest each clock's mean arrival, which the block's files find with a procedure of the sign-off command. In the
-hand-off copies that call is replaced by the register it picks on the routed block at SS
-(``u_free_list.g_stamp[25].group_number[3]$_DFF_P_`` for ``clk``, ``u_regs.rdata_byte[4]$_DFF_P_`` for
-``cfg_clk``), and the clocks are set propagated. We read both files without errors or warnings in OpenSTA on
-``prn_top.v`` and ``prn_top.spef``.
+hand-off copies that call is replaced by the register it picks on the routed block at SS, and the clocks are set
+propagated. The reference pins are in ``logs/sdc_func.log`` and ``logs/sdc_shift.log``.
+
+We read both files in OpenSTA with ``prn_top.v``, ``prn_top_ss.spef`` and the kit's SS libraries, without errors or
+warnings. Mode ``func`` then gives sign-off's worst slacks, +76.1 ps of setup and +32.3 ps of hold. Mode ``shift``
+gives them (+4,504.1 and +32.3 ps) only with the clock gate's arc read as described under Timing models. With the
+kit's library as shipped, the registers behind clock gates are untimed in ``shift`` and the top would read +4,817.2
+and +42.4 ps, so a top that times the block flat in ``shift`` must read the gate in the same way.
+
+Timing models
+-------------
+
+Each model is written by OpenROAD, the timer that sign-off uses, in a session of its own. The session reads one
+corner's libraries, that corner's SPEF and one mode's constraints, and times the block as sign-off does: 5% derates
+on cells and nets, 10% on the register files, propagated clocks, recovery, removal and clock-gating checks. Two
+things differ from a plain session:
+
+- The clock gate's conditional falling arc (``ICGx1_ASAP7_75t_R``, when ``ENA`` or ``SE``) is read from a copy of
+  the kit's sequential library without its condition. The timer otherwise passes no rising edge through a gate whose
+  enable or test enable is held at 1, and in mode ``shift`` every gated register would be untimed. Sign-off reads
+  the gate in the same way.
+- The model is written from the constraints without their ``set_driving_cell`` lines, because the writer would
+  count the clock port's driving cell into every arc. The drivers are put back afterwards, and the block is timed
+  once more for the slack that the model states in its ``comment``.
+
+======================  ==============  ==============  ==============  ==============
+Model                   Setup, model    Setup,          Hold, model     Hold,
+                                        sign-off                        sign-off
+======================  ==============  ==============  ==============  ==============
+``prn_top_func_ss``     +76.1 ps        +76.1 ps        +32.3 ps        +32.3 ps
+``prn_top_func_tt``     +221.9 ps       +221.9 ps       +24.4 ps        +24.4 ps
+``prn_top_func_ff``     +294.9 ps       +294.9 ps       +12.2 ps        +12.2 ps
+``prn_top_shift_ss``    +4,504.1 ps     +4,504.1 ps     +32.3 ps        +32.3 ps
+``prn_top_shift_tt``    +4,649.9 ps     +4,649.9 ps     +24.4 ps        +24.4 ps
+``prn_top_shift_ff``    +4,722.9 ps     +4,722.9 ps     +12.2 ps        +12.2 ps
+======================  ==============  ==============  ==============  ==============
+
+The model's figures are from its ``comment``, and sign-off's are ``setup_slack_MODE_CORNER_ns`` and
+``hold_slack_MODE_CORNER_ns`` of run signoff-4. In mode ``shift`` both clocks run at 10 ns. Hold is the same in both
+modes because the worst hold path at each corner is timed in both: from ``scan_in[3]`` into the first flop of its
+chain at SS and TT, and from ``dec_src_arch[28]`` into the decode stage at FF.
+
+The models of run signoff-3 stated +34.4 ps of setup at SS against sign-off's +53.4 ps. Two causes added up, and both
+are gone:
+
+- They read the router's own extraction. Over all nets it gave a median of 11% more wire capacitance and 2% less
+  resistance than sign-off's extraction of the same layout. On sign-off's parasitics the same session read about
+  10 ps more setup slack.
+- They were written by the router's own timer. Given sign-off's parasitics, libraries and constraints, it read
+  +42.0 ps of setup and +27.7 ps of hold at SS where sign-off and OpenROAD read +53.4 and +30.8 ps (database of run
+  signoff-3).
+
+The derates, the register file's typical view and the clock settings were the same in both, since both read the
+mode's SDC and the kit's files.
+
+What a model leaves out
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The writer drops the derates, so every arc of a model is nominal. The top must apply its own 5% to the ``prn_top``
+instance as to every other cell. Even then a model differs from the block's own timing:
+
+- The setup and hold arcs of the inputs hold no OCV of the inside share. They lack 5% of the data path and of the
+  capturing clock's insertion, which at SS is 14 to 19 ps of setup and at FF about 10 ps of hold.
+- Each output has one clock-to-output table for each edge, the late one, and the model's output pin carries the
+  inside wire as a capacitance that the top's timer counts again. Read at 4 fF with the top's 5%, the latest
+  output change is 13.6 to 15.0 ps later than the block's at SS, and the earliest is 10.8 to 15.5 ps later than the
+  block's at FF.
+- The input checks are scalars, taken at a clock and data slew of 0. A slow driver at the top does not lengthen them.
+- The models hold no path exceptions. Their arc from ``cfg_rst_n`` to ``clk`` is a plain check at the first stage
+  of the reset synchronizer, and the top must give that crossing its own bound of 5,143 ps, as the hand-off SDC
+  does.
+- ``scan_en`` has no arc (see Scan), and neither have the constant bits of ``cfg_rdata`` and the unread bits of
+  ``cfg_wdata``.
+- Paths through the register files rest on a typical-only view with a 10% derate, so their arcs are estimates.
+- The models hold no power, noise or antenna data.
+
+So the top holds its side of each port to the outside budget under Port budgets, which sign-off has closed inside the
+block with OCV, and reads what a model shows beyond the budget as nominal. For hold at the ports, or to time a port
+exactly, it times the block flat from ``prn_top.v``, the SPEF of the corner and the hand-off SDC.
+
+=====================  ====================  =============  =================  ==========
+Port                   Arc                   Block          Model in the top,  Difference
+                                                            5% on the block
+=====================  ====================  =============  =================  ==========
+``dec_valid``          setup at SS, rise     110.7 ps       97.0 ps            -13.7 ps
+``wk_valid[0]``        setup at SS, fall     -42.7 ps       -61.3 ps           -18.6 ps
+``rob_flush_valid``    setup at SS, fall     -41.8 ps       -60.6 ps           -18.8 ps
+``dec_valid``          hold at FF, fall      80.5 ps        70.1 ps            -10.4 ps
+``wk_valid[0]``        hold at FF, fall      92.6 ps        82.2 ps            -10.4 ps
+``iq_valid``           clock to output at    419.8 ps       433.4 ps           +13.6 ps
+                       SS, latest
+``dec_ready``          clock to output at    431.9 ps       446.9 ps           +15.0 ps
+                       SS, latest
+``iq_valid``           clock to output at    195.1 ps       205.9 ps           +10.8 ps
+                       FF, earliest
+``iq_src_ready[0]``    clock to output at    189.1 ps       203.2 ps           +14.1 ps
+                       FF, earliest
+=====================  ====================  =============  =================  ==========
+
+The difference is the model's figure less the block's. The block's figures are from ``logs/ports_func_ss.rpt`` and
+``logs/ports_func_ff.rpt``, timed from the block's clock pin with the model's constraints. An input's figure is its
+data path less the capturing clock's insertion, plus the register's setup or hold time, without uncertainty. The
+model's figures were read in OpenSTA with ``prn_top`` as the only cell of a top, clocks at its pins, a 4 fF load and
+5% cell derates.
 
 Clocks and resets
 -----------------
 
 The top supplies ``clk`` (1.143 ns), ``cfg_clk`` (10 ns, asynchronous to ``clk``), ``rst_n`` and ``cfg_rst_n``, and
-10 ns on both clocks in mode ``shift``. Reset polarity, synchronism and the behaviour of each reset alone are in the
-interface note. Both clock-domain crossings are inside the block, so the top adds no synchronizer on the register
-port. The top must treat ``clk`` and ``cfg_clk`` as asynchronous, with the crossing bounds of the hand-off SDC.
+10 ns on both clocks in mode ``shift``. Both clock-domain crossings are inside the block, so the top adds no
+synchronizer on the register port. The top must treat ``clk`` and ``cfg_clk`` as asynchronous, with the crossing
+bounds of the hand-off SDC.
 
-Port budgets and clock latency
-------------------------------
+Port budgets count from the mean clock arrival at the block's registers, so the top balances its own port registers
+to that arrival, measured from the block's clock pin.
 
-Every port meets a register inside the block. The top's share of each budget counts from the mean clock arrival at
-the block's registers, so the top balances its own port registers to that arrival, measured from the block's clock
-pin.
+===========  ======  ============  ====================  ====================
+Clock        Corner  Mean arrival  Clock pins, earliest  Model's clock tree
+                                   to latest, with OCV   arcs, nominal
+===========  ======  ============  ====================  ====================
+``clk``      SS      237.8 ps      210.8 to 275.1 ps     214.3 to 253.6 ps
+``clk``      TT      174.7 ps      155.2 to 202.2 ps     158.6 to 187.3 ps
+``clk``      FF      138.9 ps      122.7 to 161.5 ps     125.9 to 150.2 ps
+``cfg_clk``  SS      109.0 ps      100.4 to 120.2 ps     97.6 to 105.5 ps
+``cfg_clk``  TT      79.2 ps       73.3 to 85.8 ps       72.1 to 76.1 ps
+``cfg_clk``  FF      62.2 ps       57.4 to 66.7 ps       56.8 to 59.6 ps
+===========  ======  ============  ====================  ====================
+
+The mean arrival is sign-off's ``clock_arrival_CLOCK_func_CORNER_ns``, midway between early and late arrival with
+the 5% OCV, and the model sessions read the same figure (``logs/ports_func_CORNER.rpt``). The clock pins span the
+rising edge at every register and register-file clock pin, with the port drivers of the SDC, in the same reports.
+The latest ``clk`` pin at each corner is a register file's (``u_checkpoint.u_bank3.u_macro``). The model's clock
+tree arcs are its ``min_clock_tree_path`` and ``max_clock_tree_path``, at a clock slew of 0 and without derates.
+Sign-off reports a clock skew of 22.8 ps and a skew of 16.3 ps at the port registers.
+
+The resets are active low and synchronous to their own clocks. The interface note (section Resets) gives the full
+behaviour. For the top's reset sequence:
+
+=============  ===========  ==========================================  ==========================================
+Reset          Clock        While asserted                              After release
+=============  ===========  ==========================================  ==========================================
+``rst_n``      ``clk``      Every group, snapshot and tag in flight is  ``dec_ready`` is high in the cycle after
+                            dropped. ``dec_ready`` and ``iq_valid``     the first edge that samples ``rst_n``
+                            are 0, and wakeups, retires, flushes and    high, and a group presented then is
+                            credit returns are ignored. ``CONTROL``     taken.
+                            and ``POOL_LIMIT`` keep their values, and
+                            ``cfg_ack`` does not rise.
+``cfg_rst_n``  ``cfg_clk``  The configuration registers return to       A request can be raised in the first
+                            their reset values in the ``clk`` domain    ``cfg_clk`` cycle. Rename goes on
+                            within four ``clk`` cycles. ``cfg_ack`` is  throughout.
+                            0 and an access under way is dropped.
+Both           both         As each alone.                              At power-up both must be asserted, since
+                                                                        the configuration registers take their
+                                                                        reset values only from ``cfg_rst_n``.
+=============  ===========  ==========================================  ==========================================
+
+Port budgets
+------------
+
+Every port meets a register inside the block. The top's share of each budget counts from the mean clock arrival
+above.
 
 =======================================  ==============  ==================================
 Interface                                Outside budget  Clock
@@ -73,75 +226,62 @@ Interface                                Outside budget  Clock
                                          ``shift``)
 =======================================  ==============  ==================================
 
-===========  ======  ============  =================  ==========================
-Clock        Corner  Mean arrival  Earliest and       Sources
-                                   latest register
-===========  ======  ============  =================  ==========================
-``clk``      SS      230.4 ps      213.9 to 256.0 ps  ``logs/ports_ss.rpt``,
-                                                      ``prn_top_ss.lib``
-``clk``      TT      169.6 ps      156.7 to 188.6 ps  ``logs/ports_tt.rpt``,
-                                                      ``prn_top_tt.lib``
-``clk``      FF      134.9 ps      124.2 to 150.1 ps  ``logs/ports_ff.rpt``,
-                                                      ``prn_top_ff.lib``
-``cfg_clk``  SS      73.3 ps       70.6 to 75.8 ps    as for ``clk``
-``cfg_clk``  TT      54.0 ps       51.1 to 55.9 ps    as for ``clk``
-``cfg_clk``  FF      43.0 ps       40.2 to 44.8 ps    as for ``clk``
-===========  ======  ============  =================  ==========================
+Abstract
+--------
 
-The mean is taken midway between early and late arrival with the 5% OCV, as the budgets are. The earliest and latest
-register are the models' clock-tree arcs at a clock slew of 0, without derates. On its own extraction, sign-off
-reports a clock latency of 239.0 ps (run signoff-3).
+The block is placed R0 with its origin on a multiple of 0.048 um in x and y, the M4 and M5 track pitch.
 
-We compared the slow model with the block's own timing report from the same session. For an input, the report's
-equivalent setup constraint is the period less the uncertainty, the slack and the port arrival. For an output, the
-model's clock-to-output is read at the 4 fF load plus the pin's own wire.
+The kit's technology LEF has no overlap layer, so the abstract is the whole bounding box. Its obstructions close M1
+to M7 over the L, with a slot at each of the 25 notch pins, and leave the notch free because the reorder buffer's
+pins face it and can only be reached from it. The GDS has no shapes in the notch. A top placer still sees the
+bounding box as the block's footprint, so the vector-register renamer must be placed with that overlap allowed, and
+it must keep out of the strips in front of the ``rob_`` pins:
 
-=====================  ===============  ============================  ============  =========
-Port at SS             Arc              Model                         Block report  Agreement
-=====================  ===============  ============================  ============  =========
-``dec_valid``          setup            111.44 ps                     111.44 ps     exact
-``dec_src_arch[0]``    setup            -23.58 ps                     -23.58 ps     exact
-``iq_credit_return``   setup            -84.36 ps                     -84.36 ps     exact
-``wk_valid[0]``        setup            -44.59 ps                     -44.59 ps     exact
-``wk_tag[0]``          setup            -48.28 ps                     -48.28 ps     exact
-``rob_flush_valid``    setup            -75.72 ps                     -75.72 ps     exact
-``rob_retire_valid``   setup            -62.37 ps                     -62.37 ps     exact
-``dec_ready``          clock to output  408.8 ps, 429.2 ps with 5%    429.0 ps      0.2 ps
-``iq_valid``           clock to output  403.7 ps, 423.9 ps with 5%    423.8 ps      0.1 ps
-``iq_src_ready[0]``    clock to output  395.6 ps, 415.4 ps with 5%    415.3 ps      0.1 ps
-``iq_dst_tag[0]``      clock to output  421.4 ps, 442.5 ps with 5%    442.1 ps      0.4 ps
-=====================  ===============  ============================  ============  =========
+================================  ==============================  ==========================================
+Area (block coordinates)          Extent                          Rule for the neighbour
+================================  ==============================  ==========================================
+Notch                             x 68.418 to 136.836 um,         the vector-register renamer's. The block
+                                  y 81.270 to 162.540 um          has no shapes there
+Strip along the vertical edge     x 68.418 to 71.298 um,          no cells or blockages, in front of the
+                                  y 118.67 to 122.99 um           ``rob_flush_*`` pins on M4
+Strip along the horizontal edge   x 68.94 to 71.24 um,            no cells or blockages, in front of the
+                                  y 81.270 to 84.150 um           ``rob_retire_*`` pins on M5
+================================  ==============================  ==========================================
 
-The model figures are from ``prn_top_ss.lib`` at a clock and data slew of 0, and the report figures from
-``logs/ports_ss.rpt``.
+The block's signals route on M2 to M7, which the abstract obstructs over the L, so the top routes no signals over the
+block.
 
-The models' setup and hold arcs already hold the block's 5% OCV. Their delay arcs (clock to output and the clock
-tree) are nominal, and each is written twice, the early copy in a timing group with an ``sdf_cond``. The top must
-apply its 5% cell derate to the ``prn_top`` instance as to every other cell, and must not derate the checks again.
-With that, clock-to-output matches the block's report within 0.4 ps at SS, TT and FF, the setup arcs within
-0.01 ps, and the FF hold arcs of ``wk_valid[0]``, ``rob_flush_valid`` and ``iq_credit_return`` within 0.01 ps. Of
-the ports compared, ``dec_valid`` needs the most setup, because it ends at the enable of the decode stage's clock
-gate.
+The router counts the notch edge as wide metal, which needs 0.072 um to any other shape, so every ``rob_`` pin ends
+0.072 um inside that edge. In front of each of these pins the abstract leaves a slot open on the pin's own layer (M4
+for ``rob_flush_*``, M5 for ``rob_retire_*``), from the end of the pin to the notch edge and 0.216 um wide: the pin's
+0.024 um and 0.096 um on each side. The block has no metal on that layer within 0.072 um of a slot.
 
-Floorplan, pins and keep-out
-----------------------------
+``make abstract-check`` checks the abstract against the routed L (size, nothing over the notch, each pin on its
+interface's edge or behind its open slot, M1 to M7 closed elsewhere) and then routes it in a test top. The block is
+placed at (17.28, 17.28) um, and the notch is blocked on every layer for the neighbour except a channel of 2.88 um
+along its inner edges, the strips above. Each of the 767 signal pins gets a net to a pin of the top, routed on M2 to
+M7, and straps on the Pad layer join the M9 supply pins through V9. On the database of run signoff-4 the router ends
+with no violation, every net in one piece and every VDD and VSS strap reached. Trials of the same top gave:
 
-The block is placed R0 with its origin on a multiple of 0.048 um in x and y, the M4 and M5 track pitch. At an origin
-of (10.0, 10.0) um the router found no access point on two notch pins, and at (10.8, 10.8) um every pin routed.
+=============================================  ==================================================
+Case                                           Router violations
+=============================================  ==================================================
+Slots 0.096 um each side, channel 2.88 um      0, 767 of 767 nets connected
+Slots closed                                   55
+Slots 0 to 0.048 um each side                  82 to 112, at the slot walls
+Channel 0.48 to 1.44 um                        0
+Channel 0.24 um, and none                      159 and 105, with global-route overflow
+=============================================  ==================================================
 
-The north-east quarter, x 68.418 to 136.836 um and y 81.270 to 162.540 um in block coordinates, is the vector-register
-renamer's, and the GDS has no shapes there. The kit's technology LEF has no overlap layer, so the abstract is the
-whole bounding box. Its obstructions cover the L only, and the notch is left free because the reorder buffer's pins
-face it and can only be reached from it. A top placer still sees the bounding box as the block's footprint, so the
-vector-register renamer must be placed with that overlap allowed, and it must leave a routing channel in front of the
-``rob_`` pins.
+``make abstract-check-fails`` runs the same check on a copy with ``rob_flush_valid`` moved 5 um into the L, the slot of
+``rob_retire_valid`` closed and the notch obstructed, and must see each fault reported and that net left open.
 
 =====================================  ==========================  =====  =====  ===============================
 Interface                              Edge                        Layer  Pins   Position (block coordinates)
 =====================================  ==========================  =====  =====  ===============================
-``dec_*``                              west                        M4     202    y 8.56 to 56.17 um
-``iq_*``                               south                       M5     377    x 16.52 to 106.19 um
-``wk_*``                               south                       M5     72     x 109.26 to 125.58 um
+``dec_*``                              west                        M4     202    y 7.60 to 55.98 um
+``iq_*``                               south                       M5     377    x 16.62 to 105.13 um
+``wk_*``                               south                       M5     72     x 108.11 to 125.58 um
 ``rob_retire_*``                       notch, horizontal edge      M5     9      x 68.94 to 71.24 um
 ``rob_flush_*``                        notch, vertical edge        M4     16     y 118.67 to 122.99 um
 ``cfg_*``, ``cfg_clk``, ``cfg_rst_n``  north                       M5     72     x 0.78 to 59.34 um
@@ -149,8 +289,7 @@ Interface                              Edge                        Layer  Pins  
 ``rst_n``, ``clk``                     north                       M5     2      x 62.12 and 64.43 um
 =====================================  ==========================  =====  =====  ===============================
 
-Positions are pin centres from ``prn_top.lef``. The block's signals route on M2 to M7, which the abstract obstructs
-over the L, so the top routes no signals over the block.
+Positions are pin centres from ``prn_top.lef``.
 
 Power
 -----
@@ -159,77 +298,109 @@ The supply pins are the block's M9 straps, vertical and 1.6 um wide, at a pitch 
 and a VDD strap form a pair 1.6 um apart. The west leg's straps run from y 1.071 to 161.469 um, and those of the
 south-east leg from y 1.071 to 80.270 um, ending below the notch.
 
-=====  ======  =======================================  ======================
-Net    Straps  x of the straps (left edges, um)         Source
-=====  ======  =======================================  ======================
-VSS    13      2.98, then every 10.8 up to 132.58       ``prn_top.lef``
-VDD    12      6.18, then every 10.8 up to 124.98       ``prn_top.lef``
-=====  ======  =======================================  ======================
+=====  ======  =====  ========  =======================================  ================
+Net    Layer   Width  Pitch     x of the straps (left edges, um)         Straps
+=====  ======  =====  ========  =======================================  ================
+VSS    M9      1.6    10.8 um   2.98, then every 10.8 up to 132.58       13
+VDD    M9      1.6    10.8 um   6.18, then every 10.8 up to 124.98       12
+=====  ======  =====  ========  =======================================  ================
 
 Below M9 the grid has M8 straps at the same pitch, M7 straps, a mesh on M5 and M6 at 5.4 um and rails on M1 and M2.
 The top must feed every M9 strap. The straps stop 1.07 um inside the die edge, so the top joins them from above
 through V9. The abstract leaves the Pad layer open over the L for this, and on M9 the gaps between strap pairs.
 
-The block's own static drop is 13.2 mV (1.88%) per rail at TT (0.70 V), with every M9 strap taken as a source and
-each register file at 1.5 mW (run signoff-3). The top's drop above the M9 straps adds to it. To keep the
-specification's 3% at the cells, the top may lose at most 7.8 mV (1.12%) between its own sources and the block's
-straps.
+The specification gives the block 3% static drop on each rail. Sign-off measures the block's own drop with every M9
+strap as a source, at the power below:
+
+=============================================  ==================  =================================
+Figure                                         Value               Source
+=============================================  ==================  =================================
+Block's static drop per rail, at TT (0.70 V)   13.2 mV (1.88%)     ``ir_drop_mv``, ``ir_drop_pct``
+Left for the top above the M9 straps           7.8 mV (1.12%)      3% less the block's drop
+=============================================  ==================  =================================
+
+The power at the workload, at TT with the activity of the bench's workload run:
+
+=====================================================  =======  ===============================================
+Part                                                   Power    Note
+=====================================================  =======  ===============================================
+Standard cells, clock tree included                    11.7 mW  sign-off's ``power/instances.tsv``
+Register files at the specification's 1.5 mW each      10.5 mW  seven of them
+Block, with the register files at 1.5 mW each          22.2 mW
+Register files by their own Liberty model              34.1 mW  estimate, typical view only, 4.84 to 4.92 mW
+                                                                each
+Sign-off's figure (``power_mw``)                       56.3 mW  cells with both register-file figures added.
+                                                                The IR drop above is taken at this power
+=====================================================  =======  ===============================================
+
+The register file's model is a stand-in with a typical view only, so every figure that holds it is an estimate.
 
 Scan
 ----
 
-Every flop is a scan flop (``SDFH``, whose chains invert). There are eight chains, one per ``scan_in`` and
-``scan_out`` bit, and no chain crosses a clock domain. Each chain ends on a flop that a reset sets, so
-``scan_out`` is known after reset in mode ``func``. ``scan_en`` is also the test enable of every clock gate.
+Every flop is a scan flop (``SDFH``, whose chains invert). There are eight chains, one for each ``scan_in`` and
+``scan_out`` bit, and no chain crosses a clock domain. Each chain ends on a flop that a reset sets, so ``scan_out`` is
+known after reset in mode ``func``. ``scan_en`` is also the test enable of every clock gate.
 
-=====  ===========  =====  =======================================================  =============================================
-Chain  Clock        Flops  First flop                                               Last flop
-=====  ===========  =====  =======================================================  =============================================
-0      ``clk``      641    ``u_decode.skid_src_arch[6]``                            ``u_scoreboard.g_block[5].ready_bits[8]``
-1      ``clk``      641    ``u_deps.g_src_select[10].g_pred.register_select[3]``    ``u_scoreboard.g_block[0].ready_bits[14]``
-2      ``clk``      641    ``u_scoreboard.g_block[1].ready_bits[14]``               ``u_deps.first_fault[3]``
-3      ``clk``      641    ``u_decode.skid_dst_ffr[3]``                             ``u_map.g_map[7].committed_entry[4]``
-4      ``clk``      641    ``u_deps.last_writer[76]``                               ``u_checkpoint.check_valid``
-5      ``clk``      641    ``u_checkpoint.restore_data[22]``                        ``u_free_list.stage_count[3]``
-6      ``clk``      635    ``u_deps.dst_count[1]``                                  ``u_regs.inject_history``
-7      ``cfg_clk``  25     ``u_regs.rdata_byte[2]``                                 ``u_regs.cfg_ack``
-=====  ===========  =====  =======================================================  =============================================
+=====  ===========  =====  ================  =================  =============================
+Chain  Clock        Flops  Input             Output             Budget outside, mode shift
+=====  ===========  =====  ================  =================  =============================
+0      ``clk``      641    ``scan_in[0]``    ``scan_out[0]``    5 ns each way
+1      ``clk``      641    ``scan_in[1]``    ``scan_out[1]``    5 ns each way
+2      ``clk``      641    ``scan_in[2]``    ``scan_out[2]``    5 ns each way
+3      ``clk``      641    ``scan_in[3]``    ``scan_out[3]``    5 ns each way
+4      ``clk``      641    ``scan_in[4]``    ``scan_out[4]``    5 ns each way
+5      ``clk``      641    ``scan_in[5]``    ``scan_out[5]``    5 ns each way
+6      ``clk``      635    ``scan_in[6]``    ``scan_out[6]``    5 ns each way
+7      ``cfg_clk``  25     ``scan_in[7]``    ``scan_out[7]``    5 ns each way
+=====  ===========  =====  ================  =================  =============================
 
-Flop names are given without the synthesis suffix (``$_DFF_P_`` and the like). Chain lengths and last flops are
-from the scan shift check on the routed netlist (run signoff-3), the first flops from ``prn_top.v``. Every chain
-inverts from ``scan_in`` to ``scan_out``.
+Chain lengths are from the scan trace (``scripts/scan_shift.tcl``) on the routed netlist of run signoff-4, 4,506 scan
+flops in all. Every chain inverts from ``scan_in`` to ``scan_out``. The ``shift`` models time the chains at 10 ns on
+both clocks, with half the period outside the block.
 
 ``scan_en`` is held by case analysis in both modes (0 in ``func``, 1 in ``shift``), so neither mode times it and the
-models give it no arc. The top must let it settle before the first shift edge and before capture.
+models give it no arc. With the case analysis removed, the most critical path from the pin reaches a clock gate's test
+enable 775 ps after the pin at SS, where the gate needs 80 ps of setup (``logs/ports_shift_ss.rpt``). The top must let
+``scan_en`` settle for that long before the first shift edge and before capture. Its pin load is in the models.
 
 Register port
 -------------
 
-The register port is a four-phase request and acknowledge on ``cfg_clk``, with the protocol, registers and reset
-rules in the interface note. The block synchronizes both directions itself. Its pins are on the north edge, west of
-the notch, and its outside budget is 4 ns in both directions. Write data bits 8 to 31 are not read, and read data
-bits 8 to 11 and 13 to 31 are constant, so the models give those pins no arc.
+The register port is a four-phase request and acknowledge on ``cfg_clk``. Its protocol and the register map
+(``CONTROL``, ``POOL_LIMIT``, ``STATUS``, ``INJECT`` and ``ID``) are in the interface note, sections Register port
+and Requests that meet on one resource. The block synchronizes both directions itself. Its pins are on the north edge,
+west of the notch, and its outside budget is 4 ns in both directions. Write data bits 8 to 31 are not read, and read
+data bits 8 to 11 and 13 to 31 are constant, so the models give those pins no arc.
+
+Restore latency
+---------------
+
+The bench measures each flush from the edge that samples it at the port to the edge that writes the restored map and
+free vector, and checks it against the bound of four cycles. A parity recovery is its own figure and has no bound.
+
+======================================  ==========  ==============================================
+Figure                                  Value       Run
+======================================  ==========  ==============================================
+Worst restore latency                   3 cycles    signoff-3 (``bench_restore_cycles_max``)
+Restores measured exactly               321         CI run on commit 4c5ecae
+Worst parity recovery                   7 cycles    signoff-3, bench ``test=parity``
+                                                    (``bench_recovery_cycles_max``)
+======================================  ==========  ==============================================
+
+The bench measures a restore exactly only when the settled tags are free, and otherwise prints a bound. Run signoff-4
+gives the same worst figures (``bench_restore_cycles_max`` 3, ``bench_recovery_cycles_max`` 7).
 
 Known limits
 ------------
 
-- The block is not signed off. The sign-off command passes (run signoff-3), but the project's instance count
-  misses the specification's 48,000 and stands in ``signoff/pending``.
+- The sign-off status of the database stands in the README and in ``runs/``.
 - The register-file macros have a typical view only. Every model times them with that view and a 10% derate, so
   their macro paths are estimates. Their cells in the GDS are empty, so the top's DRC and LVS see them as black
   boxes.
-- The timing models are of mode ``func`` only. The top times mode ``shift`` flat, from ``prn_top.v``,
-  ``prn_top.spef`` and ``prn_top_shift.sdc``.
-- The models leave out exceptions that name a ``-to``, among them the bound of 5,143 ps on ``cfg_rst_n`` into the
-  ``clk`` domain. Their arc from ``cfg_rst_n`` to ``clk`` ends at the first stage of the reset synchronizer, and
-  the top must give that crossing its own bound, as the hand-off SDC does.
-- The views rest on the flow's extraction, one model for every corner. The slow model gives ``clk`` a minimum
-  period of 1,108.6 ps, a setup WNS of +34.4 ps inside the block, against +53.4 ps on sign-off's own extraction
-  (run signoff-3).
+- The models are nominal and differ from the block's timing at the ports as shown under What a model leaves out.
+  Hold at the ports is best checked flat.
 - The block's hold margin was set for a top that reads hold a few ps worse in flat timing than the block alone.
-  Sign-off's hold WNS is +11.4 ps at FF (run signoff-3).
-- The abstract was tried only in a small test top with four nets, two of them on the notch pins, which routed with
-  no violation on the block. No core top has been built against it, and its placement with the vector-register
-  renamer in the notch is untried.
+  Sign-off's hold WNS is +12.2 ps at FF.
 - ``prn_top.v`` has no supply connections. A top that runs LVS against a flat netlist must add them.
 - The reference pins of the hand-off SDC are the slow corner's choice. Sign-off picks them again at each corner.

@@ -1,15 +1,49 @@
+# KIT AND MACRO VIEWS
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeregfile_128x64.lef
+
 # SLOW CORNER
+# The clock gate's conditional falling arc is read without its condition, as in the models, or the
+# gated registers would have no clock in mode shift and move the mean arrival.
+suppress_message STA 1212
+file mkdir $::env(WORK)
 foreach lib $::env(LIB_FILES) {
+  if {[string match *_SEQ_* [file tail $lib]]} {
+    set file [open $lib]
+    set text [read $file]
+    close $file
+    set held {(timing_type\s*:\s*combinational_fall;\s*)when\s*:\s*"\(ENA\) \+ \(!ENA \* SE\)";}
+    if {![regsub -all $held $text {\1} text]} {
+      error "no clock gate arc to mend in $lib"
+    }
+    set lib [file join $::env(WORK) [file tail $lib]]
+    set file [open $lib w]
+    puts -nonewline $file $text
+    close $file
+  }
   read_liberty $lib
 }
 
-# ROUTED BLOCK AND PARASITICS
-read_db $::env(ODB)
+# ROUTED BLOCK AND SIGN-OFF PARASITICS
+read_def $::env(DEF)
+set file [open $::env(SPEF)]
+set head [read $file 4096]
+close $file
+if {![regexp -line {^\*DIVIDER\s+(\S)} $head -> divider]} {
+  error "$::env(SPEF) names no divider"
+}
+sta::set_path_divider $divider
 read_spef $::env(SPEF)
+sta::set_path_divider /
 
 # MODE CONSTRAINTS
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 
 # REFERENCE PINS
 # Port budgets count from the register nearest each clock's mean arrival, which a procedure of
@@ -27,6 +61,7 @@ foreach line $lines {
       error "no reference pin for clock $clock"
     }
     set pin [get_full_name [lindex $words 3]]
+    puts "reference pin of $clock: $pin"
     set line "$head\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"
   }
   lappend resolved $line

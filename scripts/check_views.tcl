@@ -1,9 +1,18 @@
-set names {prn_top.gds prn_top.v prn_top.lef prn_top.spef prn_top_ss.lib prn_top_tt.lib prn_top_ff.lib
-  prn_top_func.sdc prn_top_shift.sdc}
-set models {prn_top_ss.lib prn_top_tt.lib prn_top_ff.lib}
-set data_ports {^(dec|iq|wk|rob)_}
+set modes {func shift}
+set corners {ss SS tt TT ff FF}
+set models {}
+set spefs {}
+foreach corner [dict keys $corners] {
+  lappend spefs prn_top_$corner.spef
+  foreach mode $modes {
+    lappend models prn_top_${mode}_$corner.lib
+  }
+}
+set names [concat prn_top.gds prn_top.v prn_top.lef $spefs $models prn_top_func.sdc prn_top_shift.sdc]
+set data_ports {^(dec|iq|wk|rob)_|^scan_(in|out)\[}
+set slack_tolerance 2.0  ;# ps
 
-lassign $argv views
+lassign $argv views report
 if {$views eq "" || ![file isdirectory $views]} {
   puts "Error: no folder of views ($views)"
   exit 1
@@ -34,6 +43,26 @@ foreach name $names {
   } else {
     lappend present $name
   }
+}
+
+# PARASITICS
+foreach name $spefs {
+  if {$name ni $present} continue
+  set file [open [file join $views $name]]
+  set head [read $file 4096]
+  close $file
+  if {![regexp -line {^\*DESIGN\s+"prn_top"} $head]} {
+    fault "$name is not the parasitics of prn_top"
+  }
+}
+
+# SIGN-OFF FIGURES
+set figures {}
+if {$report eq "" || ![file exists $report]} {
+  fault "no sign-off report to hold the models to ($report)"
+} elseif {[catch {package require json; dict get [json::json2dict [read_text $report]] figures} figures]} {
+  fault "sign-off's report is not read: $figures"
+  set figures {}
 }
 
 # PORTS OF THE ROUTED NETLIST
@@ -81,6 +110,7 @@ proc read_liberty_model {path} {
   set pins {}
   set tree {}
   set unparsed {}
+  set comment ""
   set number 0
   set pending ""
   foreach line [split $text "\n"] {
@@ -121,6 +151,7 @@ proc read_liberty_model {path} {
     }
     if {[regexp {^\s*(\w+)\s*:\s*(.*?)\s*;\s*$} $line -> attribute value]} {
       if {$attribute eq "timing_type"} { set timing_type $value }
+      if {$attribute eq "comment" && [llength $groups] == 1} { set comment [string trim $value "\""] }
       continue
     }
     if {[regexp {^\s*(\w+)\s*\((.*)\)\s*;\s*$} $line -> attribute value]} {
@@ -134,7 +165,7 @@ proc read_liberty_model {path} {
   if {[llength $groups] != 0} {
     lappend unparsed "end of file inside [llength $groups] open groups"
   }
-  dict create cells $cells pins $pins tree $tree unparsed $unparsed
+  dict create cells $cells pins $pins tree $tree comment $comment unparsed $unparsed
 }
 
 foreach name $models {
@@ -168,6 +199,29 @@ foreach name $models {
     fault "$name gives no clock insertion delay"
   }
   puts "$name: [dict size $pins] pins, $timed with arcs; insertion at a clock slew of 0: [join $tree {, }]"
+
+  # The model's own worst slacks, in its comment, against sign-off's at the same mode and corner.
+  lassign [split [file rootname $name] _] -> -> mode corner
+  set pattern {worst setup slack ([-+]?[0-9.]+) ps, worst hold slack ([-+]?[0-9.]+) ps}
+  if {![regexp $pattern [dict get $model comment] -> setup hold]} {
+    fault "$name states no internal slack"
+    continue
+  }
+  if {![dict size $figures]} continue
+  set compared {}
+  foreach {side own} [list setup $setup hold $hold] {
+    set key ${side}_slack_${mode}_[dict get $corners $corner]_ns
+    if {![dict exists $figures $key]} {
+      fault "sign-off's report has no figure $key"
+      continue
+    }
+    set found [expr {[dict get $figures $key] * 1000.0}]
+    if {abs($own - $found) > $slack_tolerance} {
+      fault [format "%s states %s slack %+.1f ps where sign-off found %+.1f ps" $name $side $own $found]
+    }
+    lappend compared [format "%s %+.1f ps (sign-off %+.1f)" $side $own $found]
+  }
+  puts "$name: [join $compared {, }]"
 }
 
 # ABSTRACT

@@ -99,3 +99,71 @@ reason = "held stable while the request is up, and read only when the synchroniz
 scheme = "qualified"
 from = ["u_regs.read_byte", "u_regs.read_id"]
 reason = "held stable while the acknowledge is up, and captured behind a clock gate that the synchronized acknowledge opens"
+
+# FAULTS
+# The broken copies of the RTL from the review of overlapping requests, each caught by the bench.
+[[fault]]
+patch = "tests/cases/overlap_recovery_kept.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/overlap_restore_kept.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/overlap_credit_spent.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/consistency_staged_miscount.patch"
+fails = "bench"
+
+# The project's own checks, each on its bad input. Make is told not to remake the layout file
+# that a build step replaces.
+[[fault]]
+name = "floorplan_broken"
+build = "cp tests/cases/floorplan_bad.def build/prn/placed/prn_top.def"
+command = "make -o build/prn/placed/prn_top.def check-floorplan"
+says = "MISS"
+
+[[fault]]
+name = "scan_link_cut"
+build = "tclsh tests/cases/scan_break.tcl build/prn/orfs/results/asap7/prn/base/6_final.v build/prn/orfs/results/asap7/prn/base/6_final.v SI"
+command = "make scan-shift SCAN_NETLIST=build/prn/orfs/results/asap7/prn/base/6_final.v"
+says = "faults in the scan chains"
+
+[[fault]]
+name = "scan_no_shift"
+build = "tclsh tests/cases/scan_break.tcl build/prn/orfs/results/asap7/prn/base/6_final.v build/prn/orfs/results/asap7/prn/base/6_final.v SE"
+command = "make scan-shift SCAN_NETLIST=build/prn/orfs/results/asap7/prn/base/6_final.v"
+says = "SCAN FAIL"
+
+[[fault]]
+name = "reset_dropped"
+patch = "tests/cases/reset_dropped.patch"
+command = "make reset-known-rtl"
+says = "KNOWN FAIL"
+
+[[fault]]
+name = "clock_tree_missing"
+build = "cp build/prn/placed/prn_top.def build/prn/orfs/results/asap7/prn/base/6_final.def"
+command = "make clock-skew"
+says = "MISS"
+
+[[fault]]
+name = "instance_count_broken"
+build = "cp tests/cases/instance_count_bad.v build/prn/synth/prn_top.v"
+command = "make instance-count"
+says = "MISS"
+
+[[fault]]
+name = "views_broken"
+build = "tclsh tests/cases/views_break.tcl build/prn/views build/prn/views_bad && rm -rf build/prn/views && mv build/prn/views_bad build/prn/views"
+command = "tclsh scripts/check_views.tcl build/prn/views build/signoff-views/report.json"
+says = "faults in the views"
+
+[[fault]]
+name = "abstract_broken"
+build = "tclsh tests/cases/abstract_break.tcl build/prn/views/prn_top.lef build/prn/views/prn_top.lef"
+command = "make -o build/prn/views/prn_top.lef abstract-check"
+says = "faults in the abstract"

@@ -1,6 +1,6 @@
 lassign $argv source target
-if {$source eq "" || $target eq "" || ![file exists [file join $source prn_top_ss.lib]]} {
-  puts "usage: tclsh views_break.tcl VIEWS COPY, where VIEWS holds prn_top_ss.lib"
+if {$source eq "" || $target eq "" || ![file exists [file join $source prn_top_func_ss.lib]]} {
+  puts "usage: tclsh views_break.tcl VIEWS COPY, where VIEWS holds prn_top_func_ss.lib"
   exit 1
 }
 
@@ -20,24 +20,36 @@ proc group_end {text start} {
   error "group at $start does not close"
 }
 
+proc read_model {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  return $text
+}
+
+proc replace_model {target name text} {
+  file delete [file join $target $name]
+  set file [open [file join $target $name] w]
+  puts -nonewline $file $text
+  close $file
+}
+
 # GOOD VIEWS
 file mkdir $target
 foreach path [glob -directory $source prn_top*] {
   file link -symbolic [file join $target [file tail $path]] [file normalize $path]
 }
 
-# SLOW MODEL WITHOUT ONE PORT AND ONE PIN'S ARCS
-set file [open [file join $source prn_top_ss.lib]]
-set text [read $file]
-close $file
+# SLOW FUNCTIONAL MODEL WITHOUT ONE PORT AND ONE PIN'S ARCS
+set text [read_model [file join $source prn_top_func_ss.lib]]
 
 set start [string first {pin("wk_valid[3]")} $text]
-if {$start < 0} { error "no pin wk_valid\[3\] in the slow model" }
+if {$start < 0} { error "no pin wk_valid\[3\] in the slow functional model" }
 set text [string replace $text $start [group_end $text $start] ""]
-puts "removed pin wk_valid\[3\] from prn_top_ss.lib"
+puts "removed pin wk_valid\[3\] from prn_top_func_ss.lib"
 
 set start [string first {pin("rob_flush_valid")} $text]
-if {$start < 0} { error "no pin rob_flush_valid in the slow model" }
+if {$start < 0} { error "no pin rob_flush_valid in the slow functional model" }
 set end [group_end $text $start]
 set arcs 0
 while {[set at [string first "timing()" $text $start]] >= 0 && $at < $end} {
@@ -45,12 +57,18 @@ while {[set at [string first "timing()" $text $start]] >= 0 && $at < $end} {
   set end [group_end $text $start]
   incr arcs
 }
-puts "removed $arcs timing arcs of rob_flush_valid from prn_top_ss.lib"
+puts "removed $arcs timing arcs of rob_flush_valid from prn_top_func_ss.lib"
+replace_model $target prn_top_func_ss.lib $text
 
-file delete [file join $target prn_top_ss.lib]
-set file [open [file join $target prn_top_ss.lib] w]
-puts -nonewline $file $text
-close $file
+# FAST SHIFT MODEL WITH A SETUP SLACK THAT SIGN-OFF DID NOT FIND
+set text [read_model [file join $source prn_top_shift_ff.lib]]
+if {![regexp {worst setup slack ([-+]?[0-9.]+) ps} $text -> setup]} {
+  error "no internal slack in the fast shift model"
+}
+set wrong [format "%+.1f" [expr {$setup - 20.0}]]
+regsub {worst setup slack [-+]?[0-9.]+ ps} $text "worst setup slack $wrong ps" text
+puts "stated setup slack $wrong ps for $setup ps in prn_top_shift_ff.lib"
+replace_model $target prn_top_shift_ff.lib $text
 
 # EMPTY ABSTRACT
 file delete [file join $target prn_top.lef]
