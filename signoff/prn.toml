@@ -119,7 +119,8 @@ patch = "tests/cases/consistency_staged_miscount.patch"
 fails = "bench"
 
 # The project's own checks, each on its bad input. Make is told not to remake the layout file
-# that a build step replaces.
+# that a build step replaces. Make echoes each recipe, so a phrase to look for must not stand in
+# the recipe itself.
 [[fault]]
 name = "floorplan_broken"
 build = "cp tests/cases/floorplan_bad.def build/prn/placed/prn_top.def"
@@ -166,4 +167,4 @@ says = "faults in the views"
 name = "abstract_broken"
 build = "tclsh tests/cases/abstract_break.tcl build/prn/views/prn_top.lef build/prn/views/prn_top.lef"
 command = "make -o build/prn/views/prn_top.lef abstract-check"
-says = "faults in the abstract"
+says = "FAULT pin rob_flush_valid"
