@@ -318,10 +318,10 @@ Planned instance count                 40,000 standard cells at ``NUM_PREGS`` 12
 Measured at synthesis                  39,397 (run signoff-3, commit 4c5ecae)
 At the ends of the pool range          31,475 at 96, 35,760 at 112, 38,163 at 128 (run 001, RTL of
                                        commit e913a71)
-Routed netlist                         45,650, without fill, tap and decap (run signoff-3)
+Routed netlist                         45,994, without fill, tap and decap (run signoff-4)
 =====================================  ==============================================================
 
-The routed netlist holds about 6,000 more cells than synthesis: clock tree buffers, hold and slew buffers and the tie
+The routed netlist holds about 6,600 more cells than synthesis: clock tree buffers, hold and slew buffers and the tie
 cells of the layout. The count at 128 moved from 38,163 to 39,397 with the RTL fixes recorded in ``runs/`` before
 RTL freeze, and synthesis moves it by about a thousand cells between small edits, so the 10% band covers that spread
 and not a change of function.

@@ -98,3 +98,23 @@ A dash means the stage did not produce the figure.
      - 0
      - 5,967 cells + 1,966 macros
      - 005
+   * - pins-1
+     - 4fbb460 (layout), working tree with the views and faults
+     - routed, GDS, whole sign-off: FAIL on faults only
+     - +76.1 (SS)
+     - 0
+     - +12.2 (FF)
+     - 0 after detailed routing
+     - 0, router count 0
+     - 6,000 cells + 1,966 macros
+     - 006
+   * - signoff-4
+     - d9f0070, clean checkout
+     - routed, GDS, whole sign-off, views, release run: PASS, release PASS
+     - +76.1 (SS)
+     - 0
+     - +12.2 (FF)
+     - 0 after detailed routing
+     - 0, router count 0
+     - 6,000 cells + 1,966 macros
+     - 007
