@@ -2,7 +2,9 @@ Design review
 =============
 
 The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the
-plan. A second review read the same two documents after RTL freeze and added R11 to R13. Each reviewer hunted one kind of failure across the whole design: ordinary operation, limits with errors and mode
+plan. A second review read the same two documents after RTL freeze and added R11 to R13. Release 1.1's change, the
+field ``THROTTLE_GAP``, was reviewed before its patch was written by a reviewer who had no part in it and saw only the
+change, the interface note and the specification; it added R14 to R20. Each reviewer hunted one kind of failure across the whole design: ordinary operation, limits with errors and mode
 changes, and the budgets. Every finding came with a failing case worked step by step. The table keeps each finding, its
 severity, the fix taken into the plan (or the reason for none), and the test or run that covers it. Bench runs are
 named as ``signoff`` names them (``test=NAME``), and each check is named as the bench prints it when it fails.
@@ -123,3 +125,64 @@ named as ``signoff`` names them (``test=NAME``), and each check is named as the 
        is checked by sign-off's crossing analysis (run signoff-2).
      - Bench ``test=reset_cfg``: configuration resets under traffic, the last from a pool limit of 63, then every tag
        below 128 is taken once; checks ``register_read``, ``pool_limit``, ``tag_leak``.
+   * - R14
+     - The specification let ``quiet`` count "the cycles without a rename" from the cycle after R2 loads. Read so,
+       *G* = 1 lets the next rename through two edges after the last, and the spacings come out 2, 2, 3 and 4 for
+       *G* = 0 to 3 instead of 2 to 5.
+     - serious
+     - The specification now defines the count by edges: a rename clears it, and it goes up at every edge at which R2
+       is empty and does not load, so ``quiet`` = *k* − 2 in cycle *e* + *k*. The RTL counts so.
+     - Bench ``test=workload``: a window of 600 cycles for each gap, 8 ops every *G* + 2 cycles exactly (FIGURE
+       ``throttle_gap0_ops_per_cycle`` to ``throttle_gap3_ops_per_cycle``); checks ``throttle``, ``throttle_exact``.
+       A copy of the RTL whose gap is one cycle short fails ``test=regs`` and ``test=workload``.
+   * - R15
+     - The note said held groups wait in the input stage and gave no depth, while the specification holds one in R1.
+       After a core reset with *G* = 3 the design takes groups in *z* + 1 to *z* + 4, then every five cycles; a model
+       built from the note drops ``dec_ready`` a cycle early. The row on a retire with all 128 snapshot slots live
+       gave ``dec_ready`` two cycles ahead, which is four under ``THROTTLE``.
+     - serious
+     - The note states the depth (one group in the rename stage, two in the input stage) and the ``dec_ready`` rule
+       under ``THROTTLE``, and the slot row says when the waiting group leaves the input stage. The specification's
+       claim that a group in R1 never holds is limited to resources.
+     - Bench ``test=workload`` and ``test=reset_core``: ``dec_ready`` and ``iq_valid`` predicted in every cycle of the
+       throttled windows and from the first cycle after a core reset for each gap; check ``throttle_ready``. Bench
+       ``test=limits``: the full 128-slot window under ``THROTTLE`` with *G* = 3, predicted in every cycle.
+   * - R16
+     - The note counted the spacing from the last group that left the input stage, which includes a group squashed
+       in R1 before its rename. After a flush with *G* = 3 that would push the first group to *f* + 9 where the
+       note's own flush row allowed *f* + 7, and across a core reset it would break the spacing the note promised.
+     - serious
+     - The spacing counts from the last group presented, or from a group that a flush squashed after its rename, as
+       the specification does. The flush row gives the exact cycle, max(*f* + 3 + *L*, *p* + *G* + 2, *a* + 4).
+     - Bench ``test=workload``: 28 flushes and full flushes at every phase of the spacing, each first group checked
+       against the formula (check ``throttle_flush``), and ``throttle_flush_take`` on the cycle it is taken.
+   * - R17
+     - The windows in which a configuration reset or a ``CONTROL`` write crosses were not given in cycles. A group
+       presented two cycles after the fields clear still follows the old spacing.
+     - minor
+     - The note gives six ``clk`` cycles after the ``cfg_clk`` edge that samples ``cfg_rst_n`` low, and "either value
+       may apply" in place of "the order is free".
+     - Bench ``test=reset_cfg``: 12 resets under ``THROTTLE`` with a nonzero gap, spacing checked outside the window;
+       ``test=regs`` and the random runs: ``CONTROL`` writes under traffic.
+   * - R18
+     - The ``rst_n`` row said "cleared" while the specification sets ``quiet`` to 3, and a count of 0 would hold the
+       first group after the reset.
+     - minor
+     - The row says the first group after the reset is not held, and the specification names the reset as the
+       count's only other writer.
+     - Bench ``test=reset_core``: the group offered in *z* + 1 is taken then and presented in *z* + 5 for each gap
+       (check ``reset_unheld``); eight resets in mid-traffic under ``THROTTLE``.
+   * - R19
+     - The flush row gave a bound that goes negative (*G* = 0, *L* = 4) and the Flush section's *f* + 3 + *L* rule did
+       not mention ``THROTTLE``.
+     - minor
+     - Fixed with R16; the Flush section points to the Throttle section.
+     - As R16.
+   * - R20
+     - Software cannot tell release 1.1 from 1.0, and a 1.0 driver that writes ones to the ignored bits now sets
+       *G* = 3.
+     - minor
+     - The note says to write bits [4:3] as 0 unless a gap is wanted, and that a driver tells the releases apart by
+       writing the field and reading it back. No release field was added, to keep the change small.
+     - Bench ``test=regs``: all ones written to ``CONTROL`` read back as 0x1F and space groups five cycles apart
+       (check ``throttle_all_ones``).

@@ -176,6 +176,45 @@ for every cycle with ``iq_credit_return`` set. The issue queue returns one credi
 whether it keeps the group or drops it after a flush. A group that is squashed before it reaches ``iq_*`` spends no
 credit.
 
+Throttle
+~~~~~~~~
+
+While ``THROTTLE`` is set, two groups on ``iq_*`` are at least *G* + 2 cycles apart, where *G* is ``THROTTLE_GAP``.
+A group presented in cycle *m* has no other group presented in cycles *m* − *G* − 1 to *m* − 1. With a group offered
+by decode in every cycle and nothing else stalling, a group is presented exactly every *G* + 2 cycles, which is 8 /
+(*G* + 2) ops a cycle. With ``THROTTLE`` clear, ``THROTTLE_GAP`` has no effect.
+
+A held group waits in the rename stage, and up to two more wait in the input stage. As at any time, ``dec_ready`` is
+low in cycle *c* + 1 exactly when two groups wait in the input stage after edge *c*. A group offered in every cycle
+after an idle spell is therefore taken in four cycles in a row, and then once every *G* + 2 cycles.
+
+The spacing counts from the last group presented on ``iq_*``, and also from a group that a flush in cycle *f*
+squashed after its rename, which would have been presented in cycle *f* + 2. Call the cycle of that last group *p*.
+A group dropped before its rename does not count. What each event does to the spacing:
+
+==================================  ================================================================================
+Event                               Effect on the spacing
+==================================  ================================================================================
+Flush, full flush                   None. The first group taken after the flush, in cycle *a*, is presented in
+                                    cycle max(*f* + 3 + *L*, *p* + *G* + 2, *a* + 4) when nothing else stalls.
+                                    ``dec_ready`` in cycle *f* + 1 still shows the input stage before the flush, so
+                                    where the throttle had filled it, *a* is *f* + 2 at the earliest.
+Parity recovery                     None. No group is presented while it lasts.
+``rst_n`` alone                     No hold after it. The first group after the reset is not held by the spacing,
+                                    and the spacing still holds across the reset, since that group reaches ``iq_*``
+                                    at least six cycles after the last one before it.
+``cfg_rst_n`` alone                 ``THROTTLE`` and ``THROTTLE_GAP`` return to 0 at one ``clk`` edge with the rest of
+                                    ``CONTROL``. A group presented within six ``clk`` cycles of the ``cfg_clk`` edge
+                                    that samples ``cfg_rst_n`` low may be spaced by the old or the new values. Every
+                                    later group is spaced by the new values, measured from the group before it.
+``CONTROL`` write                   Every group presented after ``cfg_ack`` rises is spaced by the new values,
+                                    measured from the group before it. Groups presented while the write crosses
+                                    may be spaced by the old or the new values.
+==================================  ================================================================================
+
+Software that writes ones to the bits of ``CONTROL`` that release 1.0 ignored now sets *G* = 3, so bits [4:3] must
+be written 0 unless a gap is wanted. A driver can tell the releases apart by writing the field and reading it back.
+
 Retire
 ~~~~~~
 
@@ -206,7 +245,7 @@ The ports are registered, so squashed groups still cross them for a cycle after 
 
 The restore latency *L* counts from the edge that samples the flush to the edge that writes the restored map and free
 state. *L* is at most 4. At the ports, when decode presents a group from cycle *f* + 1 on and nothing else stalls, the
-first such group is presented on ``iq_*`` in cycle *f* + 3 + *L*.
+first such group is presented on ``iq_*`` in cycle *f* + 3 + *L* (later under ``THROTTLE``, see `Throttle`_).
 
 Full flush
 ~~~~~~~~~~
@@ -214,7 +253,8 @@ Full flush
 ``rob_flush_all`` in cycle *f* squashes every group in flight, after the retire of the same cycle. The map returns to the
 committed mapping, every tag outside it is freed, every snapshot slot is released, and the next group takes the number
 that follows the last retired group. The next snapshot slot number is unchanged. Groups are squashed and presented as
-for a flush to a snapshot, and the same bound *L* ≤ 4 holds.
+for a flush to a snapshot, and the same bound *L* ≤ 4 holds. At the ports a full flush has *L* = 2: its first group
+is presented in cycle *f* + 5 at the earliest.
 
 Wakeup drain
 ~~~~~~~~~~~~
@@ -270,9 +310,11 @@ All registers are 32 bits. Bits not listed read 0 and ignore writes. Addresses 5
 =======  ============  ======  ==========  ==================================================================
 Address  Name          Access  Reset       Fields
 =======  ============  ======  ==========  ==================================================================
-0        CONTROL       RW      0           [0] THROTTLE: present at most one group every other cycle;
+0        CONTROL       RW      0           [0] THROTTLE: space the groups on ``iq_*`` (see `Throttle`_);
                                            [1] SNAPSHOT_ALL: every group takes a snapshot;
-                                           [2] PARITY_OFF: restores ignore snapshot parity
+                                           [2] PARITY_OFF: restores ignore snapshot parity;
+                                           [4:3] THROTTLE_GAP: cycles added to the spacing under
+                                           THROTTLE
 1        POOL_LIMIT    RW      NUM_PREGS   [7:0] tags at or above this number are not taken; a write below 25
                                            is taken as 25 and one above ``NUM_PREGS`` as ``NUM_PREGS``, and a
                                            read returns the value in force
@@ -287,6 +329,9 @@ Address  Name          Access  Reset       Fields
 =======  ============  ======  ==========  ==================================================================
 
 The lower bound of 25 (17 committed registers and one full group) keeps rename going at any limit.
+
+``THROTTLE_GAP`` is new in release 1.1. In release 1.0, bits [4:3] of ``CONTROL`` read 0 and ignore writes, and
+``THROTTLE`` spaces groups two cycles apart, which is what ``THROTTLE_GAP`` = 0 gives now.
 
 Requests that meet on one resource
 ----------------------------------
@@ -313,7 +358,10 @@ Retire while all 128 snapshot slots are live        A retire in cycle *r* frees 
                                                     leaves a group with a snapshot the oldest in flight, and then for
                                                     a group presented from cycle *r* + 6 on. A waiting group that
                                                     nothing else holds is presented in that cycle, and ``dec_ready``,
-                                                    if low, rises two cycles before.
+                                                    if low, rises two cycles before. Under ``THROTTLE`` the group
+                                                    leaves the input stage in the same cycle as without it, unless
+                                                    the rename stage still holds a group for the spacing, and then
+                                                    when that group moves on. It is presented as the spacing allows.
 Flush and full flush in the same cycle              The full flush is done and the flush is ignored.
 Two flushes                                         The port carries one a cycle; see flush during a restore.
 Wakeup in the rename cycle                          Wakeups up to cycle *m* − 2 are in ``iq_src_ready`` for a group in
@@ -322,10 +370,11 @@ Wakeup and allocation of one tag                    Not allowed: the pipes wake 
                                                     squashed tags drain by *f* + 3.
 Two wakeup ports with one tag                       The same as one.
 Pool limit written under traffic                    See `Pool limit`_; groups are not stalled by the write itself.
-``CONTROL`` written under traffic                   ``THROTTLE`` governs every cycle after ``cfg_ack`` rises,
-                                                    ``SNAPSHOT_ALL`` every group taken after it and ``PARITY_OFF``
-                                                    every flush after it. For groups and flushes while the write
-                                                    crosses, the order is free.
+``CONTROL`` written under traffic                   ``THROTTLE`` and ``THROTTLE_GAP`` space every group presented
+                                                    after ``cfg_ack`` rises (see `Throttle`_), ``SNAPSHOT_ALL``
+                                                    governs every group taken after it and ``PARITY_OFF`` every
+                                                    flush after it. For groups and flushes while the write crosses,
+                                                    either value may apply.
 ``STATUS`` cleared as the same error is set         The new error wins and the bit stays set.
 ``INJECT`` written while snapshots are taken        The arm bits apply to the first snapshot, or history entry,
                                                     written after they are in force. One written while the write

@@ -47,8 +47,8 @@ Input     Port register and two-entry skid buffer. ``dec_ready`` comes from a fl
 R1        Register numbers decoded to one-hot masks. In-group dependence: for each source and each old destination,
           the nearest earlier op of the group that writes the same register. Group write mask, last writer of each
           register, the rank of each destination among the group's destinations, destination count, snapshot flag.
-          Stall checks for staged tags, history slots, snapshot slots and credits. A group enters R1 only when it
-          can go on through R2 and the output register without holding.
+          Stall checks for staged tags, history slots, snapshot slots and credits. A group enters R1 only when those
+          resources are sure for it, so that it holds in R1 only for a restore, a recovery or ``THROTTLE``.
 R2        Map read (17:1), in-group override (8:1) and the masked map write, in one cycle. New tags are taken from
           the free list's staging registers by rank. The snapshot of the map and free vector as they stood before
           this group, and the history entry, are written. Allocation stamps are set.
@@ -64,6 +64,16 @@ staging registers.
 A flush sampled at edge *f* squashes every group held in the input stage, R1 and R2 during cycle *f* + 1, and the
 output register loads nothing at edge *f* + 1. A group taken in cycle *f* + 1 is kept, waits in R1 and enters R2 in
 the cycle after the restore writes.
+
+Under ``THROTTLE`` a group in R1 waits while R2 holds a group, so two renames are at least two cycles apart. Release
+1.1 adds ``quiet``, a 2-bit count that a rename clears and that goes up by one, saturating at 3, at every edge at
+which R2 is empty and does not load. A group in R1 enters R2 only when R2 is empty and ``quiet`` is at least
+``THROTTLE_GAP``, which gives ``quiet`` = *k* − 2 in cycle *e* + *k* after a rename at edge *e*, and so *G* + 2 cycles
+between renames and between groups on ``iq_*``. The core reset sets ``quiet`` to 3, so the first group after it is
+not held. Flushes, restores and recoveries leave it alone, so a group renamed in the cycle of a flush and then
+squashed still counts. Apart from the core reset, ``rename`` is the only signal that changes the count, and the stall
+checks at R1's entry are unchanged. Those checks make sure that a group never holds in R1 for want of tags, history
+slots, snapshot slots or credits. It holds there only for a restore, a parity recovery or ``THROTTLE``.
 
 Units
 -----
@@ -121,7 +131,7 @@ Outputs ``read_ready[32]`` and ``read_wait[32]``, combinational, with the bypass
 An allocation beats a wakeup of the same tag at one edge.
 
 ``prn_regs``: the ``cfg_*`` ports and both clocks and resets. Outputs in the ``clk`` domain: ``throttle``,
-``snapshot_all``, ``parity_off``, ``pool_limit[8]`` (the clamped value), ``inject_parity``, ``inject_bank[2]``,
+``throttle_gap[2]`` (release 1.1), ``snapshot_all``, ``parity_off``, ``pool_limit[8]`` (the clamped value), ``inject_parity``, ``inject_bank[2]``,
 ``inject_free``. Inputs in the ``clk`` domain: ``inject_used`` (clears both arm bits), ``set_consistency_error``,
 ``set_parity_error``, ``recovery``.
 
