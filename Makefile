@@ -1,25 +1,43 @@
 include tools/tools.mk
 
-BUILD      ?= build/prn
-RTL_FILES  ?= rtl/files.f
+# Release 1.0 is built from the sources as VARIANT base. Release 1.1 is VARIANT eco: a patched copy
+# of the sources, and an ECO on the routed 1.0 database.
+ifeq ($(VARIANT),eco)
+BUILD          := build/eco
+RTL_FILES      := $(BUILD)/src/rtl/files.f
+TB_DIR         := $(BUILD)/src/tb
+SIGNOFF_CONFIG := signoff/prn_eco.toml
+SIGNOFF_OUT    := build/signoff-eco-views
+else
+BUILD          ?= build/prn
+RTL_FILES      ?= rtl/files.f
+TB_DIR         := tb
+SIGNOFF_CONFIG := signoff/prn.toml
+endif
 NUM_PREGS  ?= 128
 PARAMETERS := NUM_PREGS=$(NUM_PREGS)
 
 SYNTH_DIR  := $(BUILD)/synth
 ORFS_WORK  := $(BUILD)/orfs
-RESULTS    := $(ORFS_WORK)/results/asap7/prn/base
+RESULTS    := $(ORFS_WORK)/results/asap7/prn/$(VARIANT)
 NETLIST    := $(SYNTH_DIR)/prn_top.v
+FUNC_SDC   := constraints/prn_func.sdc
+FINAL_DEF  := $(RESULTS)/6_final.def
+FINAL_GDS  := $(RESULTS)/6_final.gds
+FINAL_V    := $(RESULTS)/6_final.v
+ifeq ($(VARIANT),eco)
+PLACED_DEF := $(FINAL_DEF)
+PLACED_V   := $(FINAL_V)
+else
 PLACED_DEF := $(BUILD)/placed/prn_top.def
 PLACED_V   := $(BUILD)/placed/prn_top.v
-FUNC_SDC   := constraints/prn_func.sdc
+endif
 FLOORPLAN_FILES := flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl \
   flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_FILES     := flow/scan_stitch.tcl flow/report_placed.tcl
 CTS_FILES       := flow/clock_tree.mk flow/clock_tree_prepare.tcl flow/clock_tree_repair.tcl
 ROUTE_FILES     := flow/route.mk
 FINAL_FILES     := flow/final_report.tcl
-FINAL_DEF       := $(RESULTS)/6_final.def
-FINAL_GDS       := $(RESULTS)/6_final.gds
 
 # The flow takes our netlist as its synthesis result, so make must not remake these two.
 ORFS_GIVEN := -o $(abspath $(RESULTS)/1_2_yosys.v) -o $(abspath $(RESULTS)/1_2_yosys.sdc)
@@ -37,6 +55,7 @@ $(NETLIST): $(RTL_FILES) $(shell cat $(RTL_FILES) 2>/dev/null) $(FUNC_SDC) tools
 	! grep -E "$(SYNTH_LOG_FAULTS)" $(SYNTH_DIR)/synth.log
 	grep -E "$(SYNTH_SUMMARY)" $(SYNTH_DIR)/synth.log
 
+ifeq ($(VARIANT),base)
 # A new netlist starts the layout afresh, since make inside the flow takes the netlist as given.
 $(RESULTS)/1_2_yosys.v: $(NETLIST) $(FUNC_SDC)
 	mkdir -p $(RESULTS)
@@ -95,6 +114,54 @@ $(FINAL_GDS): $(RESULTS)/5_route.odb $(FINAL_FILES)
 	$(call LAYOUT,$(ORFS_WORK),$(NETLIST),$(ORFS_GIVEN) finish)
 	! grep -E "$(LAYOUT_LOG_FAULTS)" $(ORFS_WORK)/logs/asap7/prn/base/*.log
 	test -s $(FINAL_DEF)
+endif
+
+# ECO: RELEASE 1.1
+# The change comes as a patch to a copy of the 1.0 sources, and as a scripted stage on the routed
+# 1.0 database, which stays as make builds it. The patched RTL is synthesized as the reference
+# for equivalence and for sign-off.
+ECO_PATCH   := eco/throttle_gap.patch
+ECO_SOURCES := rtl tb models design.json
+START_DIR   := build/prn/orfs/results/asap7/prn/base
+
+.PHONY: eco
+
+ifeq ($(VARIANT),base)
+eco: $(FINAL_GDS)
+	$(MAKE) --no-print-directory VARIANT=eco eco
+else
+ECO_SRC := $(BUILD)/src
+
+eco: $(FINAL_GDS) $(NETLIST)
+
+# The copy's file lists name its own files, since sign-off reads them from the project's root.
+$(RTL_FILES): $(ECO_PATCH) $(shell find $(ECO_SOURCES) -type f)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_SOURCES) $(ECO_SRC)/
+	patch -s -p1 -d $(ECO_SRC) < $(ECO_PATCH)
+	sed -i 's#^\([a-z]\)#$(ECO_SRC)/\1#' $(RTL_FILES)
+	sed -i 's#"\(rtl\|tb\)/#"$(ECO_SRC)/\1/#' $(ECO_SRC)/design.json
+
+# Every new cell is placed, stitched, clocked and routed on the 1.0 database by the ECO script;
+# the final report and the GDS then come from the flow, as for 1.0.
+$(RESULTS)/6_1_fill.odb: $(START_DIR)/6_final.odb $(START_DIR)/6_final.sdc flow/eco_throttle_gap.tcl
+	mkdir -p $(RESULTS) $(BUILD)/reports
+	START_ODB=$(START_DIR)/6_final.odb END_ODB=$(RESULTS)/eco.odb REPORTS=$(BUILD)/reports \
+	  $(call ROUTER,flow/eco_throttle_gap.tcl) > $(BUILD)/eco.log 2>&1 || { tail -20 $(BUILD)/eco.log; exit 1; }
+	grep -E "^ECO:" $(BUILD)/eco.log
+	cp $(START_DIR)/6_final.sdc $(RESULTS)/5_route.sdc
+	cp $(START_DIR)/6_final.sdc $(RESULTS)/6_1_fill.sdc
+	mv $(RESULTS)/eco.odb $@
+
+$(FINAL_GDS): $(RESULTS)/6_1_fill.odb $(NETLIST) $(FINAL_FILES)
+	rm -f $(RESULTS)/6_final.*
+	$(call LAYOUT,$(ORFS_WORK),$(NETLIST),do-6_report do-6_final.sdc do-gds)
+	! grep -E "$(LAYOUT_LOG_FAULTS)" $(ORFS_WORK)/logs/asap7/prn/eco/*.log
+	test -s $(FINAL_DEF)
+
+$(FINAL_DEF) $(FINAL_V): $(FINAL_GDS)
+endif
 
 # CLOCK SKEW AT PORT REGISTERS
 # Insertion delay and skew of every clock at both corners, against the specification's bound at
@@ -119,20 +186,64 @@ clock-skew-fails:
 # plants each bad input of [[fault]] in a copy of the project and its build, so those checks run
 # first. The views take sign-off's parasitics from a timing run of their own. A miss in one check
 # does not stop the others.
-FINAL_V    := $(RESULTS)/6_final.v
-OWN_CHECKS := equivalence check-floorplan clock-skew scan-shift reset-known instance-count views abstract-check
+OWN_CHECKS := equivalence check-floorplan clock-skew scan-shift reset-known instance-count views-level abstract-check
 
-signoff: $(FINAL_GDS) $(PLACED_DEF)
+.PHONY: signoff-level
+
+# Release 1.0 and the ECO are judged side by side once both databases stand, each on its own
+# cores and with its own log. Results repeat at the pinned thread count on either set of cores.
+ECO_CPUS ?= 8-14
+
+signoff: $(FINAL_GDS)
+	$(MAKE) --no-print-directory eco
+	mkdir -p build
+	$(MAKE) --no-print-directory signoff-level > build/signoff-1.0.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory VARIANT=eco CPUS=$(ECO_CPUS) signoff-level > build/signoff-1.1.log 2>&1; release_1_1=$$?; \
+	wait $$base; release_1_0=$$?; \
+	cat build/signoff-1.0.log build/signoff-1.1.log; \
+	echo "release 1.0: $$([ $$release_1_0 -eq 0 ] && echo passed || echo failed)"; \
+	echo "release 1.1 (ECO): $$([ $$release_1_1 -eq 0 ] && echo passed || echo failed)"; \
+	[ $$release_1_0 -eq 0 ] && [ $$release_1_1 -eq 0 ]
+
+signoff-level: $(FINAL_GDS) $(PLACED_DEF)
 	passed=0; failed=0; for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory -j 4 $$check SCAN_NETLIST=$(FINAL_V) KNOWN_NETLIST=$(FINAL_V); then \
 	    passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "own check $$check failed"; fi; \
 	done; echo "own checks: $$passed passed, $$failed failed"; \
-	taskset -c $(CPUS) signoff run signoff/prn.toml -j 4; verdict=$$?; \
-	echo "own checks: $$passed passed, $$failed failed"; [ $$verdict -eq 0 ] && [ $$failed -eq 0 ]
+	taskset -c $(CPUS) signoff run $(SIGNOFF_CONFIG) -j 4; verdict=$$?; \
+	echo "own checks of $(VARIANT): $$passed passed, $$failed failed"; [ $$verdict -eq 0 ] && [ $$failed -eq 0 ]
+
+# RELEASE
+# The release bars on the ECO's configuration, and the DRC deck on three more draws of windows,
+# each in its own folder. A run of the deck checks 48 of the die's 238 windows; the windows of all
+# four runs are counted at the end.
+DRC_SEEDS := 2 3 4
+
+.PHONY: release release-level drc-seeds
+
+release:
+	$(MAKE) --no-print-directory VARIANT=eco release-level
+
+# The four runs go side by side on all the cores that are given; the deck takes most of each.
+release-level: $(FINAL_GDS)
+	taskset -c $(CPUS) signoff run $(SIGNOFF_CONFIG) -j 4 --release --out build/signoff-release-$(VARIANT) \
+	  > build/signoff-release-$(VARIANT).log 2>&1 & release=$$!; \
+	$(MAKE) --no-print-directory drc-seeds; seeds=$$?; wait $$release; verdict=$$?; \
+	cat build/signoff-release-$(VARIANT).log; \
+	$(PYTHON_EXE) scripts/drc_windows.py build/signoff-release-$(VARIANT) $(DRC_SEEDS:%=build/signoff-drc-$(VARIANT)-%); \
+	[ $$verdict -eq 0 ] && [ $$seeds -eq 0 ]
+
+drc-seeds: $(FINAL_GDS)
+	pids=""; for seed in $(DRC_SEEDS); do \
+	  taskset -c $(CPUS) signoff run $(SIGNOFF_CONFIG) -j 3 --only drc --seed $$seed --out build/signoff-drc-$(VARIANT)-$$seed \
+	    > build/signoff-drc-$(VARIANT)-$$seed.log 2>&1 & pids="$$pids $$!"; \
+	done; failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	for seed in $(DRC_SEEDS); do grep -E "^(PASS|FAIL|ERROR) +drc|^ +note: the deck|^SIGNOFF" build/signoff-drc-$(VARIANT)-$$seed.log; done; \
+	exit $$failed
 
 # Timing, limits and the tree alone, between layouts.
 signoff-slack: $(FINAL_GDS)
-	taskset -c $(CPUS) signoff run signoff/prn.toml -j 4 --only slack,electrical,clocks --out build/signoff-slack
+	taskset -c $(CPUS) signoff run $(SIGNOFF_CONFIG) -j 4 --only slack,electrical,clocks --out build/signoff-slack-$(VARIANT)
 
 # EQUIVALENCE OF THE PLACED NETLIST
 # Two proofs in a row: the RTL against the synthesized netlist, guided by the synthesis
@@ -165,6 +276,7 @@ early: $(PLACED_DEF)
 FLOORPLAN_CHECK = QT_QPA_PLATFORM=offscreen taskset -c $(CPUS) openroad -exit -no_init scripts/check_floorplan.tcl
 
 check-floorplan: $(PLACED_DEF)
+	mkdir -p $(BUILD)/placed
 	DEF=$(PLACED_DEF) CONFIG=flow/config.mk $(FLOORPLAN_CHECK) > $(BUILD)/placed/check_floorplan.txt 2>&1 \
 	  || { grep -v "^\[INFO" $(BUILD)/placed/check_floorplan.txt; exit 1; }
 	grep -v "^\[INFO" $(BUILD)/placed/check_floorplan.txt | tail -n +5
@@ -194,7 +306,7 @@ ci-flow: place equivalence early check-floorplan check-floorplan-fails
 # Every run of the self-checking testbench, in the simulator and in Verilator. A run passes when
 # its last line from the bench is BENCH PASS.
 BENCH_MODELS  := models/fakeregfile_128x64.sv models/ICGx1_ASAP7_75t_R.sv
-BENCH_SOURCES := tb/prn_model.sv tb/prn_tb.sv
+BENCH_SOURCES := $(TB_DIR)/prn_model.sv $(TB_DIR)/prn_tb.sv
 BENCH_RUNS    := test=workload test=restore test=parity test=limits test=ffr test=wakeup test=regs \
   test=reset_core test=reset_cfg test=overlap test=random+seed=1 test=random+seed=2
 BENCH_PERIOD  := 1.143
@@ -204,7 +316,7 @@ BENCH_DIR     := $(BUILD)/bench
 
 bench: bench-verilator bench-sim
 
-bench-verilator:
+bench-verilator: $(RTL_FILES)
 	mkdir -p $(BENCH_DIR)/verilator
 	$(PIN) verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module prn_tb -Mdir $(BENCH_DIR)/verilator \
 	  -f $(RTL_FILES) $(BENCH_MODELS) $(BENCH_SOURCES) -o prn_tb > $(BENCH_DIR)/verilator/build.log 2>&1 \
@@ -217,7 +329,7 @@ bench-verilator:
 	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
 	done; exit $$failed
 
-bench-sim:
+bench-sim: $(RTL_FILES)
 	mkdir -p $(BENCH_DIR)/sim
 	failed=0; for run in $(BENCH_RUNS); do \
 	  log=$(BENCH_DIR)/sim/$$run.log; \
@@ -250,15 +362,20 @@ bench-fails:
 	done; exit $$failed
 
 # CONTINUOUS INTEGRATION OF THE FUNCTION
-# The locked limits, the design description, every bench run on the RTL, coverage and mutants, then the
-# testbench in the simulator and its overlap run on broken copies, then the flow through global
-# placement. Each step counts once.
-CI_STEPS := signoff-function bench-sim bench-fails ci-flow
+# The locked limits, the design description, every bench run on the RTL, coverage and mutants, of
+# release 1.0 and of the ECO's patched copy, then the testbench in the simulator and its overlap run
+# on broken copies, then the flow through global placement. Each step counts once.
+# The ECO's configuration runs the same function checks on the patched copy.
+CI_STEPS := signoff-function eco-function bench-sim bench-fails ci-flow
 
-.PHONY: ci signoff-function
+.PHONY: ci signoff-function eco-function
 
-signoff-function:
-	taskset -c $(CPUS) signoff run signoff/prn.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-function
+signoff-function: $(RTL_FILES)
+	taskset -c $(CPUS) signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff-function-$(VARIANT)
+
+eco-function:
+	$(MAKE) --no-print-directory VARIANT=eco signoff-function
 
 ci:
 	passed=0; failed=0; for step in $(CI_STEPS); do \
@@ -297,7 +414,7 @@ scan-shift: $(CELL_MODELS)
 	  || { grep -E "^(Error|chain|[0-9]+ )" $(SCAN_DIR)/trace.log; exit 1; }
 	grep -E "^chain|scan flops" $(SCAN_DIR)/trace.log
 	printf '%s\n' $(SCAN_NETLIST) $(CELL_MODELS) > $(SCAN_DIR)/netlist.f
-	$(call SIMULATE,$(SCAN_DIR)/netlist.f,$(NETLIST_MODELS) tb/prn_scan_shift_tb.sv,prn_scan_shift_tb,$(SCAN_DIR)/cache,$$(cat $(SCAN_DIR)/chains.f)) \
+	$(call SIMULATE,$(SCAN_DIR)/netlist.f,$(NETLIST_MODELS) $(TB_DIR)/prn_scan_shift_tb.sv,prn_scan_shift_tb,$(SCAN_DIR)/cache,$$(cat $(SCAN_DIR)/chains.f)) \
 	  > $(SCAN_DIR)/shift.log 2>&1 || { grep -E -A1 "^ERROR" $(SCAN_DIR)/shift.log | head -10; grep -E "^SCAN" $(SCAN_DIR)/shift.log; exit 1; }
 	grep -E "^SCAN PASS" $(SCAN_DIR)/shift.log
 
@@ -319,7 +436,7 @@ scan-shift-fails: $(CELL_MODELS)
 # edge of each reset on, no control output may be unknown.
 KNOWN_NETLIST ?= $(PLACED_V)
 KNOWN_DIR     ?= $(BUILD)/known
-KNOWN_BENCH   := tb/prn_reset_known_tb.sv
+KNOWN_BENCH   := $(TB_DIR)/prn_reset_known_tb.sv
 
 .PHONY: reset-known reset-known-rtl reset-known-netlist reset-known-fails
 
@@ -402,13 +519,20 @@ TIMER = QT_QPA_PLATFORM=offscreen $(PIN) openroad -exit -no_init -threads $(THRE
 view_mode   = $(word 1,$(subst _, ,$*))
 view_corner = $(CORNER_$(word 2,$(subst _, ,$*)))
 
-.PHONY: views views-fails
+.PHONY: views views-1.0 views-level views-fails
 
-views: $(VIEW_FILES)
+# The hand-off is release 1.1, the ECO database; release 1.0's views stay buildable.
+views:
+	$(MAKE) --no-print-directory VARIANT=eco views-level
+
+views-1.0:
+	$(MAKE) --no-print-directory VARIANT=base views-level
+
+views-level: $(VIEW_FILES)
 	tclsh scripts/check_views.tcl $(VIEWS) $(SIGNOFF_REPORT)
 
 $(SIGNOFF_REPORT): $(FINAL_GDS)
-	taskset -c $(CPUS) signoff run signoff/prn.toml -j 4 --only parasitics,slack --out $(SIGNOFF_OUT)
+	taskset -c $(CPUS) signoff run $(SIGNOFF_CONFIG) -j 4 --only parasitics,slack --out $(SIGNOFF_OUT)
 
 $(SIGNOFF_SPEFS): $(SIGNOFF_REPORT)
 
