@@ -16,3 +16,26 @@ prn,setup_slack_ns,0.076096
 prn,synth_cells,39397
 prn,timed_endpoints,20230
 prn,wire_length_um,374500
+prn_eco,bench_cycles,8496
+prn_eco,bench_full_rate_end_ns,2571.9
+prn_eco,bench_ops_per_cycle,8
+prn_eco,bench_recovery_cycles_max,7
+prn_eco,bench_restore_cycles_max,3
+prn_eco,bench_throttle_gap0_ops_per_cycle,4
+prn_eco,bench_throttle_gap1_ops_per_cycle,2.667
+prn_eco,bench_throttle_gap2_ops_per_cycle,2
+prn_eco,bench_throttle_gap3_ops_per_cycle,1.6
+prn_eco,bench_throttle_off_gap3_ops_per_cycle,8
+prn_eco,cell_area_um2,6002.92
+prn_eco,core_area_um2,21599.3
+prn_eco,die_area_um2,22241.3
+prn_eco,excepted_endpoints,170
+prn_eco,exceptions,12
+prn_eco,hold_slack_ns,0.013132
+prn_eco,max_delays_ns,30.286
+prn_eco,period_ns,1.143
+prn_eco,power_mw,57.0712
+prn_eco,setup_slack_ns,0.025418
+prn_eco,synth_cells,38874
+prn_eco,timed_endpoints,20246
+prn_eco,wire_length_um,374913
