@@ -9,13 +9,8 @@ working tree of commit 4fbb460) and a whole sign-off run on it, the first with t
 Router markers at the notch pins
 --------------------------------
 
-The router's last pass reported::
-
-    [WARNING DRT-9950] 50 violations lie between ports or fixed metal and a notch of the die, which counts as an
-    obstruction (first: rob_flush_all). No wire mends them.
-    Viol/Layer          M4     M5
-    EOL                 16      9
-    Short               16      9
+The router's last pass reported 50 violations between ports and the notch of the die, which it counts as an
+obstruction, 16 end-of-line and 16 shorts on M4 and 9 of each on M5 (excerpt in ``tools/log_excerpts.rst``).
 
 Each of the 16 flush pins (M4) and 9 retire pins (M5) was drawn up to the notch edge, at x = 68.418 or y = 81.270 um,
 and touched the notch, which the router treats as an obstruction of wide metal. The kit's M4 and M5 spacing table

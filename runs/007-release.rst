@@ -65,9 +65,7 @@ views                           14 files, 767 ports in every model, slack equal 
 abstract                        767 of 767 nets routed in the test top, 0 router violations      pass
 ==============================  ===============================================================  ========
 
-The router's own count at the end of detailed routing::
-
-    [INFO DRT-0199]   Number of violations = 0.
+The router's own count at the end of detailed routing was 0 violations (``tools/log_excerpts.rst``).
 
 Worst paths
 -----------
