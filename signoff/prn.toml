@@ -6,6 +6,14 @@ synth = "build/prn/synth/prn_top.v"
 def = "build/prn/orfs/results/asap7/prn/base/6_final.def"
 gds = "build/prn/orfs/results/asap7/prn/base/6_final.gds"
 
+# Of a project this large, a fault's copy holds only the small files and those that the
+# configuration names, so the large files that the own checks read are named here.
+[vars]
+placed_def = "build/prn/placed/prn_top.def"
+final_netlist = "build/prn/orfs/results/asap7/prn/base/6_final.v"
+cell_models = "build/prn/cells/cells.v"
+views = "build/prn/views/*"
+
 # FAULTS
 # The broken copies of the RTL from the review of overlapping requests, each caught by the bench.
 [[fault]]
