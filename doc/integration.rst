@@ -10,6 +10,42 @@ figures that the top works to.
 Unless a row names another source, figures come from ``make views`` on the routed database of run signoff-4 and from
 that run's sign-off report (``build/signoff/prn/report.json``), and the file named in each table.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with the ``CONTROL`` field ``THROTTLE_GAP``, made as an ECO on the routed 1.0 database.
+Sign-off's frozen check holds the ports, the pin shapes and their order, the outline, every placed cell and the clock
+tree to 1.0's, apart from four new registers on one leaf of the ``clk`` tree. The abstract, the pin map, the clock
+tree figures and the port budgets below therefore stand for both releases. ``make views`` builds 1.1's views into
+``build/eco/views`` with the same checks, and ``make views-1.0`` builds 1.0's into ``build/prn/views``. In run
+signoff-6 both sets were built and checked: 14 files each, 767 ports in every model, and every model's worst slacks
+equal to sign-off's.
+
+We compared every arc of 1.1's models with 1.0's, matched by pin, related pin, timing type and table. Ten arcs
+differ by more than 1 ps at SS and six at FF, all on ``rst_n`` and on chain 4's ``scan_in`` and ``scan_out``; no
+other arc moves by more than 0.3 ps. The differences come from the new logic:
+
+- ``rst_n`` now also resets the throttle's count, through a buffer and one gate, a shorter path than 1.0's. Its
+  hold constraint rises by 53.0 ps at SS and 25.4 ps at FF (rising input), and its setup constraint by up to 9.4 ps
+  at FF. Sign-off's hold check from the port, with the budget of 0 ps, passes (worst hold +13.1 ps elsewhere).
+- ``scan_out[4]`` leaves up to 5.9 ps later at SS, since chain 4 holds the four new registers and is now 645 flops
+  long.
+
+1.1's models state these slacks, each equal to sign-off's in run signoff-6:
+
+======================  ==============  ==============
+Model                   Setup           Hold
+======================  ==============  ==============
+``prn_top_func_ss``     +25.4 ps        +31.7 ps
+``prn_top_func_tt``     +219.2 ps       +21.2 ps
+``prn_top_func_ff``     +286.0 ps       +13.1 ps
+``prn_top_shift_ss``    +4,499.7 ps     +31.7 ps
+``prn_top_shift_tt``    +4,647.2 ps     +21.2 ps
+``prn_top_shift_ff``    +4,714.0 ps     +13.1 ps
+======================  ==============  ==============
+
+Everything else in these notes is measured on release 1.0.
+
 Views
 -----
 

@@ -118,3 +118,53 @@ A dash means the stage did not produce the figure.
      - 0, router count 0
      - 6,000 cells + 1,966 macros
      - 007
+   * - eco-1
+     - working copy before ef0ee83
+     - ECO on the 1.0 database, routed, sign-off
+     - -37.7 (SS)
+     - -220
+     - —
+     - 0 after detailed routing
+     - 0
+     - 6,003 cells + 1,966 macros
+     - 008
+   * - eco-2
+     - same
+     - ECO, routed, timing only
+     - +1.2 (SS)
+     - 0
+     - -0.2 (FF)
+     - 0 after detailed routing
+     - —
+     - 6,003 cells + 1,966 macros
+     - 008
+   * - eco-3
+     - ef0ee83
+     - ECO, routed, whole sign-off with the figures recorded
+     - +25.4 (SS)
+     - 0
+     - +13.1 (FF)
+     - 0 after detailed routing
+     - 0
+     - 6,003 cells + 1,966 macros
+     - 008
+   * - signoff-5
+     - 686e259, clean checkout
+     - both releases routed, whole sign-off of both: the ECO PASS, 1.0 FAIL on five faults whose copies lacked files
+     - +25.4 (SS)
+     - 0
+     - +13.1 (FF)
+     - 0 after detailed routing
+     - 0, router count 0
+     - 6,003 cells + 1,966 macros
+     - 008
+   * - signoff-6
+     - 8b2c50f, clean checkout
+     - both releases routed, whole sign-off of both, views, release run of the ECO and three more DRC draws
+     - +25.4 (SS)
+     - 0
+     - +13.1 (FF)
+     - 0 after detailed routing
+     - 0, router count 0
+     - 6,003 cells + 1,966 macros
+     - 008
