@@ -32,11 +32,11 @@ SYNTH_LOG_FAULTS  := SDC-002\] [^ ]*\.sdc:
 LAYOUT_LOG_FAULTS := WARNING STA-0(349|363|366|471|473)
 
 # PLACE AND ROUTE
-# The stock flow, with the router as its OpenROAD. VARIANT names the database: base for release
-# 1.0, eco for the ECO on it.
+# The stock flow, with the router as its OpenROAD, on the settings in FLOW_CONFIG. VARIANT names the
+# database: base for release 1.0, eco for the ECO on it, 1ghz for the speed grade.
 # $(call LAYOUT,work_dir,netlist,targets)
 VARIANT ?= base
-LAYOUT = $(PIN) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+LAYOUT = $(PIN) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
   WORK_HOME=$(abspath $(1)) SYNTH_NETLIST_FILES=$(abspath $(2)) FLOW_VARIANT=$(VARIANT) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) $(3)
 
