@@ -1,3 +1,14 @@
+# GRADE
+# Release 2.0 runs clk at 1000 ps and names its period in the environment. Every functional port
+# keeps its share of the 1143 ps period, rounded up to the ps.
+set func_period 1143
+if {[info exists ::env(PRN_CLK_PERIOD)]} { set func_period $::env(PRN_CLK_PERIOD) }
+set share [expr {$func_period / 1143.0}]
+set dec_budget [expr {int(ceil(515 * $share))}]
+set iq_budget [expr {int(ceil(570 * $share))}]
+set wk_budget [expr {int(ceil(625 * $share))}]
+set rob_budget [expr {int(ceil(460 * $share))}]
+
 set clk_period 10000
 set cfg_period 10000  ;# ps and fF throughout, the units of the libraries
 
@@ -39,23 +50,23 @@ set_output_delay {*}$at_clk -max [expr {$clk_period / 2}] [get_ports {scan_out[0
 set_output_delay {*}$at_clk -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
 # CLK: DECODE
-set_input_delay {*}$at_clk -max 515 [get_ports dec_* -filter "direction == input"]
+set_input_delay {*}$at_clk -max $dec_budget [get_ports dec_* -filter "direction == input"]
 set_input_delay {*}$at_clk -min 0 [get_ports dec_* -filter "direction == input"]
-set_output_delay {*}$at_clk -max 515 [get_ports dec_ready]
+set_output_delay {*}$at_clk -max $dec_budget [get_ports dec_ready]
 set_output_delay {*}$at_clk -min 0 [get_ports dec_ready]
 
 # CLK: ISSUE QUEUES
-set_output_delay {*}$at_clk -max 570 [get_ports iq_* -filter "direction == output"]
+set_output_delay {*}$at_clk -max $iq_budget [get_ports iq_* -filter "direction == output"]
 set_output_delay {*}$at_clk -min 0 [get_ports iq_* -filter "direction == output"]
-set_input_delay {*}$at_clk -max 570 [get_ports iq_credit_return]
+set_input_delay {*}$at_clk -max $iq_budget [get_ports iq_credit_return]
 set_input_delay {*}$at_clk -min 0 [get_ports iq_credit_return]
 
 # CLK: WAKEUPS
-set_input_delay {*}$at_clk -max 625 [get_ports wk_*]
+set_input_delay {*}$at_clk -max $wk_budget [get_ports wk_*]
 set_input_delay {*}$at_clk -min 0 [get_ports wk_*]
 
 # CLK: REORDER BUFFER
-set_input_delay {*}$at_clk -max 460 [get_ports rob_*]
+set_input_delay {*}$at_clk -max $rob_budget [get_ports rob_*]
 set_input_delay {*}$at_clk -min 0 [get_ports rob_*]
 
 # CFG_CLK: REGISTER PORT, RESET AND SCAN

@@ -1,4 +1,4 @@
-include = ["signoff/prn.limits.toml", "signoff/prn_common.toml"]
+include = ["signoff/prn.limits.toml", "signoff/prn_common.toml", "signoff/prn_875mhz.toml"]
 design = "build/eco/src/design.json"
 
 [files]
