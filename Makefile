@@ -1,19 +1,38 @@
 include tools/tools.mk
 
 # Release 1.0 is built from the sources as VARIANT base. Release 1.1 is VARIANT eco: a patched copy
-# of the sources, and an ECO on the routed 1.0 database.
+# of the sources, and an ECO on the routed 1.0 database. Release 2.0 is VARIANT 1ghz: the same
+# patched copy, laid out afresh for a clk period of 1000 ps.
+ECO_SRC   := build/eco/src
+ECO_FILES := $(ECO_SRC)/rtl/files.f
 ifeq ($(VARIANT),eco)
 BUILD          := build/eco
-RTL_FILES      := $(BUILD)/src/rtl/files.f
-TB_DIR         := $(BUILD)/src/tb
+RTL_FILES      := $(ECO_FILES)
+TB_DIR         := $(ECO_SRC)/tb
 SIGNOFF_CONFIG := signoff/prn_eco.toml
+SIGNOFF_DESIGN := $(ECO_FILES)
 SIGNOFF_OUT    := build/signoff-eco-views
+else ifeq ($(VARIANT),1ghz)
+BUILD          := build/1ghz
+RTL_FILES      := $(ECO_FILES)
+TB_DIR         := $(ECO_SRC)/tb
+SIGNOFF_CONFIG := signoff/prn_1ghz.toml
+SIGNOFF_DESIGN := $(BUILD)/design.json
+SIGNOFF_OUT    := build/signoff-1ghz-views
+FLOW_CONFIG    := flow/config_1ghz.mk
+FLOW_CONFIGS   := flow/config.mk flow/config_1ghz.mk
+BENCH_PERIOD   := 1.0
+export PRN_CLK_PERIOD := 1000
 else
 BUILD          ?= build/prn
 RTL_FILES      ?= rtl/files.f
 TB_DIR         := tb
 SIGNOFF_CONFIG := signoff/prn.toml
+SIGNOFF_DESIGN := design.json
 endif
+FLOW_CONFIG  ?= flow/config.mk
+FLOW_CONFIGS ?= $(FLOW_CONFIG)
+BENCH_PERIOD ?= 1.143
 NUM_PREGS  ?= 128
 PARAMETERS := NUM_PREGS=$(NUM_PREGS)
 
@@ -32,8 +51,11 @@ else
 PLACED_DEF := $(BUILD)/placed/prn_top.def
 PLACED_V   := $(BUILD)/placed/prn_top.v
 endif
-FLOORPLAN_FILES := flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl \
+FLOORPLAN_FILES := $(FLOW_CONFIGS) flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl \
   flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl
+ifeq ($(VARIANT),1ghz)
+FLOORPLAN_FILES += flow/pins_grade.tcl flow/pins_release1.tcl
+endif
 PLACE_FILES     := flow/scan_stitch.tcl flow/report_placed.tcl
 CTS_FILES       := flow/clock_tree.mk flow/clock_tree_prepare.tcl flow/clock_tree_repair.tcl
 ROUTE_FILES     := flow/route.mk
@@ -55,7 +77,7 @@ $(NETLIST): $(RTL_FILES) $(shell cat $(RTL_FILES) 2>/dev/null) $(FUNC_SDC) tools
 	! grep -E "$(SYNTH_LOG_FAULTS)" $(SYNTH_DIR)/synth.log
 	grep -E "$(SYNTH_SUMMARY)" $(SYNTH_DIR)/synth.log
 
-ifeq ($(VARIANT),base)
+ifneq ($(VARIANT),eco)
 # A new netlist starts the layout afresh, since make inside the flow takes the netlist as given.
 $(RESULTS)/1_2_yosys.v: $(NETLIST) $(FUNC_SDC)
 	mkdir -p $(RESULTS)
@@ -78,11 +100,11 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(PLACE_FILES)
 	$(call LAYOUT,$(ORFS_WORK),$(NETLIST),$(ORFS_GIVEN) place)
 
 $(PLACED_DEF): $(RESULTS)/3_place.odb
-	! grep -E "$(LAYOUT_LOG_FAULTS)" $(ORFS_WORK)/logs/asap7/prn/base/*.log
+	! grep -E "$(LAYOUT_LOG_FAULTS)" $(ORFS_WORK)/logs/asap7/prn/$(VARIANT)/*.log
 	mkdir -p $(dir $@)
 	cp $(RESULTS)/3_place.def $@
 	cp $(RESULTS)/3_place.v $(PLACED_V)
-	cat $(ORFS_WORK)/reports/asap7/prn/base/placed_summary.txt
+	cat $(ORFS_WORK)/reports/asap7/prn/$(VARIANT)/placed_summary.txt
 
 # CLOCK TREE AND REPAIR AT BOTH CORNERS
 cts: $(RESULTS)/4_cts.odb
@@ -112,8 +134,10 @@ final gds: $(FINAL_GDS)
 $(FINAL_GDS): $(RESULTS)/5_route.odb $(FINAL_FILES)
 	rm -f $(RESULTS)/6_*
 	$(call LAYOUT,$(ORFS_WORK),$(NETLIST),$(ORFS_GIVEN) finish)
-	! grep -E "$(LAYOUT_LOG_FAULTS)" $(ORFS_WORK)/logs/asap7/prn/base/*.log
+	! grep -E "$(LAYOUT_LOG_FAULTS)" $(ORFS_WORK)/logs/asap7/prn/$(VARIANT)/*.log
 	test -s $(FINAL_DEF)
+
+$(FINAL_DEF) $(FINAL_V): $(FINAL_GDS)
 endif
 
 # ECO: RELEASE 1.1
@@ -126,22 +150,20 @@ START_DIR   := build/prn/orfs/results/asap7/prn/base
 
 .PHONY: eco
 
-ifeq ($(VARIANT),base)
-eco: $(FINAL_GDS)
-	$(MAKE) --no-print-directory VARIANT=eco eco
-else
-ECO_SRC := $(BUILD)/src
-
-eco: $(FINAL_GDS) $(NETLIST)
-
 # The copy's file lists name its own files, since sign-off reads them from the project's root.
-$(RTL_FILES): $(ECO_PATCH) $(shell find $(ECO_SOURCES) -type f)
+$(ECO_FILES): $(ECO_PATCH) $(shell find $(ECO_SOURCES) -type f)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r $(ECO_SOURCES) $(ECO_SRC)/
 	patch -s -p1 -d $(ECO_SRC) < $(ECO_PATCH)
-	sed -i 's#^\([a-z]\)#$(ECO_SRC)/\1#' $(RTL_FILES)
+	sed -i 's#^\([a-z]\)#$(ECO_SRC)/\1#' $(ECO_FILES)
 	sed -i 's#"\(rtl\|tb\)/#"$(ECO_SRC)/\1/#' $(ECO_SRC)/design.json
+
+ifeq ($(VARIANT),base)
+eco: $(FINAL_GDS)
+	$(MAKE) --no-print-directory VARIANT=eco eco
+else ifeq ($(VARIANT),eco)
+eco: $(FINAL_GDS) $(NETLIST)
 
 # Every new cell is placed, stitched, clocked and routed on the 1.0 database by the ECO script;
 # the final report and the GDS then come from the flow, as for 1.0.
@@ -161,6 +183,40 @@ $(FINAL_GDS): $(RESULTS)/6_1_fill.odb $(NETLIST) $(FINAL_FILES)
 	test -s $(FINAL_DEF)
 
 $(FINAL_DEF) $(FINAL_V): $(FINAL_GDS)
+
+# The 1.0 database that the ECO starts from is made at its own variant, which redoes only what
+# has changed.
+$(START_DIR)/6_final.odb $(START_DIR)/6_final.sdc: FORCE
+	$(MAKE) --no-print-directory VARIANT=base $(START_DIR)/6_final.gds
+endif
+
+.PHONY: FORCE
+FORCE:
+
+# SPEED GRADE: RELEASE 2.0
+# Release 1.1's patched copy of the sources, laid out afresh for clk at 1000 ps. Its design
+# description is the copy's, with clk's period and target at 1.0 ns.
+.PHONY: grade
+
+# The pins that the pin placer chose for release 1.0 are committed for the grade in
+# flow/pins_release1.tcl, which this target writes again from release 1.0's placed design.
+.PHONY: pin-positions
+
+pin-positions:
+	$(MAKE) --no-print-directory VARIANT=base place
+	python3 scripts/pin_positions.py build/prn/placed/prn_top.def flow/pins_release1.tcl
+
+ifeq ($(VARIANT),1ghz)
+$(SIGNOFF_DESIGN): $(ECO_FILES)
+	mkdir -p $(BUILD)
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	  [clock.update(period_ns=1.0, target_ns=1.0) for clock in design["clocks"] if clock["port"] == "clk"]; \
+	  print(json.dumps(design, indent=2))' $(ECO_SRC)/design.json > $@
+
+grade: $(FINAL_GDS) $(SIGNOFF_DESIGN)
+else
+grade:
+	$(MAKE) --no-print-directory VARIANT=1ghz grade
 endif
 
 # CLOCK SKEW AT PORT REGISTERS
@@ -205,7 +261,7 @@ signoff: $(FINAL_GDS)
 	echo "release 1.1 (ECO): $$([ $$release_1_1 -eq 0 ] && echo passed || echo failed)"; \
 	[ $$release_1_0 -eq 0 ] && [ $$release_1_1 -eq 0 ]
 
-signoff-level: $(FINAL_GDS) $(PLACED_DEF)
+signoff-level: $(FINAL_GDS) $(PLACED_DEF) $(SIGNOFF_DESIGN)
 	passed=0; failed=0; for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory -j 4 $$check SCAN_NETLIST=$(FINAL_V) KNOWN_NETLIST=$(FINAL_V); then \
 	    passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "own check $$check failed"; fi; \
@@ -270,14 +326,14 @@ $(EQ_DIR)/passed: $(EQ_DIR)/reference.v $(NETLIST) $(PLACED_DEF)
 
 # EARLY SIGN-OFF ON THE PLACED DESIGN
 early: $(PLACED_DEF)
-	taskset -c $(CPUS) signoff run signoff/prn.toml --early $(PLACED_DEF) --out build/signoff-early
+	taskset -c $(CPUS) signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff-early-$(VARIANT)
 
 # FLOORPLAN AND SCAN TARGETS
 FLOORPLAN_CHECK = QT_QPA_PLATFORM=offscreen taskset -c $(CPUS) openroad -exit -no_init scripts/check_floorplan.tcl
 
 check-floorplan: $(PLACED_DEF)
 	mkdir -p $(BUILD)/placed
-	DEF=$(PLACED_DEF) CONFIG=flow/config.mk $(FLOORPLAN_CHECK) > $(BUILD)/placed/check_floorplan.txt 2>&1 \
+	DEF=$(PLACED_DEF) CONFIG="$(FLOW_CONFIGS)" $(FLOORPLAN_CHECK) > $(BUILD)/placed/check_floorplan.txt 2>&1 \
 	  || { grep -v "^\[INFO" $(BUILD)/placed/check_floorplan.txt; exit 1; }
 	grep -v "^\[INFO" $(BUILD)/placed/check_floorplan.txt | tail -n +5
 
@@ -309,7 +365,6 @@ BENCH_MODELS  := models/fakeregfile_128x64.sv models/ICGx1_ASAP7_75t_R.sv
 BENCH_SOURCES := $(TB_DIR)/prn_model.sv $(TB_DIR)/prn_tb.sv
 BENCH_RUNS    := test=workload test=restore test=parity test=limits test=ffr test=wakeup test=regs \
   test=reset_core test=reset_cfg test=overlap test=random+seed=1 test=random+seed=2
-BENCH_PERIOD  := 1.143
 BENCH_DIR     := $(BUILD)/bench
 
 .PHONY: bench bench-verilator bench-sim
@@ -364,11 +419,11 @@ bench-fails:
 # CONTINUOUS INTEGRATION OF THE FUNCTION
 # The locked limits, the design description, every bench run on the RTL, coverage and mutants, of
 # release 1.0 and of the ECO's patched copy, then the testbench in the simulator and its overlap run
-# on broken copies, then the flow through global placement. Each step counts once.
-# The ECO's configuration runs the same function checks on the patched copy.
-CI_STEPS := signoff-function eco-function bench-sim bench-fails ci-flow
+# on broken copies, then the flow through global placement of release 1.0 and of the speed grade.
+# Each step counts once.
+CI_STEPS := signoff-function eco-function bench-sim bench-fails ci-flow grade-flow
 
-.PHONY: ci signoff-function eco-function
+.PHONY: ci signoff-function eco-function grade-flow
 
 signoff-function: $(RTL_FILES)
 	taskset -c $(CPUS) signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants \
@@ -376,6 +431,13 @@ signoff-function: $(RTL_FILES)
 
 eco-function:
 	$(MAKE) --no-print-directory VARIANT=eco signoff-function
+
+# The speed grade's function checks are the ECO configuration's, on the same sources, so only its
+# lock and its flow through global placement run here.
+grade-flow:
+	$(MAKE) --no-print-directory VARIANT=1ghz build/1ghz/design.json
+	taskset -c $(CPUS) signoff run signoff/prn_1ghz.toml -j $(THREADS) --only lock --out build/signoff-lock-1ghz
+	$(MAKE) --no-print-directory VARIANT=1ghz ci-flow
 
 ci:
 	passed=0; failed=0; for step in $(CI_STEPS); do \
@@ -519,10 +581,13 @@ TIMER = QT_QPA_PLATFORM=offscreen $(PIN) openroad -exit -no_init -threads $(THRE
 view_mode   = $(word 1,$(subst _, ,$*))
 view_corner = $(CORNER_$(word 2,$(subst _, ,$*)))
 
-.PHONY: views views-1.0 views-level views-fails
+.PHONY: views views-1.1 views-1.0 views-level views-fails
 
-# The hand-off is release 1.1, the ECO database; release 1.0's views stay buildable.
+# The hand-off is release 2.0, the speed grade; the views of releases 1.1 and 1.0 stay buildable.
 views:
+	$(MAKE) --no-print-directory VARIANT=1ghz views-level
+
+views-1.1:
 	$(MAKE) --no-print-directory VARIANT=eco views-level
 
 views-1.0:
@@ -531,7 +596,7 @@ views-1.0:
 views-level: $(VIEW_FILES)
 	tclsh scripts/check_views.tcl $(VIEWS) $(SIGNOFF_REPORT)
 
-$(SIGNOFF_REPORT): $(FINAL_GDS)
+$(SIGNOFF_REPORT): $(FINAL_GDS) $(SIGNOFF_DESIGN)
 	taskset -c $(CPUS) signoff run $(SIGNOFF_CONFIG) -j 4 --only parasitics,slack --out $(SIGNOFF_OUT)
 
 $(SIGNOFF_SPEFS): $(SIGNOFF_REPORT)

@@ -1,4 +1,4 @@
-# openroad -exit scripts/check_floorplan.tcl, with DEF (placed design) and CONFIG (flow settings)
+# openroad -exit scripts/check_floorplan.tcl, with DEF (placed design) and CONFIG (flow settings files)
 # in the environment. Prints each figure against its target and exits 1 if any misses.
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -8,14 +8,17 @@ foreach vt {L R SL} {
 read_lef $platform/lef/fakeregfile_128x64.lef
 read_def $::env(DEF)
 
+# A later settings file overrides an earlier one.
 set settings {}
-set config [open $::env(CONFIG)]
-foreach line [split [read $config] \n] {
-  if {[regexp {^\s*(?:override\s+)?export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
+foreach file $::env(CONFIG) {
+  set config [open $file]
+  foreach line [split [read $config] \n] {
+    if {[regexp {^\s*(?:override\s+)?export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name $value
+    }
   }
+  close $config
 }
-close $config
 
 set misses 0
 proc figure {name value target ok} {
