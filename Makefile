@@ -246,20 +246,25 @@ OWN_CHECKS := equivalence check-floorplan clock-skew scan-shift reset-known inst
 
 .PHONY: signoff-level
 
-# Release 1.0 and the ECO are judged side by side once both databases stand, each on its own
-# cores and with its own log. Results repeat at the pinned thread count on either set of cores.
-ECO_CPUS ?= 8-14
+# The three releases are judged side by side once their databases stand, each on its own cores
+# and with its own log. Results repeat at the pinned thread count on any set of cores.
+BASE_CPUS  ?= 0-4
+ECO_CPUS   ?= 5-9
+GRADE_CPUS ?= 10-14
 
 signoff: $(FINAL_GDS)
 	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory grade
 	mkdir -p build
-	$(MAKE) --no-print-directory signoff-level > build/signoff-1.0.log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory VARIANT=eco CPUS=$(ECO_CPUS) signoff-level > build/signoff-1.1.log 2>&1; release_1_1=$$?; \
-	wait $$base; release_1_0=$$?; \
-	cat build/signoff-1.0.log build/signoff-1.1.log; \
+	$(MAKE) --no-print-directory CPUS=$(BASE_CPUS) signoff-level > build/signoff-1.0.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory VARIANT=eco CPUS=$(ECO_CPUS) signoff-level > build/signoff-1.1.log 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory VARIANT=1ghz CPUS=$(GRADE_CPUS) signoff-level > build/signoff-2.0.log 2>&1; release_2_0=$$?; \
+	wait $$base; release_1_0=$$?; wait $$eco; release_1_1=$$?; \
+	cat build/signoff-1.0.log build/signoff-1.1.log build/signoff-2.0.log; \
 	echo "release 1.0: $$([ $$release_1_0 -eq 0 ] && echo passed || echo failed)"; \
 	echo "release 1.1 (ECO): $$([ $$release_1_1 -eq 0 ] && echo passed || echo failed)"; \
-	[ $$release_1_0 -eq 0 ] && [ $$release_1_1 -eq 0 ]
+	echo "release 2.0 (speed grade): $$([ $$release_2_0 -eq 0 ] && echo passed || echo failed)"; \
+	[ $$release_1_0 -eq 0 ] && [ $$release_1_1 -eq 0 ] && [ $$release_2_0 -eq 0 ]
 
 signoff-level: $(FINAL_GDS) $(PLACED_DEF) $(SIGNOFF_DESIGN)
 	passed=0; failed=0; for check in $(OWN_CHECKS); do \
@@ -270,14 +275,17 @@ signoff-level: $(FINAL_GDS) $(PLACED_DEF) $(SIGNOFF_DESIGN)
 	echo "own checks of $(VARIANT): $$passed passed, $$failed failed"; [ $$verdict -eq 0 ] && [ $$failed -eq 0 ]
 
 # RELEASE
-# The release bars on the ECO's configuration, and the DRC deck on three more draws of windows,
-# each in its own folder. A run of the deck checks 48 of the die's 238 windows; the windows of all
-# four runs are counted at the end.
+# The release bars on the speed grade's configuration (release-1.1: the ECO's), and the DRC deck
+# on three more draws of windows, each in its own folder. A run of the deck checks 48 of the die's
+# 238 windows; the windows of all four runs are counted at the end.
 DRC_SEEDS := 2 3 4
 
-.PHONY: release release-level drc-seeds
+.PHONY: release release-1.1 release-level drc-seeds
 
 release:
+	$(MAKE) --no-print-directory VARIANT=1ghz release-level
+
+release-1.1:
 	$(MAKE) --no-print-directory VARIANT=eco release-level
 
 # The four runs go side by side on all the cores that are given; the deck takes most of each.
