@@ -371,3 +371,155 @@ Core area of the L                     16,039 um², 1.08 um inside the die edge
 Utilization at the first placement     46.0% at the floorplan, 47.8% after
                                        global placement
 =====================================  ==========================================
+
+Speed grade at 1.000 ns
+-----------------------
+
+Release 2.0 is a speed grade for cores with DDR5-8000 memory, whose clock is locked 1:4 to the controller clock, so
+``clk`` runs at 1.000 ns. It is a new implementation of release 1.1's RTL, unchanged, on the same L outline and with
+every interface on the same edge. Uncertainty (35 ps setup, 8 ps hold), the 5% derates, ``cfg_clk`` and scan shift
+at 10 ns stay as they are. Only the clk period, the port budgets and the macro power change. The project's own checks
+apply as before, with the skew bound at the port registers at 50 ps.
+
+Budgets
+~~~~~~~
+
+Each outside budget keeps its share of the 875 MHz period, rounded up to the picosecond, so the logic outside the
+block never gets less than its share. The inside share is what the period leaves after the outside budget and the
+35 ps of uncertainty.
+
+===========================  ========  ============  ========  ============
+Interface                    Outside   Share of      Outside   Inside share
+                             1.143 ns  1,143 ps      1.000 ns  1.000 ns
+===========================  ========  ============  ========  ============
+``dec_*`` in and out         515 ps    45.06%        451 ps    514 ps
+``iq_*`` out, credit in      570 ps    49.87%        499 ps    466 ps
+``wk_*`` in                  625 ps    54.68%        547 ps    418 ps
+``rob_*`` in                 460 ps    40.24%        403 ps    562 ps
+``rst_n``, ``scan_*``        571 ps    half          500 ps    465 ps
+``cfg_*``                    4 ns      40% of 10 ns  4 ns      5,965 ps
+===========================  ========  ============  ========  ============
+
+The reset and scan budgets are the block's own, half of the clk period as before (5 ns in mode ``shift``). In
+``shift`` the functional ports keep their functional budgets, so the tightest of them bound that mode: 403 ps on
+inputs and 451 ps on outputs, where release 1.1 has 460 and 515 ps. The crossings between ``clk`` and ``cfg_clk``
+are bounded by one clk period, now 1,000 ps, and ``cfg_rst_n`` by 5,000 ps.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The specification takes 1.5 mW for each 128 x 64 macro at full rate. With the same work in each cycle that power
+scales with the clock, 1.5 x 1.143 = 1.7145 mW, which we round up to 1.72 mW. Note that sign-off adds this figure to
+the power that the macro's typical Liberty view gives over the workload. In run signoff-6 each checkpoint macro thus
+carried 6.34 mW (4.84 mW from its view and 1.5 mW), and the seven macros 44.6 of the block's 57.1 mW at TT over the
+workload's full-rate stretch.
+
+=====================================  ===================  ===================
+Figure (TT, full-rate stretch)         1.1 (signoff-6)      1.000 ns (estimate)
+=====================================  ===================  ===================
+Standard cells                         12.45 mW             14.23 mW
+Macros, from their typical view        34.12 mW             38.87 mW
+Macros, the specification's figure     10.50 mW (7 x 1.5)   12.04 mW (7 x 1.72)
+Total                                  57.07 mW             65.14 mW
+Static IR drop, worst rail (VSS)       13.19 mV, 1.88%      15.1 mV, 2.15%
+=====================================  ===================  ===================
+
+The estimate multiplies every dynamic part by 1.143 and keeps the leakage (0.02 mW in the cells and 0.90 mW in the
+macros). The grid and the layout are unchanged, and the drop of a resistive grid is linear in its currents, so the
+drop grows by the same factor, 1.141 at the macros and 1.143 in the cells. Sign-off states the drop as a share of the
+TT supply, 0.7 V. Against the SS supply of 0.63 V the estimated 15.1 mV is 2.4%, still within 3%. Both columns rest on
+the macros' typical-only view and the specification's figure, and the right-hand column is scaled, not measured.
+
+Clock tree and skew
+~~~~~~~~~~~~~~~~~~~
+
+Run signoff-6 measured a clk tree of 237.8 ps mean insertion at SS (138.9 ps at FF) and 22.8 ps of skew over all
+registers, with every port register within 16.3 ps of the mean. The bound at 1.000 ns is 5% of the period, 50 ps,
+which leaves 33.7 ps. The insertion delay is now 24% of the period. A register-to-register path at SS keeps this much
+of the period (figures from the worst 1.1 path):
+
+=================================================  ============  ============
+Share of the period at SS                          1.143 ns      1.000 ns
+=================================================  ============  ============
+Setup uncertainty                                  35 ps         35 ps
+OCV on both clock branches, less the common part   14 ps         14 ps
+Setup time of the capturing ``SDFH`` (22 to 37)    25 ps         25 ps
+Left for clock to output, logic and wire, derated  1,069 ps      926 ps
+OCV within that share (5%)                         51 ps         44 ps
+=================================================  ============  ============
+
+The derates scale delays and not the period. At a fixed layout every register-to-register slack therefore drops by
+exactly 143 ps, and OCV gives none of it back. A port path loses 143 ps less the cut in its budget: 79 ps on
+``dec_*``, 72 ps on ``iq_*`` and ``rst_n``, 65 ps on ``wk_*`` and 86 ps on ``rob_*``.
+
+Paths that miss at 1.000 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The study of this section timed the routed 1.1 database with OpenSTA, one corner a session, with sign-off's
+parasitics and the Liberty of all three Vt. With 1.1's constraints it gives sign-off's figures. It then timed the same
+database with the clk period at 1,000 ps and the budgets above. Sign-off's records of run signoff-6 hold 327 endpoints
+below 143 ps at SS. For 81 of them the worst path comes from ``rst_n``, which loses only 72 ps, and 246 fail.
+
+=============================  ====================  =======================
+Figure                         1.1 (signoff-6)       1.1 at 1.000 ns (study)
+=============================  ====================  =======================
+Setup WNS at SS                +25.4 ps              -117.6 ps
+Setup TNS at SS                0                     -5,568 ps
+Failing setup endpoints at SS  0                     246 of 10,132
+Setup WNS at FF                +286.0 ps             +214.0 ps
+Hold WNS at FF, at SS          +13.1 ps, +31.7 ps    +13.1 ps, +31.7 ps
+=============================  ====================  =======================
+
+The paths fall into the families below. An endpoint counts in each family that has a failing path to it, so the rows
+add up to more than 246.
+
+======================  =========  =========  ===========  =====================
+Family                  Endpoints  1.1 slack  Lost         Missing at 1.000 ns
+======================  =========  =========  ===========  =====================
+``THROTTLE_GAP`` (ECO)  89         +25.4 ps   143 ps       117.6 ps
+Wakeups                 32         +82.0 ps   143 ps       61.0 ps
+R2 tags                 11         +100.7 ps  143 ps       42.3 ps
+Free-list pick          118        +100.8 ps  143 ps       42.2 ps
+Snapshot parity         2          +103.2 ps  143 ps       39.8 ps
+History read            17         +109.4 ps  143 ps       33.6 ps
+Reset                   1          +71.7 ps   72 ps        0.3 ps
+Port paths              0          +206.7 ps  64 to 86 ps  none, 127.7 ps left
+Checkpoint restore      0          +211.1 ps  143 ps       none, 68.1 ps left
+======================  =========  =========  ===========  =====================
+
+* ``THROTTLE_GAP``: ``u_regs.throttle_gap`` and ``quiet`` through the rename gate into the free vector, staging, the
+  stamps and their clock gates, the history and slot counts, the decode head and the dependence registers' clock
+  gate. The field's register reaches the gate 246 ps after its clock, and the gate's fanout then spends 740 ps in the
+  free list. The gate's own path from ``r2_valid`` had +121.2 ps in release 1.0 (run signoff-6), so without the ECO
+  it would still miss by 21.8 ps.
+* Wakeups: ``u_scoreboard.wake_tag`` and ``wake_valid`` through the scoreboard's bypass into ``iq_src_ready``.
+* R2 tags: ``u_map.new_tag`` into the scoreboard's clock gates, and ``u_map.src_tag`` into ``iq_src_ffr_wait``.
+* Free-list pick: the free vector, pool limit, pick and staging registers into one another and the consistency flag.
+* Snapshot parity: the speculative map through the parity tree into bit 63 of the checkpoint macros' write data.
+* History read: the history macros into the map, the free vector and ``history_error``.
+* Reset: ``rst_n`` into ``u_free_list.free[68]``.
+* Port paths: every ``dec_*``, ``iq_*``, ``wk_*`` and ``rob_*`` path, the closest from ``dec_op_valid``.
+* Checkpoint restore: the checkpoint macros into the parity check registers beside them.
+
+Closing them
+~~~~~~~~~~~~
+
+Release 2.0 synthesizes and lays out 1.1's RTL afresh at 1.000 ns, and may change:
+
+* the Vt mix. The routed 1.1 block holds 1,007 SLVT cells (2.2%) and 3,678 LVT cells (8.0%) of 46,019, far inside
+  the 35% SLVT limit. In the study, moving the 1,425 RVT cells on the worst failing paths to LVT left 31 endpoints and
+  -25.0 ps, and moving 394 more cells to SLVT closed every endpoint at SS with no margin left (SLVT 3.0%). Hold at
+  FF fell from +13.1 to +3.4 ps and still passed.
+* sizing and buffering, by the repair at 1.000 ns, and the rename gate, which synthesis builds with ``THROTTLE_GAP``
+  in it instead of the ECO's four gates in front of it.
+* the placement density at the elbow, where the map, scoreboard and free list sit and every failing family passes.
+* the macro positions within their legs. The history macros move along the notch's horizontal edge toward the
+  elbow, and the snapshot's parity tree is placed at the checkpoint macros' pin edge.
+* the pin positions within their edges. The port paths keep at least 127.7 ps, so the ``wk_*`` and ``iq_*`` pins
+  and their registers can move along the south edge toward the scoreboard.
+
+It keeps 1.1's RTL, and with it the three cycles from input to output register, the one-cycle map loop and the
+four-cycle restore bound. It also keeps the outline (136.836 x 162.540 um, 22,241 um²), the edge of every interface,
+M7 as the top signal layer, the macros' orientations and channels, and the scan and clock gating structure. The
+outline is fixed, so any area that synthesis adds at 1.000 ns raises the starting utilization above 46%, and the
+floorplan check allows it up to 56%.
