@@ -170,8 +170,11 @@ named as ``signoff`` names them (``test=NAME``), and each check is named as the 
      - minor
      - The row says the first group after the reset is not held, and the specification names the reset as the
        count's only other writer.
-     - Bench ``test=reset_core``: the group offered in *z* + 1 is taken then and presented in *z* + 5 for each gap
-       (check ``reset_unheld``); eight resets in mid-traffic under ``THROTTLE``.
+     - Not covered at the ports. The count's reset value cannot be seen there, since the count saturates before
+       the first group after a reset reaches the rename stage, and a copy of the RTL whose count resets to 0
+       passes the bench. Bench ``test=reset_core`` (check ``reset_unheld``) covers only the note's row: the group
+       offered in *z* + 1 is taken then and presented in *z* + 5 for each gap, over eight resets in mid-traffic
+       under ``THROTTLE``.
    * - R19
      - The flush row gave a bound that goes negative (*G* = 0, *L* = 4) and the Flush section's *f* + 3 + *L* rule did
        not mention ``THROTTLE``.
