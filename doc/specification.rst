@@ -410,25 +410,24 @@ Power and IR drop
 
 The specification takes 1.5 mW for each 128 x 64 macro at full rate. With the same work in each cycle that power
 scales with the clock, 1.5 x 1.143 = 1.7145 mW, which we round up to 1.72 mW. Note that sign-off adds this figure to
-the power that the macro's typical Liberty view gives over the workload. In run signoff-6 each checkpoint macro thus
-carried 6.34 mW (4.84 mW from its view and 1.5 mW), and the seven macros 44.6 of the block's 57.1 mW at TT over the
-workload's full-rate stretch.
+the power that the macro's typical Liberty view gives over the workload, 4.84 mW for a checkpoint macro in run
+signoff-6.
 
-=====================================  ===================  ===================
-Figure (TT, full-rate stretch)         1.1 (signoff-6)      1.000 ns (estimate)
-=====================================  ===================  ===================
-Standard cells                         12.45 mW             14.23 mW
-Macros, from their typical view        34.12 mW             38.87 mW
-Macros, the specification's figure     10.50 mW (7 x 1.5)   12.04 mW (7 x 1.72)
-Total                                  57.07 mW             65.14 mW
-Static IR drop, worst rail (VSS)       13.19 mV, 1.88%      15.1 mV, 2.15%
-=====================================  ===================  ===================
+==================================  ===============  ===============  =================
+Figure (TT, full-rate stretch)      1.1 (signoff-6)  2.0, estimate    2.0 (run grade-2)
+==================================  ===============  ===============  =================
+Standard cells                      12.45 mW         14.23 mW         14.09 mW
+Macros, from their typical view     34.12 mW         38.87 mW         38.91 mW
+Macros, the specification's figure  10.50 mW         12.04 mW         12.04 mW
+Total                               57.07 mW         65.14 mW         65.04 mW
+Static IR drop, worst rail          13.19 mV, 1.88%  15.1 mV, 2.15%   15.07 mV, 2.15%
+==================================  ===============  ===============  =================
 
-The estimate multiplies every dynamic part by 1.143 and keeps the leakage (0.02 mW in the cells and 0.90 mW in the
-macros). The grid and the layout are unchanged, and the drop of a resistive grid is linear in its currents, so the
-drop grows by the same factor, 1.141 at the macros and 1.143 in the cells. Sign-off states the drop as a share of the
-TT supply, 0.7 V. Against the SS supply of 0.63 V the estimated 15.1 mV is 2.4%, still within 3%. Both columns rest on
-the macros' typical-only view and the specification's figure, and the right-hand column is scaled, not measured.
+The estimate scaled every dynamic part and the drop by 1.143 and kept the leakage (0.92 mW, and 0.93 mW in run
+grade-2), which holds only for an unchanged layout. The grade is placed afresh, so sign-off's ``ir`` check measured
+the drop on the routed 2.0 layout, 15.07 mV or 2.15% of the TT supply of 0.7 V (2.4% of the SS supply of 0.63 V).
+Every column rests on the macros' typical-only view and the specification's figure, so the macro power and the drop
+remain estimates.
 
 Clock tree and skew
 ~~~~~~~~~~~~~~~~~~~
@@ -452,74 +451,127 @@ The derates scale delays and not the period. At a fixed layout every register-to
 exactly 143 ps, and OCV gives none of it back. A port path loses 143 ps less the cut in its budget: 79 ps on
 ``dec_*``, 72 ps on ``iq_*`` and ``rst_n``, 65 ps on ``wk_*`` and 86 ps on ``rob_*``.
 
+The table understates a path that starts or ends at a macro. The macros' typical view takes a 10% derate (clock to
+output 239.8 ps), and their clock pins sit late on the tree (267 to 273 ps at SS). In 1.1's layout the checkpoint
+macros' path to ``bank_bad[2]`` therefore loses 41.4 ps to the clock, not 14 ps, and the history read 22.1 ps. Some
+setup times exceed the flops' 22 to 37 ps, 50 ps at the macros' write-data pins and 60.4 ps at
+``u_regs.throttle_gap[0]``. Every figure below on a macro path rests on the typical-only view and is an estimate.
+
 Paths that miss at 1.000 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The study of this section timed the routed 1.1 database with OpenSTA, one corner a session, with sign-off's
-parasitics and the Liberty of all three Vt. With 1.1's constraints it gives sign-off's figures. It then timed the same
-database with the clk period at 1,000 ps and the budgets above. Sign-off's records of run signoff-6 hold 327 endpoints
-below 143 ps at SS. For 81 of them the worst path comes from ``rst_n``, which loses only 72 ps, and 246 fail.
+parasitics and the Liberty of all three Vt, first with 1.1's constraints, which gives sign-off's figures, and then
+with the clk period at 1,000 ps and the budgets above. Sign-off's records of run signoff-6 hold 327 endpoints
+below 143 ps at SS. At 107 of them the worst path comes from ``rst_n``, which loses only 72 ps. 81 of these pass at
+1.000 ns and the other 26 fail through other paths, so 246 endpoints fail. ``u_free_list.free[68]`` is the one
+endpoint at which the ``rst_n`` path itself fails (-0.28 ps).
 
 =============================  ====================  =======================
 Figure                         1.1 (signoff-6)       1.1 at 1.000 ns (study)
 =============================  ====================  =======================
 Setup WNS at SS                +25.4 ps              -117.6 ps
 Setup TNS at SS                0                     -5,568 ps
-Failing setup endpoints at SS  0                     246 of 10,132
+Failing setup endpoints at SS  0                     246
 Setup WNS at FF                +286.0 ps             +214.0 ps
 Hold WNS at FF, at SS          +13.1 ps, +31.7 ps    +13.1 ps, +31.7 ps
 =============================  ====================  =======================
 
-The paths fall into the families below. An endpoint counts in each family that has a failing path to it, so the rows
-add up to more than 246.
+The failing paths fall into the families below, by source. An endpoint counts in each row that has a failing path to
+it, so the rows add up to more than 246. A register-to-register path had 143 ps more at 1.143 ns.
 
-======================  =========  =========  ===========  =====================
-Family                  Endpoints  1.1 slack  Lost         Missing at 1.000 ns
-======================  =========  =========  ===========  =====================
-``THROTTLE_GAP`` (ECO)  89         +25.4 ps   143 ps       117.6 ps
-Wakeups                 32         +82.0 ps   143 ps       61.0 ps
-R2 tags                 11         +100.7 ps  143 ps       42.3 ps
-Free-list pick          118        +100.8 ps  143 ps       42.2 ps
-Snapshot parity         2          +103.2 ps  143 ps       39.8 ps
-History read            17         +109.4 ps  143 ps       33.6 ps
-Reset                   1          +71.7 ps   72 ps        0.3 ps
-Port paths              0          +206.7 ps  64 to 86 ps  none, 127.7 ps left
-Checkpoint restore      0          +211.1 ps  143 ps       none, 68.1 ps left
-======================  =========  =========  ===========  =====================
+============================  ==================================  =========  ===========
+Family                        Source                              Endpoints  Worst slack
+============================  ==================================  =========  ===========
+Rename gate                   ``u_regs.throttle_gap``, ``quiet``  89         -117.6 ps
+                              ``r2_valid``                        24         -73.7 ps
+Wakeups                       ``wake_tag``, ``wake_valid``        32         -61.0 ps
+                              ``wake_ffr``                        18         -26.8 ps
+History                       ``u_history.head``                  3          -45.2 ps
+                              the history macros (estimate)       17         -33.6 ps
+R2 tags                       ``u_map.new_tag``, ``src_tag``      11         -42.3 ps
+Free-list pick                free vector, pick, staging          118        -42.2 ps
+Snapshot parity (estimate)    speculative map                     2          -39.8 ps
+Flush and restore control     ``flush_valid_port``                5          -33.1 ps
+                              ``u_checkpoint.check_valid``        3          -11.4 ps
+R1 and R2 control             ``r2_dst_valid``                    2          -19.7 ps
+                              ``u_deps.dst_count``                5          -17.5 ps
+                              ``r1_valid``                        3          -7.0 ps
+Reset                         ``rst_n``                           1          -0.3 ps
+Restore data (estimate)       checkpoint macros, ``bank_bad``     0          +46.4 ps
+Port paths                    every port                          0          +127.7 ps
+============================  ==================================  =========  ===========
 
-* ``THROTTLE_GAP``: ``u_regs.throttle_gap`` and ``quiet`` through the rename gate into the free vector, staging, the
-  stamps and their clock gates, the history and slot counts, the decode head and the dependence registers' clock
-  gate. The field's register reaches the gate 246 ps after its clock, and the gate's fanout then spends 740 ps in the
-  free list. The gate's own path from ``r2_valid`` had +121.2 ps in release 1.0 (run signoff-6), so without the ECO
-  it would still miss by 21.8 ps.
-* Wakeups: ``u_scoreboard.wake_tag`` and ``wake_valid`` through the scoreboard's bypass into ``iq_src_ready``.
+* Rename gate: ``u_regs.throttle_gap`` and ``quiet`` through the gate into the free vector, staging, the stamps and
+  their clock gates, the history and slot counts, the decode head and the dependence registers' clock gate. The field
+  reaches the gate 246 ps after its clock, and the gate's fanout spends 740 ps in the free list. ``r2_valid`` passes
+  the ECO's ``eco_rename_free`` into ``_40588_/A2`` and ends at ``u_free_list.free[105]``, with +69.3 ps in 1.1 (run
+  signoff-6). Without the ECO's AND2 (40.5 ps) it would still miss by about 33 ps.
+* Wakeups: ``wake_tag`` and ``wake_valid`` through the scoreboard's bypass into ``iq_src_ready``.
+* History: ``u_history.head`` into ``group_count[7]``, and the macros into the map, free vector and ``history_error``.
 * R2 tags: ``u_map.new_tag`` into the scoreboard's clock gates, and ``u_map.src_tag`` into ``iq_src_ffr_wait``.
 * Free-list pick: the free vector, pool limit, pick and staging registers into one another and the consistency flag.
 * Snapshot parity: the speculative map through the parity tree into bit 63 of the checkpoint macros' write data.
-* History read: the history macros into the map, the free vector and ``history_error``.
-* Reset: ``rst_n`` into ``u_free_list.free[68]``.
-* Port paths: every ``dec_*``, ``iq_*``, ``wk_*`` and ``rob_*`` path, the closest from ``dec_op_valid``.
-* Checkpoint restore: the checkpoint macros into the parity check registers beside them.
+* Flush and restore control: ``flush_valid_port`` (the registered ``rob_flush_valid``) through ``_40587_`` into
+  ``_40588_/C``, and ``u_checkpoint.check_valid`` through ``_40586_`` into ``_40588_/B``, both to
+  ``u_free_list.free[105]``. Neither passes an ECO cell, and both close only through the gate's fanout (736 ps).
+* Restore data: in the first stage the checkpoint macros reach ``bank_bad[2]`` with +68.1 ps and the restore data
+  registers with +626.5 ps. In the second, ``bank_bad[0]`` reaches ``u_free_list.free[31]`` with +46.4 ps and
+  ``bank_bad`` the map with +59.1 ps, and the restore data reach the map over 62 um with +546.9 ps.
+* Port paths: each loses 65 to 86 ps, and the closest, from ``dec_op_valid[1]``, keeps 127.7 ps.
 
 Closing them
 ~~~~~~~~~~~~
 
-Release 2.0 synthesizes and lays out 1.1's RTL afresh at 1.000 ns, and may change:
+Release 2.0 synthesizes and lays out 1.1's RTL afresh at 1.000 ns. Its flow settings are release 1.0's, and only the
+period (the constraints read ``PRN_CLK_PERIOD`` = 1000) and the pin script differ. It changes:
 
-* the Vt mix. The routed 1.1 block holds 1,007 SLVT cells (2.2%) and 3,678 LVT cells (8.0%) of 46,019, far inside
-  the 35% SLVT limit. In the study, moving the 1,425 RVT cells on the worst failing paths to LVT left 31 endpoints and
-  -25.0 ps, and moving 394 more cells to SLVT closed every endpoint at SS with no margin left (SLVT 3.0%). Hold at
-  FF fell from +13.1 to +3.4 ps and still passed.
-* sizing and buffering, by the repair at 1.000 ns, and the rename gate, which synthesis builds with ``THROTTLE_GAP``
-  in it instead of the ECO's four gates in front of it.
-* the placement density at the elbow, where the map, scoreboard and free list sit and every failing family passes.
-* the macro positions within their legs. The history macros move along the notch's horizontal edge toward the
-  elbow, and the snapshot's parity tree is placed at the checkpoint macros' pin edge.
-* the pin positions within their edges. The port paths keep at least 127.7 ps, so the ``wk_*`` and ``iq_*`` pins
-  and their registers can move along the south edge toward the scoreboard.
+* the Vt mix, sizing and buffering, through the timing repair at 1.000 ns. In the study, moving the 1,425 RVT cells
+  on the worst failing paths to LVT left 31 endpoints and -25.0 ps, and moving 394 more cells to SLVT closed every
+  endpoint at SS with no margin left (SLVT 3.0%). No path needs more than that, since every non-clock cell at SLVT
+  gives +53.0 ps at SS.
+* the rename gate, which synthesis builds with ``THROTTLE_GAP`` in it instead of the ECO's four gates in front of it.
+
+In the study those Vt moves took hold at FF from +13.1 to +3.4 ps, which passed only because few registers were SLVT.
+The worst hold path, ``iq_src_ready[9]`` to ``iq_src_tag[10]/SI``, is a bare scan hop. All data cells at LVT leave
++1.59 ps, all registers at SLVT -2.15 ps (15 violations) and all data cells at SLVT -6.74 ps (56). Hold is therefore
+repaired after every Vt change. The setup repair swaps Vt, last on global-route parasitics, and the flow repairs hold
+after the clock tree and again after that last setup repair.
+
+The grade leaves the placement density, the macro positions and the pin positions alone. In 1.1's layout only the map
+lies at the elbow (x 31 to 64 um, y 51 to 68 um), so a denser elbow would help none of the failing families. The
+scoreboard is at the east end of the south leg (x 101 to 132 um, y 2 to 38 um), and the wakeup family runs along the
+south leg from ``wake_tag`` (x 115 to 132 um) to ``iq_src_ready`` (x 67 to 111 um). The free vector, the pick logic
+(x 12 to 43 um, y 109 to 145 um) and the pool limit lie in the north half of the west leg.
 
 It keeps 1.1's RTL, and with it the three cycles from input to output register, the one-cycle map loop and the
 four-cycle restore bound. It also keeps the outline (136.836 x 162.540 um, 22,241 um²), the edge of every interface,
 M7 as the top signal layer, the macros' orientations and channels, and the scan and clock gating structure. The
-outline is fixed, so any area that synthesis adds at 1.000 ns raises the starting utilization above 46%, and the
-floorplan check allows it up to 56%.
+floorplan check keeps its 46% target. Vt swaps cost no area, because the R, L and SL cells have the same sizes.
+
+Result
+~~~~~~
+
+Synthesis of 1.1's patched RTL at 1,000 ps gives 38,669 cells (38,874 at 1,143 ps), 5.4% of them SLVT, and meets the
+period by its own layout estimate. With the floorplan unchanged, cells and macros fill 45.8% of the L at the
+floorplan and 47.6% after global placement, which the floorplan check passes (it allows half a point below 46%).
+
+The first layout (run grade-1) let the pin placer choose again. It moved 717 of the 769 pins along their edges, by up
+to 46 um, and placement reached +35.9 ps at SS. The grade now places every pin where release 1.x has it
+(``flow/pins_grade.tcl``), so the core's top keeps its floorplan. Run grade-2 placed with +51.1 ps, no TNS and
++0.1 ps of hold (ideal clocks, estimated wires). Run grade-2, a full sign-off of the routed database, passes every
+check except ``record``, which fails only because ``runs/signoff.csv`` has no row for the grade yet.
+
+=============================================  ====================  ====================
+Figure                                         1.1 (run signoff-6)   2.0 (run grade-2)
+=============================================  ====================  ====================
+Setup WNS at SS, at FF                         +25.4, +286.0 ps      +29.4, +234.8 ps
+Hold WNS at FF                                 +13.1 ps              +14.2 ps
+Routed cells                                   46,019                44,856
+RVT, LVT, SLVT share of routed cells           89.8, 8.0, 2.2%       82.3, 14.6, 3.2%
+clk insertion at SS, skew, port register skew  237.8, 22.8, 16.3 ps  237.2, 18.4, 10.8 ps
+=============================================  ====================  ====================
+
+The worst setup path runs from the history macro ``u_history.u_bank2`` to ``u_checkpoint.live_count[7]``, so its
++29.4 ps is an estimate. The next, from ``u_regs.limit[2]`` into ``u_free_list.free[111]``, has +32.9 ps. Hold at FF
+is set by scan hops such as ``u_deps.dst_valid[1]`` to ``dst_valid[2]``.
