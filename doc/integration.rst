@@ -16,7 +16,7 @@ Release 1.1
 Release 1.1 is release 1.0 with the ``CONTROL`` field ``THROTTLE_GAP``, made as an ECO on the routed 1.0 database.
 Sign-off's frozen check holds the ports, the pin shapes and their order, the outline, every placed cell and the clock
 tree to 1.0's, apart from four new registers on one leaf of the ``clk`` tree. The abstract, the pin map, the clock
-tree figures and the port budgets below therefore stand for both releases. ``make views`` builds 1.1's views into
+tree figures and the port budgets below therefore stand for both releases. ``make views-1.1`` builds 1.1's views into
 ``build/eco/views`` with the same checks, and ``make views-1.0`` builds 1.0's into ``build/prn/views``. In run
 signoff-6 both sets were built and checked: 14 files each, 767 ports in every model, and every model's worst slacks
 equal to sign-off's.
@@ -44,15 +44,116 @@ Model                   Setup           Hold
 ``prn_top_shift_ff``    +4,714.0 ps     +13.1 ps
 ======================  ==============  ==============
 
-Everything else in these notes is measured on release 1.0.
+Release 2.0
+-----------
+
+Release 2.0 is a speed grade for cores with DDR5-8000 memory, whose ``clk`` is locked 1:4 to the controller clock and
+runs at 1.000 ns. It is release 1.1's RTL laid out afresh at that period on the same L, released beside 1.0 and 1.1,
+which stay as they are. The ports, register map and behaviour are 1.1's, and the bench of run grade-2 gives 8 ops a
+cycle and a worst restore of 3 cycles at 1.000 ns. The budgets are derived in the specification, section Speed grade at
+1.000 ns. Figures here are from run grade-2 and its views, and 1.1's from run signoff-6.
+
+``make views`` builds 2.0's views into ``build/1ghz/views``, the same 14 files as for 1.x. They pass the views check
+with 767 ports in every model, and each model states sign-off's worst slacks for its mode and corner (in ``func``,
++29.4 ps of setup at SS and +14.2 ps of hold at FF). The block's own constraints take the ``clk`` period from the
+environment variable ``PRN_CLK_PERIOD``, and the hand-off SDC files have it written in (``set func_period 1000``),
+so the top reads them as they are. In mode ``shift`` the clocks stay at 10 ns, and the functional ports keep the
+grade's budgets.
+
+The 769 pins of ``prn_top.lef`` (767 signal pins, and ``VDD`` and ``VSS`` with their M9 straps) have the layer, shape
+and place of 1.1's, and the abstract has the same size and origin, so the top keeps its floorplan, the neighbour in
+the notch and the strips in front of the ``rob_`` pins. Only the obstructions differ. The abstract passes ``make
+VARIANT=1ghz abstract-check`` (plain ``make abstract-check`` takes 1.0's). It follows the L, and in the test top the
+router ends with no violation, 767 of 767 nets connected and every VDD and VSS strap reached.
+
+Clock
+~~~~~
+
+``cfg_clk``, both clocks in mode ``shift`` (10 ns), the resets and the scan chains work as in 1.x. The crossings
+between ``clk`` and ``cfg_clk`` are bounded by one ``clk`` period, now 1,000 ps, and ``cfg_rst_n`` by 5,000 ps in
+place of the 5,143 ps given under What a model leaves out. The clock tree is built afresh, and its mean arrival, to
+which the top balances its port registers, lies within 0.7 ps of 1.1's at every corner:
+
+======  ============  ============  =====================  =====================
+Corner  Mean arrival  Mean arrival  Clock pins, 2.0,       Model's clock tree
+        1.1           2.0           earliest to latest     arcs, 2.0
+======  ============  ============  =====================  =====================
+SS      237.8 ps      237.2 ps      211.5 to 266.3 ps      215.1 to 245.3 ps
+TT      174.7 ps      174.0 ps      154.5 to 197.3 ps      157.8 to 182.6 ps
+FF      138.9 ps      138.3 ps      121.4 to 159.3 ps      124.5 to 148.1 ps
+======  ============  ============  =====================  =====================
+
+The columns are those of Clocks and resets, with the mean arrivals at SS and FF from sign-off and the rest from
+``logs/ports_func_CORNER.rpt`` and the models. Sign-off reports 18.4 ps of clock skew (1.1: 22.8 ps) and 10.8 ps at
+the port registers (1.1: 16.3 ps), whose bound is 50 ps. ``cfg_clk`` arrives 1.9 ps later than in 1.1 (110.9 ps at SS).
+
+Port timing
+~~~~~~~~~~~
+
+Each outside budget keeps its share of the 1.143 ns period, rounded up to the picosecond, so the top's side of every
+``clk`` port loses 57 to 78 ps, counted from the mean arrival as before. This is the change that the top must close.
+``rst_n`` and the scan ports take half the period, 500 ps (5 ns in ``shift``), and ``cfg_*`` keeps 4 ns.
+
+============================  ======  ======  ======  ======  ======  ======
+Interface                     Budget  Budget  SS      SS      FF      FF
+                              1.1     2.0     1.1     2.0     1.1     2.0
+============================  ======  ======  ======  ======  ======  ======
+``dec_*`` inputs              515     451     105.0   141.9   96.8    90.3
+``dec_ready``                 515     451     424.8   452.7   224.8   237.1
+``iq_*`` outputs              570     499     496.7   515.1   207.8   208.4
+``iq_credit_return``          570     499     -90.4   -77.7   91.6    88.6
+``wk_*``                      625     547     -53.0   -54.4   89.7    83.2
+``rob_retire_*``              460     403     -63.9   -58.1   88.4    87.3
+``rob_flush_*``               460     403     -36.3   -25.1   98.5    86.8
+``rst_n``                     571     500     171.9   127.8   97.1    71.8
+``scan_in[0]`` to ``[6]``     571     500     -30.1   -32.5   103.1   98.3
+``scan_out[0]`` to ``[6]``    571     500     560.0   505.9   218.0   209.9
+``cfg_*`` inputs              4,000   4,000   85.9    93.3    25.8    28.0
+``cfg_ack``, ``cfg_rdata``    4,000   4,000   309.5   282.4   140.2   132.8
+============================  ======  ======  ======  ======  ======  ======
+
+Figures are in ps, from the ``func`` models. For an input, SS is the largest setup constraint and FF the largest hold
+constraint. For an output, SS is the latest and FF the earliest clock to output at 4 fF, from the block's clock pin.
+Read with the full outside budget, the top's port registers at the mean arrival and the SDC's uncertainty, the models
+leave at least 100.0 ps of setup at SS (``rst_n``) and 32.0 ps of hold at FF (``scan_in[2]``) on every ``clk`` port,
+where 1.1's leave 127.3 and 27.8 ps. The ``dec_*`` inputs lose the most setup, 115 ps, because their worst constraint
+grows by 37 ps on top of the shorter period.
+
+Single arcs move further, since the registers behind the pins are placed afresh (668 of the 2,090 values of each
+``func`` model by more than 20 ps at SS, 144 at FF). The largest are ``iq_src_ready`` bits up to 102 ps later at SS,
+the setup constraint of ``dec_op_valid[0]`` (90 ps larger) and ``scan_out[1]`` (149 ps earlier), none past its
+interface's worst above. The models have the limits listed under What a model leaves out, so a port that must be
+exact is timed flat.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+===============================================  ===============  ===============
+Figure, TT, workload's full-rate stretch         1.1              2.0
+===============================================  ===============  ===============
+Block (``power_mw``)                             57.1 mW          65.0 mW
+Register files, view plus 1.5 or 1.72 mW each    44.6 mW          51.0 mW
+Standard cells, clock tree included              12.5 mW          14.1 mW
+Leakage                                          0.92 mW (1.6%)   0.93 mW (1.4%)
+Block's static drop, worst rail (0.70 V)         13.2 mV (1.88%)  15.1 mV (2.15%)
+Left for the top above the M9 straps             7.8 mV (1.12%)   5.9 mV (0.85%)
+===============================================  ===============  ===============
+
+The register files carry 78% of the power, through their typical-only view and the figure added for each, so every
+figure that holds them is an estimate. The drop is the block's own, with every M9 strap as a source, and the top's
+drop adds to it within the specification's 3%.
+
+Everything else in these notes is measured on release 1.0. The abstract's rules, the pin map, the supply straps, the
+resets, the register port and the restore behaviour hold for 2.0 as well. Its scan chains are stitched afresh and hold
+641 flops each on chains 0 to 5, 639 on chain 6 and 25 on chain 7, 4,510 in all (scan trace of run grade-2).
 
 Views
 -----
 
-``make views`` writes the views into ``$(BUILD)/views`` (``build/prn/views`` by default, or ``VIEWS``) once sign-off
-has run on the routed database. It reads the database and sign-off's own parasitics, and stops with an error when
-sign-off's report lists the final DEF or GDS with another checksum, so the views always describe the layout that
-sign-off judged.
+``make views``, ``make views-1.1`` and ``make views-1.0`` write a release's views into ``views`` under its build
+folder, or into ``VIEWS``, once sign-off has run on the routed database. It reads the database and sign-off's own
+parasitics, and stops with an error when sign-off's report lists the final DEF or GDS with another checksum, so the
+views always describe the layout that sign-off judged.
 
 The views are then checked. Each must be present and not empty. Each timing model must have cell ``prn_top`` with a
 pin for every port of the netlist, an arc on every ``dec_``, ``iq_``, ``wk_``, ``rob_``, ``scan_in`` and ``scan_out``

@@ -55,6 +55,14 @@ close $file
 set resolved [list "# [file tail $::env(SDC)] with the reference pins of the routed block"]
 foreach line $lines {
   if {[regexp {^\s*source\s+\S*/sdc\.tcl\s*$} $line]} continue
+
+  # The top reads this copy without our environment, so a setting taken from it is written in.
+  if {[regexp {^\s*if \{\[info exists ::env\((\w+)\)\]\} \{ set (\w+) \$::env\(\1\) \}\s*$} $line -> name variable]} {
+    if {[info exists ::env($name)]} {
+      lappend resolved "set $variable $::env($name)  ;# from $name"
+    }
+    continue
+  }
   if {[regexp {^(\s*set\s+\w+\s+)\[at_mean_arrival\s+(\w+)\]\s*$} $line -> head clock]} {
     set words [at_mean_arrival $clock]
     if {[llength $words] != 4} {
@@ -69,6 +77,9 @@ foreach line $lines {
 lappend resolved "" "# ROUTED CLOCK TREE" "set_propagated_clock \[all_clocks\]"
 if {[lsearch -regexp $resolved {at_mean_arrival|sdc\.tcl}] >= 0} {
   error "a call of the sign-off procedure is left in [file tail $::env(SDC)]"
+}
+if {[lsearch -regexp $resolved {::env\(}] >= 0} {
+  error "a setting from the environment is left in [file tail $::env(SDC)]"
 }
 set file [open $::env(HANDOFF_SDC) w]
 puts $file [join $resolved "\n"]
