@@ -441,10 +441,11 @@ eco-function:
 	$(MAKE) --no-print-directory VARIANT=eco signoff-function
 
 # The speed grade's function checks are the ECO configuration's, on the same sources, so only its
-# lock and its flow through global placement run here.
+# lock, its design description and its flow through global placement run here. Where the lock is
+# not at hand, the design check keeps the run from judging nothing.
 grade-flow:
 	$(MAKE) --no-print-directory VARIANT=1ghz build/1ghz/design.json
-	taskset -c $(CPUS) signoff run signoff/prn_1ghz.toml -j $(THREADS) --only lock --out build/signoff-lock-1ghz
+	taskset -c $(CPUS) signoff run signoff/prn_1ghz.toml -j $(THREADS) --only lock,design --out build/signoff-lock-1ghz
 	$(MAKE) --no-print-directory VARIANT=1ghz ci-flow
 
 ci:
