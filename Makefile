@@ -448,10 +448,17 @@ grade-flow:
 	taskset -c $(CPUS) signoff run signoff/prn_1ghz.toml -j $(THREADS) --only lock,design --out build/signoff-lock-1ghz
 	$(MAKE) --no-print-directory VARIANT=1ghz ci-flow
 
-ci:
-	passed=0; failed=0; for step in $(CI_STEPS); do \
+# The grade's step runs on cores of its own beside the others, once the patched copy that both it
+# and the ECO's step read is made.
+ci: $(ECO_FILES)
+	mkdir -p build
+	$(MAKE) --no-print-directory CPUS=$(GRADE_CPUS) grade-flow > build/ci-grade-flow.log 2>&1 & grade=$$!; \
+	passed=0; failed=0; for step in $(filter-out grade-flow,$(CI_STEPS)); do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "step $$step failed"; fi; \
-	done; echo "ci: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+	done; \
+	wait $$grade; grade=$$?; cat build/ci-grade-flow.log; \
+	if [ $$grade -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "step grade-flow failed"; fi; \
+	echo "ci: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # CELL MODELS FOR NETLIST SIMULATION
 # Functional models of the kit's cells, read from the slow Liberty files. The reader skips the
