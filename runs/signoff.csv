@@ -16,6 +16,29 @@ prn,setup_slack_ns,0.076096
 prn,synth_cells,39397
 prn,timed_endpoints,20230
 prn,wire_length_um,374500
+prn_1ghz,bench_cycles,8605
+prn_1ghz,bench_full_rate_end_ns,2253.1
+prn_1ghz,bench_ops_per_cycle,8
+prn_1ghz,bench_recovery_cycles_max,7
+prn_1ghz,bench_restore_cycles_max,3
+prn_1ghz,bench_throttle_gap0_ops_per_cycle,4
+prn_1ghz,bench_throttle_gap1_ops_per_cycle,2.667
+prn_1ghz,bench_throttle_gap2_ops_per_cycle,2
+prn_1ghz,bench_throttle_gap3_ops_per_cycle,1.6
+prn_1ghz,bench_throttle_off_gap3_ops_per_cycle,8
+prn_1ghz,cell_area_um2,5911.02
+prn_1ghz,core_area_um2,21599.3
+prn_1ghz,die_area_um2,22241.3
+prn_1ghz,excepted_endpoints,170
+prn_1ghz,exceptions,12
+prn_1ghz,hold_slack_ns,0.014204
+prn_1ghz,max_delays_ns,30
+prn_1ghz,period_ns,1
+prn_1ghz,power_mw,65.0407
+prn_1ghz,setup_slack_ns,0.02941
+prn_1ghz,synth_cells,38669
+prn_1ghz,timed_endpoints,20246
+prn_1ghz,wire_length_um,374206
 prn_eco,bench_cycles,8496
 prn_eco,bench_full_rate_end_ns,2571.9
 prn_eco,bench_ops_per_cycle,8
