@@ -200,7 +200,7 @@ R21 to R30. It could not confirm the study's count of 10,132 timed endpoints, wh
      - minor
      - A flush and restore control row in the family table, and the restore's data paths listed stage by stage
        with their slacks at 1.000 ns.
-     - Run grade-2 sign-off: setup at SS +29.4 ps.
+     - Sign-off of run signoff-7: setup at SS +29.4 ps.
    * - R22
      - ``r2_valid`` through the ECO's ``eco_rename_free`` into the rename gate misses by 73.7 ps at 24 endpoints
        (+69.3 ps at 1.143 ns), so about -33 ps remain without the ECO's AND2, not -21.8 ps. The +121.2 ps quoted for
@@ -208,21 +208,21 @@ R21 to R30. It could not confirm the study's count of 10,132 timed endpoints, wh
      - minor
      - The section quotes 1.1's +69.3 ps from run signoff-6 and the remaining miss of about 33 ps. In 2.0 synthesis
        builds the gate with ``THROTTLE_GAP`` in it.
-     - Run grade-2 sign-off: setup at SS +29.4 ps.
+     - Sign-off of run signoff-7: setup at SS +29.4 ps.
    * - R23
      - The family table left out eight failing sources, among them ``r2_valid`` (24 endpoints, -73.7 ps) and
        ``u_history.head`` into ``group_count[7]`` (3 endpoints, -45.2 ps, worse than the history-read row's
        -33.6 ps). The total of 246 endpoints was right.
      - minor
      - The table lists families by source, with a row for each missing one.
-     - Run grade-2 sign-off: setup at SS +29.4 ps.
+     - Sign-off of run signoff-7: setup at SS +29.4 ps.
    * - R24
      - Of the 327 endpoints below 143 ps in run signoff-6, 107 have their worst path from ``rst_n``, not 81. The 81
        pass at 1.000 ns and the other 26 fail through other paths. ``u_free_list.free[68]`` fails on ``rst_n``
        itself (-0.28 ps).
      - minor
      - The counts are corrected, and the total of 246 failing endpoints stands.
-     - Run grade-2 sign-off: setup at SS +29.4 ps.
+     - Sign-off of run signoff-7: setup at SS +29.4 ps.
    * - R25
      - The plan raised the placement density at the elbow, where it put every failing family. In 1.1's layout only
        the map lies there. The scoreboard sits at the east end of the south leg, the free vector and pick logic in
@@ -230,13 +230,13 @@ R21 to R30. It could not confirm the study's count of 10,132 timed endpoints, wh
      - minor
      - The section names the region of each family. The grade keeps release 1.0's density and macro and pin
        positions.
-     - Run grade-2 sign-off: setup at SS +29.4 ps at release 1.0's placement density.
+     - Sign-off of run signoff-7: setup at SS +29.4 ps at release 1.0's placement density.
    * - R26
      - The plan let the starting utilization rise to 56% on the fixed outline, which relaxes the 46% target with no
        need, since Vt swaps cost no area (the R, L and SL cells have the same sizes).
      - minor
      - The 46% target of the floorplan check is kept.
-     - Floorplan check, run grade-2: 45.8% at the floorplan, 47.6% after global placement.
+     - Floorplan check, run signoff-7: 45.8% at the floorplan, 47.6% after global placement.
    * - R27
      - Hold at FF stayed positive in the study (+3.4 ps, worst ``iq_src_ready[9]`` to ``iq_src_tag[10]/SI``, a bare
        scan hop) only because few registers were SLVT. All registers at SLVT give -2.15 ps (15 violations), and all
@@ -244,7 +244,7 @@ R21 to R30. It could not confirm the study's count of 10,132 timed endpoints, wh
      - minor
      - Hold is repaired after every Vt change. The flow repairs it after the clock tree and again after the last
        setup repair, on global-route parasitics.
-     - Run grade-2 sign-off: hold at FF +14.2 ps.
+     - Sign-off of run signoff-7: hold at FF +14.2 ps.
    * - R28
      - The clock budget table understated macro paths and did not mark macro figures as estimates. With the 10%
        derate (clock to output 239.8 ps) and late macro clock pins (267 to 273 ps), the checkpoint macros' path to
@@ -252,17 +252,17 @@ R21 to R30. It could not confirm the study's count of 10,132 timed endpoints, wh
        50 ps of setup.
      - minor
      - The section gives these figures and marks every figure on a macro path as an estimate.
-     - Run grade-2 sign-off: setup at SS +29.4 ps, on a path from a history macro (estimate).
+     - Sign-off of run signoff-7: setup at SS +29.4 ps, on a path from a history macro (estimate).
    * - R29
      - The port paths were said to lose 64 to 86 ps. The loss is 65 ps (``wk_*``) to 86 ps (``rob_*``), and 64 ps is
        the cut in the ``dec_*`` budget.
      - minor
      - Corrected to 65 to 86 ps.
-     - Run grade-2 sign-off: every port within its budget at 1.000 ns.
+     - Sign-off of run signoff-7: every port within its budget at 1.000 ns.
    * - R30
      - The IR estimate for 1.000 ns (15.1 mV, 2.15%) scaled 1.1's drop on an unchanged layout, while the grade is
        placed and repaired afresh.
      - minor
      - Static IR is measured on the 2.0 layout, 15.07 mV or 2.15% of 0.7 V. The figure remains an estimate only
        because it rests on the macros' typical-only view and the specification's macro power.
-     - Sign-off ``ir`` check, run grade-2: 15.07 mV, 2.15%.
+     - Sign-off ``ir`` check, run signoff-7: 15.07 mV, 2.15%.

@@ -49,9 +49,9 @@ Release 2.0
 
 Release 2.0 is a speed grade for cores with DDR5-8000 memory, whose ``clk`` is locked 1:4 to the controller clock and
 runs at 1.000 ns. It is release 1.1's RTL laid out afresh at that period on the same L, released beside 1.0 and 1.1,
-which stay as they are. The ports, register map and behaviour are 1.1's, and the bench of run grade-2 gives 8 ops a
+which stay as they are. The ports, register map and behaviour are 1.1's, and the bench of run signoff-7 gives 8 ops a
 cycle and a worst restore of 3 cycles at 1.000 ns. The budgets are derived in the specification, section Speed grade at
-1.000 ns. Figures here are from run grade-2 and its views, and 1.1's from run signoff-6.
+1.000 ns. Figures here are from run signoff-7 and its views, and 1.1's from run signoff-6.
 
 ``make views`` builds 2.0's views into ``build/1ghz/views``, the same 14 files as for 1.x. They pass the views check
 with 767 ports in every model, and each model states sign-off's worst slacks for its mode and corner (in ``func``,
@@ -145,7 +145,7 @@ drop adds to it within the specification's 3%.
 
 Everything else in these notes is measured on release 1.0. The abstract's rules, the pin map, the supply straps, the
 resets, the register port and the restore behaviour hold for 2.0 as well. Its scan chains are stitched afresh and hold
-641 flops each on chains 0 to 5, 639 on chain 6 and 25 on chain 7, 4,510 in all (scan trace of run grade-2).
+641 flops each on chains 0 to 5, 639 on chain 6 and 25 on chain 7, 4,510 in all (scan trace of run signoff-7).
 
 Views
 -----

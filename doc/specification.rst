@@ -414,7 +414,7 @@ the power that the macro's typical Liberty view gives over the workload, 4.84 mW
 signoff-6.
 
 ==================================  ===============  ===============  =================
-Figure (TT, full-rate stretch)      1.1 (signoff-6)  2.0, estimate    2.0 (run grade-2)
+Figure (TT, full-rate stretch)      1.1 (signoff-6)  2.0, estimate    2.0 (signoff-7)  
 ==================================  ===============  ===============  =================
 Standard cells                      12.45 mW         14.23 mW         14.09 mW
 Macros, from their typical view     34.12 mW         38.87 mW         38.91 mW
@@ -424,7 +424,7 @@ Static IR drop, worst rail          13.19 mV, 1.88%  15.1 mV, 2.15%   15.07 mV, 
 ==================================  ===============  ===============  =================
 
 The estimate scaled every dynamic part and the drop by 1.143 and kept the leakage (0.92 mW, and 0.93 mW in run
-grade-2), which holds only for an unchanged layout. The grade is placed afresh, so sign-off's ``ir`` check measured
+signoff-7), which holds only for an unchanged layout. The grade is placed afresh, so sign-off's ``ir`` check measured
 the drop on the routed 2.0 layout, 15.07 mV or 2.15% of the TT supply of 0.7 V (2.4% of the SS supply of 0.63 V).
 Every column rests on the macros' typical-only view and the specification's figure, so the macro power and the drop
 remain estimates.
@@ -559,11 +559,11 @@ floorplan and 47.6% after global placement, which the floorplan check passes (it
 The first layout (run grade-1) let the pin placer choose again. It moved 717 of the 769 pins along their edges, by up
 to 46 um, and placement reached +35.9 ps at SS. The grade now places every pin where release 1.x has it
 (``flow/pins_grade.tcl``), so the core's top keeps its floorplan. Run grade-2 placed with +51.1 ps, no TNS and
-+0.1 ps of hold (ideal clocks, estimated wires). Run grade-2, a full sign-off of the routed database, passes every
-check except ``record``, which fails only because ``runs/signoff.csv`` has no row for the grade yet.
++0.1 ps of hold (ideal clocks, estimated wires). The closing run signoff-7 rebuilt the same database from a clean
+checkout and passed the whole sign-off (``runs/009-speed-grade.rst``).
 
 =============================================  ====================  ====================
-Figure                                         1.1 (run signoff-6)   2.0 (run grade-2)
+Figure                                         1.1 (run signoff-6)   2.0 (run signoff-7)
 =============================================  ====================  ====================
 Setup WNS at SS, at FF                         +25.4, +286.0 ps      +29.4, +234.8 ps
 Hold WNS at FF                                 +13.1 ps              +14.2 ps
