@@ -168,3 +168,43 @@ A dash means the stage did not produce the figure.
      - 0, router count 0
      - 6,003 cells + 1,966 macros
      - 008
+   * - grade-1
+     - 0312500 without the pin file (working tree)
+     - speed grade at 1.000 ns, routed, slack and electrical checks; the pin placer moved 717 pins
+     - +35.9 placed, +32.2 routed (SS)
+     - 0
+     - +16.8 (FF)
+     - —
+     - —
+     - 6,972 synthesized + 1,966 macros
+     - 009
+   * - grade-2
+     - 0312500
+     - speed grade with 1.x's pins, routed, whole sign-off: all pass but ``record`` (no row yet), own checks, views
+     - +51.1 placed, +29.4 routed (SS)
+     - 0
+     - +14.2 (FF)
+     - 1 gcell edge one track over its adjusted capacity, with free tracks; 0 after detailed routing
+     - 0, router count 0
+     - 5,911 cells + 1,966 macros
+     - 009
+   * - grade-3
+     - 0312500 (the same design inputs)
+     - whole sign-off of the grade with its figures recorded: PASS
+     - +29.4 (SS)
+     - 0
+     - +14.2 (FF)
+     - as grade-2
+     - 0, router count 0
+     - 5,911 cells + 1,966 macros
+     - 009
+   * - signoff-7
+     - 3aa8713, clean checkout
+     - all three releases routed, whole sign-off of each, views, release run of the grade and three more DRC draws
+     - +29.4 (SS, 2.0)
+     - 0
+     - +14.2 (FF, 2.0)
+     - as grade-2
+     - 0, router count 0
+     - 5,911 cells + 1,966 macros (2.0)
+     - 009
