@@ -2,9 +2,13 @@ include tools/tools.mk
 
 # Release 1.0 is built from the sources as VARIANT base. Release 1.1 is VARIANT eco: a patched copy
 # of the sources, and an ECO on the routed 1.0 database. Release 2.0 is VARIANT 1ghz: the same
-# patched copy, laid out afresh for a clk period of 1000 ps.
-ECO_SRC   := build/eco/src
-ECO_FILES := $(ECO_SRC)/rtl/files.f
+# patched copy, laid out afresh for a clk period of 1000 ps. Release 2.1's base is VARIANT spares:
+# release 2.0 laid out again with clusters of spare cells, for fixes made in metal alone. Release
+# 2.1 is VARIANT metal_eco: that copy with a second patch, as a metal-only ECO on the base.
+ECO_SRC     := build/eco/src
+ECO_FILES   := $(ECO_SRC)/rtl/files.f
+METAL_SRC   := build/metal_eco/src
+METAL_FILES := $(METAL_SRC)/rtl/files.f
 ifeq ($(VARIANT),eco)
 BUILD          := build/eco
 RTL_FILES      := $(ECO_FILES)
@@ -21,6 +25,28 @@ SIGNOFF_DESIGN := $(BUILD)/design.json
 SIGNOFF_OUT    := build/signoff-1ghz-views
 FLOW_CONFIG    := flow/config_1ghz.mk
 FLOW_CONFIGS   := flow/config.mk flow/config_1ghz.mk
+BENCH_PERIOD   := 1.0
+export PRN_CLK_PERIOD := 1000
+else ifeq ($(VARIANT),metal_eco)
+BUILD          := build/metal_eco
+RTL_FILES      := $(METAL_FILES)
+TB_DIR         := $(METAL_SRC)/tb
+SIGNOFF_CONFIG := signoff/prn_metal_eco.toml
+SIGNOFF_DESIGN := $(BUILD)/design.json
+SIGNOFF_OUT    := build/signoff-metal_eco-views
+FLOW_CONFIG    := flow/config_spares.mk
+FLOW_CONFIGS   := flow/config.mk flow/config_1ghz.mk flow/config_spares.mk
+BENCH_PERIOD   := 1.0
+export PRN_CLK_PERIOD := 1000
+else ifeq ($(VARIANT),spares)
+BUILD          := build/spares
+RTL_FILES      := $(ECO_FILES)
+TB_DIR         := $(ECO_SRC)/tb
+SIGNOFF_CONFIG := signoff/prn_spares.toml
+SIGNOFF_DESIGN := $(BUILD)/design.json
+SIGNOFF_OUT    := build/signoff-spares-views
+FLOW_CONFIG    := flow/config_spares.mk
+FLOW_CONFIGS   := flow/config.mk flow/config_1ghz.mk flow/config_spares.mk
 BENCH_PERIOD   := 1.0
 export PRN_CLK_PERIOD := 1000
 else
@@ -44,7 +70,7 @@ FUNC_SDC   := constraints/prn_func.sdc
 FINAL_DEF  := $(RESULTS)/6_final.def
 FINAL_GDS  := $(RESULTS)/6_final.gds
 FINAL_V    := $(RESULTS)/6_final.v
-ifeq ($(VARIANT),eco)
+ifneq ($(filter eco metal_eco,$(VARIANT)),)
 PLACED_DEF := $(FINAL_DEF)
 PLACED_V   := $(FINAL_V)
 else
@@ -53,10 +79,13 @@ PLACED_V   := $(BUILD)/placed/prn_top.v
 endif
 FLOORPLAN_FILES := $(FLOW_CONFIGS) flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl \
   flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl
-ifeq ($(VARIANT),1ghz)
+ifneq ($(filter 1ghz spares,$(VARIANT)),)
 FLOORPLAN_FILES += flow/pins_grade.tcl flow/pins_release1.tcl
 endif
 PLACE_FILES     := flow/scan_stitch.tcl flow/report_placed.tcl
+ifeq ($(VARIANT),spares)
+PLACE_FILES     += flow/spares.tcl flow/spares_scan_stitch.tcl
+endif
 CTS_FILES       := flow/clock_tree.mk flow/clock_tree_prepare.tcl flow/clock_tree_repair.tcl
 ROUTE_FILES     := flow/route.mk
 FINAL_FILES     := flow/final_report.tcl
@@ -77,7 +106,7 @@ $(NETLIST): $(RTL_FILES) $(shell cat $(RTL_FILES) 2>/dev/null) $(FUNC_SDC) tools
 	! grep -E "$(SYNTH_LOG_FAULTS)" $(SYNTH_DIR)/synth.log
 	grep -E "$(SYNTH_SUMMARY)" $(SYNTH_DIR)/synth.log
 
-ifneq ($(VARIANT),eco)
+ifeq ($(filter eco metal_eco,$(VARIANT)),)
 # A new netlist starts the layout afresh, since make inside the flow takes the netlist as given.
 $(RESULTS)/1_2_yosys.v: $(NETLIST) $(FUNC_SDC)
 	mkdir -p $(RESULTS)
@@ -206,17 +235,130 @@ pin-positions:
 	$(MAKE) --no-print-directory VARIANT=base place
 	python3 scripts/pin_positions.py build/prn/placed/prn_top.def flow/pins_release1.tcl
 
-ifeq ($(VARIANT),1ghz)
+# The copy's design description with clk's period and target at 1.0 ns
+# $(call DESIGN_AT_1NS,source_design)
+DESIGN_AT_1NS = python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+  [clock.update(period_ns=1.0, target_ns=1.0) for clock in design["clocks"] if clock["port"] == "clk"]; \
+  print(json.dumps(design, indent=2))' $(1)
+
+ifneq ($(filter 1ghz spares,$(VARIANT)),)
 $(SIGNOFF_DESIGN): $(ECO_FILES)
 	mkdir -p $(BUILD)
-	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
-	  [clock.update(period_ns=1.0, target_ns=1.0) for clock in design["clocks"] if clock["port"] == "clk"]; \
-	  print(json.dumps(design, indent=2))' $(ECO_SRC)/design.json > $@
+	$(call DESIGN_AT_1NS,$(ECO_SRC)/design.json) > $@
+endif
 
+ifeq ($(VARIANT),1ghz)
 grade: $(FINAL_GDS) $(SIGNOFF_DESIGN)
 else
 grade:
 	$(MAKE) --no-print-directory VARIANT=1ghz grade
+endif
+
+# SPARE CELLS: BASE OF RELEASE 2.1
+# Release 2.0's sources and settings, laid out again with clusters of spare cells, so that later
+# fixes can be made in metal alone. The clusters are placed ahead of scan stitching and the tree.
+.PHONY: spares
+
+ifeq ($(VARIANT),spares)
+spares: $(FINAL_GDS) $(SIGNOFF_DESIGN)
+else
+spares:
+	$(MAKE) --no-print-directory VARIANT=spares spares
+endif
+
+# Every spare with its place and region, counts, share of cells, area and leakage, and the reach
+# of the clusters. Fails on a spare left floating, unclocked or out of its scan chain.
+SPARES_DEF ?= $(FINAL_DEF)
+SPARES_REPORT_DIR ?= $(BUILD)/spares_report
+
+.PHONY: spares-report spares-report-fails
+
+spares-report:
+	mkdir -p $(SPARES_REPORT_DIR)
+	DEF=$(SPARES_DEF) $(call ROUTER,scripts/spares_report.tcl) > $(SPARES_REPORT_DIR)/report.txt 2>&1 \
+	  || { grep -E "^(FAULT|Error|[0-9]+ faults)" $(SPARES_REPORT_DIR)/report.txt; exit 1; }
+	sed -n '/^kind /,$$p' $(SPARES_REPORT_DIR)/report.txt
+
+# The report must fail on a layout with a spare gate input cut from its tie, and a spare flop cut
+# from its clock and from its chain, and name each fault.
+spares-report-fails:
+	mkdir -p $(SPARES_REPORT_DIR)/broken
+	tclsh tests/cases/spares_break.tcl $(SPARES_DEF) $(SPARES_REPORT_DIR)/broken/prn_top.def
+	! $(MAKE) --no-print-directory spares-report SPARES_DEF=$(SPARES_REPORT_DIR)/broken/prn_top.def \
+	  SPARES_REPORT_DIR=$(SPARES_REPORT_DIR)/broken > $(SPARES_REPORT_DIR)/broken/report.log 2>&1
+	grep -E "^FAULT" $(SPARES_REPORT_DIR)/broken/report.txt
+	grep -q -E "^FAULT spare_r[0-9]+c[0-9]+_nand2_0/A is floating$$" $(SPARES_REPORT_DIR)/broken/report.txt
+	grep -q -E "^FAULT spare_r[0-9]+c[0-9]+_flop is not clocked by clk$$" $(SPARES_REPORT_DIR)/broken/report.txt
+	grep -q -E "^FAULT spare_r[0-9]+c[0-9]+_flop is not in a scan chain: nothing shifts into SI$$" $(SPARES_REPORT_DIR)/broken/report.txt
+	grep -E "^3 faults in the spare cells$$" $(SPARES_REPORT_DIR)/broken/report.txt
+
+
+# METAL ECO: RELEASE 2.1
+# The CONTROL field SNAPSHOT_FF and the ID field REVISION, as a second patch on release 2.0's
+# copy of the sources. The patch also changes the interface note, which the copy takes from the
+# project.
+METAL_PATCH := eco/snapshot_ff.patch
+
+$(METAL_FILES): $(METAL_PATCH) $(ECO_FILES) doc/interface.rst
+	rm -rf $(METAL_SRC)
+	mkdir -p $(METAL_SRC)/doc
+	cp -r $(addprefix $(ECO_SRC)/,$(ECO_SOURCES)) $(METAL_SRC)/
+	cp doc/interface.rst $(METAL_SRC)/doc/
+	patch -s -p1 -d $(METAL_SRC) < $(METAL_PATCH)
+	sed -i 's#^$(ECO_SRC)/#$(METAL_SRC)/#' $(METAL_FILES)
+	sed -i 's#"$(ECO_SRC)/#"$(METAL_SRC)/#' $(METAL_SRC)/design.json
+
+ifeq ($(VARIANT),metal_eco)
+$(SIGNOFF_DESIGN): $(METAL_FILES)
+	mkdir -p $(BUILD)
+	$(call DESIGN_AT_1NS,$(METAL_SRC)/design.json) > $@
+endif
+
+# The ECO stage rewires spare cells of the routed 2.1 base, which stays as make builds it, and
+# routes the changed nets alone, every other wire held. The flow's fill, final report and GDS
+# steps then run as for any database.
+SPARES_RESULTS := build/spares/orfs/results/asap7/prn/spares
+ECO_WORK   := build/metal_eco/eco
+
+.PHONY: metal-eco
+
+ifeq ($(VARIANT),metal_eco)
+metal-eco: $(FINAL_GDS) $(NETLIST) $(SIGNOFF_DESIGN)
+
+$(RESULTS)/5_route.odb: $(SPARES_RESULTS)/6_final.odb $(SPARES_RESULTS)/6_final.sdc flow/eco_snapshot_ff.tcl \
+  flow/eco_route.tcl flow/eco_load.tcl scripts/def_splice.py
+	rm -rf $(ECO_WORK) $(RESULTS)
+	mkdir -p $(ECO_WORK) $(RESULTS) $(BUILD)/reports
+	START_ODB=$(SPARES_RESULTS)/6_final.odb PATCHED_DEF=$(ECO_WORK)/patched.def CHANGED_NETS=$(ECO_WORK)/changed_nets.txt \
+	  REGISTER_MAP=$(ECO_WORK)/registers.txt $(call ROUTER,flow/eco_snapshot_ff.tcl) > $(ECO_WORK)/edit.log 2>&1 || { tail -20 $(ECO_WORK)/edit.log; exit 1; }
+	grep -E "^ECO:" $(ECO_WORK)/edit.log
+	PATCHED_DEF=$(ECO_WORK)/patched.def CHANGED_NETS=$(ECO_WORK)/changed_nets.txt ROUTED_DEF=$(ECO_WORK)/routed.def \
+	  REPORTS=$(BUILD)/reports $(call ROUTER,flow/eco_route.tcl) > $(ECO_WORK)/route.log 2>&1 \
+	  || { tail -20 $(ECO_WORK)/route.log; exit 1; }
+	grep -E "^ECO:" $(ECO_WORK)/route.log
+	! test -s $(BUILD)/reports/eco_route_drc.rpt
+	python3 scripts/def_splice.py $(ECO_WORK)/patched.def $(ECO_WORK)/routed.def $(ECO_WORK)/changed_nets.txt \
+	  $(ECO_WORK)/spliced.def
+	SPLICED_DEF=$(ECO_WORK)/spliced.def END_ODB=$(ECO_WORK)/eco.odb REPORTS=$(BUILD)/reports \
+	  $(call ROUTER,flow/eco_load.tcl) > $(ECO_WORK)/load.log 2>&1 || { tail -20 $(ECO_WORK)/load.log; exit 1; }
+	cp $(SPARES_RESULTS)/6_final.sdc $(RESULTS)/5_route.sdc
+	mv $(ECO_WORK)/eco.odb $@
+
+$(FINAL_GDS): $(RESULTS)/5_route.odb $(NETLIST) $(FINAL_FILES)
+	rm -f $(RESULTS)/6_*
+	$(call LAYOUT,$(ORFS_WORK),$(NETLIST),do-6_1_fill do-6_1_fill.sdc do-6_report do-6_final.sdc do-gds)
+	! grep -E "$(LAYOUT_LOG_FAULTS)" $(ORFS_WORK)/logs/asap7/prn/metal_eco/*.log
+	test -s $(FINAL_DEF)
+
+$(FINAL_DEF) $(FINAL_V): $(FINAL_GDS)
+
+# The base that the ECO starts from is made at its own variant, which redoes only what has
+# changed.
+$(SPARES_RESULTS)/6_final.odb $(SPARES_RESULTS)/6_final.sdc: FORCE
+	$(MAKE) --no-print-directory VARIANT=spares $(SPARES_RESULTS)/6_final.gds
+else
+metal-eco:
+	$(MAKE) --no-print-directory VARIANT=metal_eco metal-eco
 endif
 
 # CLOCK SKEW AT PORT REGISTERS
@@ -243,11 +385,15 @@ clock-skew-fails:
 # first. The views take sign-off's parasitics from a timing run of their own. A miss in one check
 # does not stop the others.
 OWN_CHECKS := equivalence check-floorplan clock-skew scan-shift reset-known instance-count views-level abstract-check
+ifneq ($(filter spares metal_eco,$(VARIANT)),)
+OWN_CHECKS += spares-report
+endif
 
 .PHONY: signoff-level
 
-# The three releases are judged side by side once their databases stand, each on its own cores
-# and with its own log. Results repeat at the pinned thread count on any set of cores.
+# The five configurations are judged in three lanes once their databases stand, each lane on
+# cores of its own and each configuration with its own log: 1.0 then the 2.1 base, 1.1 then the
+# 2.1 ECO, and 2.0. Results repeat at the pinned thread count on any set of cores.
 BASE_CPUS  ?= 0-4
 ECO_CPUS   ?= 5-9
 GRADE_CPUS ?= 10-14
@@ -255,16 +401,24 @@ GRADE_CPUS ?= 10-14
 signoff: $(FINAL_GDS)
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory grade
+	$(MAKE) --no-print-directory metal-eco
 	mkdir -p build
-	$(MAKE) --no-print-directory CPUS=$(BASE_CPUS) signoff-level > build/signoff-1.0.log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory VARIANT=eco CPUS=$(ECO_CPUS) signoff-level > build/signoff-1.1.log 2>&1 & eco=$$!; \
-	$(MAKE) --no-print-directory VARIANT=1ghz CPUS=$(GRADE_CPUS) signoff-level > build/signoff-2.0.log 2>&1; release_2_0=$$?; \
-	wait $$base; release_1_0=$$?; wait $$eco; release_1_1=$$?; \
-	cat build/signoff-1.0.log build/signoff-1.1.log build/signoff-2.0.log; \
-	echo "release 1.0: $$([ $$release_1_0 -eq 0 ] && echo passed || echo failed)"; \
-	echo "release 1.1 (ECO): $$([ $$release_1_1 -eq 0 ] && echo passed || echo failed)"; \
-	echo "release 2.0 (speed grade): $$([ $$release_2_0 -eq 0 ] && echo passed || echo failed)"; \
-	[ $$release_1_0 -eq 0 ] && [ $$release_1_1 -eq 0 ] && [ $$release_2_0 -eq 0 ]
+	{ $(MAKE) --no-print-directory CPUS=$(BASE_CPUS) signoff-level > build/signoff-1.0.log 2>&1; \
+	  echo $$? > build/signoff-1.0.status; \
+	  $(MAKE) --no-print-directory VARIANT=spares CPUS=$(BASE_CPUS) signoff-level > build/signoff-2.1-base.log 2>&1; \
+	  echo $$? > build/signoff-2.1-base.status; } & first=$$!; \
+	{ $(MAKE) --no-print-directory VARIANT=eco CPUS=$(ECO_CPUS) signoff-level > build/signoff-1.1.log 2>&1; \
+	  echo $$? > build/signoff-1.1.status; \
+	  $(MAKE) --no-print-directory VARIANT=metal_eco CPUS=$(ECO_CPUS) signoff-level > build/signoff-2.1.log 2>&1; \
+	  echo $$? > build/signoff-2.1.status; } & second=$$!; \
+	$(MAKE) --no-print-directory VARIANT=1ghz CPUS=$(GRADE_CPUS) signoff-level > build/signoff-2.0.log 2>&1; \
+	echo $$? > build/signoff-2.0.status; \
+	wait $$first; wait $$second; failed=0; \
+	for release in 1.0 1.1 2.0 2.1-base 2.1; do cat build/signoff-$$release.log; done; \
+	for release in 1.0 1.1 2.0 2.1-base 2.1; do \
+	  if [ "$$(cat build/signoff-$$release.status)" = 0 ]; then echo "release $$release: passed"; \
+	  else echo "release $$release: failed"; failed=1; fi; \
+	done; [ $$failed -eq 0 ]
 
 signoff-level: $(FINAL_GDS) $(PLACED_DEF) $(SIGNOFF_DESIGN)
 	passed=0; failed=0; for check in $(OWN_CHECKS); do \
@@ -275,14 +429,17 @@ signoff-level: $(FINAL_GDS) $(PLACED_DEF) $(SIGNOFF_DESIGN)
 	echo "own checks of $(VARIANT): $$passed passed, $$failed failed"; [ $$verdict -eq 0 ] && [ $$failed -eq 0 ]
 
 # RELEASE
-# The release bars on the speed grade's configuration (release-1.1: the ECO's), and the DRC deck
-# on three more draws of windows, each in its own folder. A run of the deck checks 48 of the die's
+# The release bars on release 2.1's configuration (release-2.0 and release-1.1: the earlier
+# releases'), and the DRC deck on three more draws of windows, each in its own folder. A run of the deck checks 48 of the die's
 # 238 windows; the windows of all four runs are counted at the end.
 DRC_SEEDS := 2 3 4
 
-.PHONY: release release-1.1 release-level drc-seeds
+.PHONY: release release-2.0 release-1.1 release-level drc-seeds
 
 release:
+	$(MAKE) --no-print-directory VARIANT=metal_eco release-level
+
+release-2.0:
 	$(MAKE) --no-print-directory VARIANT=1ghz release-level
 
 release-1.1:
@@ -313,8 +470,25 @@ signoff-slack: $(FINAL_GDS)
 # Two proofs in a row: the RTL against the synthesized netlist, guided by the synthesis
 # stages, then that netlist against the placed one, register by register with scan held off.
 EQ_DIR := $(BUILD)/equivalence
+EQ_PLACED_V := $(PLACED_V)
 
 equivalence: $(EQ_DIR)/passed
+
+# The spare cells drive nothing, but their flops are registers that the synthesized netlist lacks,
+# which leaves the proof without an answer. The proof therefore takes a copy of the placed netlist
+# without the unused spares, with each spare flop's chain link joined past it. The spares report
+# holds every spare to its ties, clock and chain. After the ECO, the spare flop that holds a
+# register of the patched RTL takes that register's name in the copy, from the ECO's list.
+ifneq ($(filter spares metal_eco,$(VARIANT)),)
+EQ_PLACED_V := $(EQ_DIR)/placed_without_spares.v
+EQ_REGISTERS := $(if $(filter metal_eco,$(VARIANT)),$(ECO_WORK)/registers.txt)
+
+$(EQ_PLACED_V): $(PLACED_DEF) scripts/spares_strip.py
+	mkdir -p $(EQ_DIR)
+	python3 scripts/spares_strip.py $(PLACED_V) $@ $(EQ_REGISTERS)
+
+$(EQ_DIR)/passed: $(EQ_PLACED_V)
+endif
 
 $(EQ_DIR)/reference.v: $(RTL_FILES) $(shell cat $(RTL_FILES) 2>/dev/null)
 	mkdir -p $(EQ_DIR)
@@ -327,7 +501,7 @@ $(EQ_DIR)/passed: $(EQ_DIR)/reference.v $(NETLIST) $(PLACED_DEF)
 	$(call EQUIVALENCE,$(EQ_DIR)/rtl,rtl $(EQ_DIR)/reference.v $(NETLIST) $(SYNTH_DIR)/stages) \
 	  > $(EQ_DIR)/rtl.out 2>&1 || { tail -30 $(EQ_DIR)/rtl.out; exit 1; }
 	grep -E "$(EQUIVALENCE_SUMMARY)" $(EQ_DIR)/rtl.out
-	$(call EQUIVALENCE,$(EQ_DIR)/placed,paired $(NETLIST) $(PLACED_V)) \
+	$(call EQUIVALENCE,$(EQ_DIR)/placed,paired $(NETLIST) $(EQ_PLACED_V)) \
 	  > $(EQ_DIR)/placed.out 2>&1 || { tail -30 $(EQ_DIR)/placed.out; exit 1; }
 	grep -E "$(EQUIVALENCE_SUMMARY)" $(EQ_DIR)/placed.out
 	touch $@
@@ -362,6 +536,38 @@ readme-image: $(FINAL_DEF)
 layout-image: $(PLACED_DEF)
 	DEF=$(PLACED_DEF) IMAGE=$(BUILD)/placed/prn_top.png QT_QPA_PLATFORM=offscreen \
 	  taskset -c $(CPUS) openroad -exit -no_init scripts/layout_image.tcl > $(BUILD)/placed/image.log 2>&1
+
+# KNOWN MISSES
+# Each miss is a bench patch on release 2.1's copy of the sources and the run that shows it. The
+# run must print exactly the check lines and verdict listed beside the patch. A run that passes
+# means the miss was fixed, and the list must change.
+KNOWN_MISSES := pick_stall:ffr
+
+.PHONY: known-misses
+
+ifeq ($(VARIANT),metal_eco)
+known-misses: $(METAL_FILES)
+	failed=0; for pair in $(KNOWN_MISSES); do \
+	  miss=$${pair%%:*}; test=$${pair#*:}; listed=tests/cases/$${miss}_repro.txt; \
+	  work=$(BENCH_DIR)/known/$$miss; rm -rf $$work; mkdir -p $$work; cp -r $(METAL_SRC) $$work/src; \
+	  patch -s -p1 -d $$work/src < tests/cases/$${miss}_repro.patch; \
+	  sed "s#^$(METAL_SRC)/#$$work/src/#" $(METAL_FILES) > $$work/files.f; \
+	  $(call SIMULATE,$$work/files.f,$(BENCH_MODELS) $$work/src/tb/prn_model.sv $$work/src/tb/prn_tb.sv,prn_tb,$$work/cache,+test=$$test +period_ns=$(BENCH_PERIOD)) \
+	    > $$work/$$test.log 2>&1; \
+	  grep -E '^(CHECK FAIL|BENCH (PASS|FAIL))' $$work/$$test.log > $$work/found.txt; \
+	  if cmp -s $$listed $$work/found.txt; then \
+	    grep '^CHECK FAIL' $$work/found.txt | sed "s/^/known miss $$miss: /"; \
+	  elif grep -q '^BENCH PASS' $$work/found.txt; then \
+	    echo "known miss $$miss no longer shows: test=$$test passes, so take it off KNOWN_MISSES"; failed=1; \
+	  else \
+	    echo "known miss $$miss: test=$$test does not fail as $$listed lists"; diff $$listed $$work/found.txt; failed=1; \
+	  fi; \
+	done; exit $$failed
+else
+known-misses:
+	$(MAKE) --no-print-directory VARIANT=metal_eco known-misses
+endif
+
 
 # CONTINUOUS INTEGRATION
 ci-flow: place equivalence early check-floorplan check-floorplan-fails
@@ -424,41 +630,64 @@ bench-fails:
 	  case "$$verdict" in "BENCH FAIL"*) ;; *) failed=1 ;; esac; \
 	done; exit $$failed
 
-# CONTINUOUS INTEGRATION OF THE FUNCTION
+# CONTINUOUS INTEGRATION
 # The locked limits, the design description, every bench run on the RTL, coverage and mutants, of
-# release 1.0 and of the ECO's patched copy, then the testbench in the simulator and its overlap run
-# on broken copies, then the flow through global placement of release 1.0 and of the speed grade.
-# Each step counts once.
-CI_STEPS := signoff-function eco-function bench-sim bench-fails ci-flow grade-flow
+# release 1.0 and of the two patched copies, the known misses, the testbench in the simulator and
+# its overlap run on broken copies, and the flows through global placement of release 1.0, the speed grade and the
+# 2.1 base. Each step counts once.
+CI_STEPS := signoff-function eco-function metal-eco-function known-misses bench-sim bench-fails ci-flow grade-flow \
+  spares-flow
 
-.PHONY: ci signoff-function eco-function grade-flow
+.PHONY: ci ci-lane signoff-function eco-function metal-eco-function grade-flow spares-flow
 
-signoff-function: $(RTL_FILES)
+signoff-function: $(RTL_FILES) $(SIGNOFF_DESIGN)
 	taskset -c $(CPUS) signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff-function-$(VARIANT)
 
 eco-function:
 	$(MAKE) --no-print-directory VARIANT=eco signoff-function
 
-# The speed grade's function checks are the ECO configuration's, on the same sources, so only its
-# lock, its design description and its flow through global placement run here. Where the lock is
-# not at hand, the design check keeps the run from judging nothing.
+metal-eco-function:
+	$(MAKE) --no-print-directory VARIANT=metal_eco signoff-function
+
+# The speed grade's and the 2.1 base's function checks are the ECO configuration's, on the same
+# sources, so only their lock, their design description and their flow through global placement
+# run here. Where the lock is not at hand, the design check keeps the run from judging nothing.
 grade-flow:
 	$(MAKE) --no-print-directory VARIANT=1ghz build/1ghz/design.json
 	taskset -c $(CPUS) signoff run signoff/prn_1ghz.toml -j $(THREADS) --only lock,design --out build/signoff-lock-1ghz
 	$(MAKE) --no-print-directory VARIANT=1ghz ci-flow
 
-# The grade's step runs on cores of its own beside the others, once the patched copy that both it
-# and the ECO's step read is made.
-ci: $(ECO_FILES)
+spares-flow:
+	$(MAKE) --no-print-directory VARIANT=spares build/spares/design.json
+	taskset -c $(CPUS) signoff run signoff/prn_spares.toml -j $(THREADS) --only lock,design --out build/signoff-lock-spares
+	$(MAKE) --no-print-directory VARIANT=spares ci-flow
+
+# Three lanes run side by side, each on cores of its own, once the patched copies that several
+# steps read are made.
+CI_LANE_1 := signoff-function bench-sim bench-fails ci-flow
+CI_LANE_2 := eco-function metal-eco-function known-misses
+CI_LANE_3 := grade-flow spares-flow
+CI_THREADS := 5
+
+ci-lane:
+	for step in $(LANE); do \
+	  if $(MAKE) --no-print-directory $$step; then echo "ci step $$step passed"; else echo "ci step $$step failed"; fi; \
+	done
+
+ci: $(ECO_FILES) $(METAL_FILES)
 	mkdir -p build
-	$(MAKE) --no-print-directory CPUS=$(GRADE_CPUS) grade-flow > build/ci-grade-flow.log 2>&1 & grade=$$!; \
-	passed=0; failed=0; for step in $(filter-out grade-flow,$(CI_STEPS)); do \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "step $$step failed"; fi; \
-	done; \
-	wait $$grade; grade=$$?; cat build/ci-grade-flow.log; \
-	if [ $$grade -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "step grade-flow failed"; fi; \
-	echo "ci: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+	$(MAKE) --no-print-directory CPUS=$(GRADE_CPUS) THREADS=$(CI_THREADS) LANE="$(CI_LANE_3)" ci-lane > build/ci-lane-3.log 2>&1 & \
+	third=$$!; \
+	$(MAKE) --no-print-directory CPUS=$(ECO_CPUS) THREADS=$(CI_THREADS) LANE="$(CI_LANE_2)" ci-lane > build/ci-lane-2.log 2>&1 & \
+	second=$$!; \
+	$(MAKE) --no-print-directory CPUS=$(BASE_CPUS) THREADS=$(CI_THREADS) LANE="$(CI_LANE_1)" ci-lane > build/ci-lane-1.log 2>&1; \
+	wait $$second; wait $$third; \
+	cat build/ci-lane-1.log build/ci-lane-2.log build/ci-lane-3.log; \
+	passed=$$(cat build/ci-lane-*.log | grep -c "^ci step .* passed$$"); \
+	failed=$$(cat build/ci-lane-*.log | grep -c "^ci step .* failed$$"); \
+	grep "^ci step .* failed$$" build/ci-lane-*.log; \
+	echo "ci: $$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -eq $(words $(CI_STEPS)) ]
 
 # CELL MODELS FOR NETLIST SIMULATION
 # Functional models of the kit's cells, read from the slow Liberty files. The reader skips the
@@ -597,10 +826,13 @@ TIMER = QT_QPA_PLATFORM=offscreen $(PIN) openroad -exit -no_init -threads $(THRE
 view_mode   = $(word 1,$(subst _, ,$*))
 view_corner = $(CORNER_$(word 2,$(subst _, ,$*)))
 
-.PHONY: views views-1.1 views-1.0 views-level views-fails
+.PHONY: views views-2.0 views-1.1 views-1.0 views-level views-fails
 
-# The hand-off is release 2.0, the speed grade; the views of releases 1.1 and 1.0 stay buildable.
+# The hand-off is release 2.1; the views of the earlier releases stay buildable.
 views:
+	$(MAKE) --no-print-directory VARIANT=metal_eco views-level
+
+views-2.0:
 	$(MAKE) --no-print-directory VARIANT=1ghz views-level
 
 views-1.1:
