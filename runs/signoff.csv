@@ -62,3 +62,49 @@ prn_eco,setup_slack_ns,0.025418
 prn_eco,synth_cells,38874
 prn_eco,timed_endpoints,20246
 prn_eco,wire_length_um,374913
+prn_metal_eco,bench_cycles,8605
+prn_metal_eco,bench_full_rate_end_ns,2253.1
+prn_metal_eco,bench_ops_per_cycle,8
+prn_metal_eco,bench_recovery_cycles_max,7
+prn_metal_eco,bench_restore_cycles_max,3
+prn_metal_eco,bench_throttle_gap0_ops_per_cycle,4
+prn_metal_eco,bench_throttle_gap1_ops_per_cycle,2.667
+prn_metal_eco,bench_throttle_gap2_ops_per_cycle,2
+prn_metal_eco,bench_throttle_gap3_ops_per_cycle,1.6
+prn_metal_eco,bench_throttle_off_gap3_ops_per_cycle,8
+prn_metal_eco,cell_area_um2,6074.9
+prn_metal_eco,core_area_um2,21599.3
+prn_metal_eco,die_area_um2,22241.3
+prn_metal_eco,excepted_endpoints,174
+prn_metal_eco,exceptions,12
+prn_metal_eco,hold_slack_ns,0.013835
+prn_metal_eco,max_delays_ns,30
+prn_metal_eco,period_ns,1
+prn_metal_eco,power_mw,65.3792
+prn_metal_eco,setup_slack_ns,0.042968
+prn_metal_eco,synth_cells,39731
+prn_metal_eco,timed_endpoints,20388
+prn_metal_eco,wire_length_um,382627
+prn_spares,bench_cycles,8605
+prn_spares,bench_full_rate_end_ns,2253.1
+prn_spares,bench_ops_per_cycle,8
+prn_spares,bench_recovery_cycles_max,7
+prn_spares,bench_restore_cycles_max,3
+prn_spares,bench_throttle_gap0_ops_per_cycle,4
+prn_spares,bench_throttle_gap1_ops_per_cycle,2.667
+prn_spares,bench_throttle_gap2_ops_per_cycle,2
+prn_spares,bench_throttle_gap3_ops_per_cycle,1.6
+prn_spares,bench_throttle_off_gap3_ops_per_cycle,8
+prn_spares,cell_area_um2,6074.9
+prn_spares,core_area_um2,21599.3
+prn_spares,die_area_um2,22241.3
+prn_spares,excepted_endpoints,170
+prn_spares,exceptions,12
+prn_spares,hold_slack_ns,0.013828
+prn_spares,max_delays_ns,30
+prn_spares,period_ns,1
+prn_spares,power_mw,65.3778
+prn_spares,setup_slack_ns,0.042967
+prn_spares,synth_cells,38669
+prn_spares,timed_endpoints,20384
+prn_spares,wire_length_um,382286
