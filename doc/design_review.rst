@@ -13,6 +13,14 @@ The specification's section on the speed grade at 1.000 ns (release 2.0) was rev
 in it, against a re-timing of release 1.1's routed database at 1.000 ns. The review found no serious fault and added
 R21 to R30. It could not confirm the study's count of 10,132 timed endpoints, which the section no longer gives.
 
+The specification's section on spare cells and release 2.1 was reviewed before the ECO's layout by a reviewer who had
+no part in it and saw only the requirements, the section, the patched interface note and the grade's timing records.
+It hunted spares that can't build the change, paths that miss from where the spares sit, spare flops off the clock or
+the chains, writes of ``SNAPSHOT_FF`` under traffic, flushes and recoveries to a fault-only-first snapshot, the stall
+at 128 live snapshots and each reset. Three findings were serious if a condition on the base held, which the section
+did not show. None held, and each fix is a check or a statement, R31 to R38. Run signoff-8 is the closing run of
+release 2.1.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 32 25
@@ -266,3 +274,64 @@ R21 to R30. It could not confirm the study's count of 10,132 timed endpoints, wh
      - Static IR is measured on the 2.0 layout, 15.07 mV or 2.15% of 0.7 V. The figure remains an estimate only
        because it rests on the macros' typical-only view and the specification's macro power.
      - Sign-off ``ir`` check, run signoff-7: 15.07 mV, 2.15%.
+   * - R31
+     - The section named two of the places that take ``SNAPSHOT_ALL``, while the grade's records show five loads. If a
+       third were a look-ahead of the slot count, a first-fault group could pass the slot check at 127 live
+       snapshots, a branch group after it too, and a 129th snapshot would overwrite a live slot.
+     - serious if the condition held
+     - In the base, ``SNAPSHOT_ALL`` reaches its own next state, the CONTROL read mux, a scan link, the slot check
+       and R1's mux, and nothing else. The ECO script classifies every load and stops on any other. The section
+       lists the five.
+     - ECO stage of run signoff-8 (``ECO: slot check _40435_, R1 mux _71248_``); sign-off ``equiv`` of the ECO
+       netlist against the patched RTL; bench ``test=limits`` with first-fault groups filling slots.
+   * - R32
+     - The ECO ORs the eight ``head_first_fault`` flags. If they were stored unqualified, a group with
+       ``dec_op_valid`` 0x01 and ``dec_first_fault`` 0x02 would take a snapshot that the note forbids.
+     - serious if the condition held
+     - The decode stage stores each flag qualified by ``dec_dst_ffr``, ``dec_dst_valid`` and ``dec_op_valid``, so
+       the OR is the group's fault-only-first flag. The section says so.
+     - Sign-off ``equiv`` of run signoff-8; bench ``test=ffr`` (decode qualification of the flag).
+   * - R33
+     - The section gave no function for ``SNAPSHOT_FF``'s next state. If the reset reached it a cycle after the
+       forced load of the other fields, a configuration reset would leave it at 1 while the rest of ``CONTROL``
+       clears.
+     - serious if the condition held
+     - Its next state is *load* · ``config_rst_n`` · ``wdata[5]`` + *keep* · ``SNAPSHOT_FF``, with *load* a
+       CONTROL write or the configuration reset, as for every CONTROL bit. The ECO script checks each term's source
+       and polarity. A configuration reset clears it at the same edge as the other fields.
+     - Bench ``test=reset_cfg`` (CONTROL[5] after each configuration reset); known outputs after reset on the ECO
+       netlist; sign-off ``equiv``, run signoff-8.
+   * - R34
+     - The note said that ``SNAPSHOT_ALL`` and ``SNAPSHOT_FF`` govern every group taken after ``cfg_ack`` rises, while
+       a group takes the bits as it leaves the input stage. A group taken before the write and held there by the
+       credits takes the new value.
+     - minor
+     - The note says that a group still waiting in the input stage when the write takes effect may see either
+       value, as groups do while the write crosses.
+     - Bench ``test=ffr`` and ``test=regs``: SNAPSHOT_FF written under traffic, the first group with the new value.
+   * - R35
+     - Hold was quoted at SS only, and the paths into the new register, the read-back and ``SNAPSHOT_ALL`` after the
+       change had no figure. The estimate was compared with release 2.0's sign-off.
+     - minor
+     - The section gives setup at SS and hold at FF for each new path on the 2.1 base's placement, and names four
+       gates in the first-fault OR.
+     - Sign-off of run signoff-8 at every corner and mode.
+   * - R36
+     - The cost figures mixed bases (the core area against a placed utilization) and the pattern's reach was a grid
+       figure, while seven grid points fall on macros.
+     - minor
+     - The section gives the share of the base's placed cells and cell area, the leakage, and the measured largest
+       distance to a cluster in each region.
+     - Spares report of run signoff-8.
+   * - R37
+     - No spare flop is on ``cfg_clk``, so a later fix that needs a ``cfg_clk`` register can't be built in metal.
+     - minor
+     - Stated in the section as a limit of the base.
+     - None; a limit of the mix.
+   * - R38
+     - The ties, ``dont_touch`` and open outputs were stated without the tie's fanout, and "every output is left
+       open" contradicted the spare flops' scan links.
+     - minor
+     - The section gives 39 inputs on each ``TIELOx1`` and says that the gates' outputs stay open, while each
+       flop's QN is a link of its chain.
+     - Sign-off ``electrical`` and the spares report, run signoff-8.

@@ -575,3 +575,187 @@ clk insertion at SS, skew, port register skew  237.8, 22.8, 16.3 ps  237.2, 18.4
 The worst setup path runs from the history macro ``u_history.u_bank2`` to ``u_checkpoint.live_count[7]``, so its
 +29.4 ps is an estimate. The next, from ``u_regs.limit[2]`` into ``u_free_list.free[111]``, has +32.9 ps. Hold at FF
 is set by scan hops such as ``u_deps.dst_valid[1]`` to ``dst_valid[2]``.
+
+Spare cells and release 2.1
+---------------------------
+
+Release 2.1 adds two register fields, ``CONTROL[5]`` ``SNAPSHOT_FF`` and ``ID[19:16]`` ``REVISION``, which the
+interface note states. It is made in two steps. The 2.1 base is release 2.0 laid out again with clusters of spare
+cells in its base layers. The change is then a metal-only ECO on the routed base: it rewires spare cells and the nets
+that they tap, and keeps every cell of the base where it is. Later fixes take the spares that are left.
+
+Spare mix
+~~~~~~~~~
+
+A cluster holds the cells that a one-bit register with its load, reset and read-back needs, which is also what this
+change needs in the register port, plus the kinds that common late fixes take.
+
+==================  ============================  =====  ==================================================
+Kind                Cell                          Count  Use
+==================  ============================  =====  ==================================================
+Inverter            ``INVx2``                     2      an inverted condition, a QN made true
+NAND                ``NAND2x1``, ``NAND3x1``,     2,     an extra term in an enable or a decode, the AND-OR
+                    ``NAND4xp75``                 1, 1   of a next state; NAND4xp75 is the kit's strongest
+                                                         NAND4
+NOR                 ``NOR2x1``, ``NOR3x1``        2, 1   an OR term, a decode from true inputs
+AOI, OAI            ``AOI21x1``, ``OAI21x1``,     1 of   a term added to an existing condition, a mux with
+                    ``AOI22x1``, ``OAI22x1``      each   hold for a register, a read-back bit with its select
+XOR                 ``XOR2x1``                    1      a compare or parity bit
+Drive buffer        ``BUFx4f``                    1      a new net across the block, an output port
+Hold buffer         ``HB1xp67`` (RVT)             1      a hold fix at FF
+Scan flop           ``SDFHx1`` (RVT)              1      a register bit, clocked and in a scan chain
+Tie                 ``TIELOx1``                   1      ties every input of the cluster
+==================  ============================  =====  ==================================================
+
+The logic cells are LVT, since a fix at 1.000 ns often lands on a path that synthesis and repair already pushed to
+LVT (the worst 100 paths of release 2.0 run through 51% LVT and 25% SLVT cells). The flop and the hold buffer are RVT
+like the base's flops and hold buffers. No spare is SLVT, so the SLVT share stays where synthesis puts it, far below
+the 35% bound. A cluster is 18 cells and 2.27 um² in two rows, 4.3 um wide.
+
+Every spare flop is on ``clk``. The ``cfg_clk`` side holds only the register port's handshake and read data, so a
+fix there, such as a read-back bit above bit 15, would need a base change.
+
+Number, pattern and cost
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pitch sets how far a fix must reach. At 16.2 um (three straps of the M5 and M6 mesh), a spare's output reaches a
+tap on the far side of its grid square through about 16 um of wire, which an ``INVx2`` drives in some 20 ps at SS,
+so a fix costs a few gates and no repeater. Clusters stand on that grid over the L's core, offset half a pitch from
+the core's corner, so on open ground no point of a leg is more than 11.5 um (half the grid's diagonal) from a
+cluster. The elbow, where the map, the free list and the pipeline control meet and most late fixes land, gets a second
+set staggered by half a pitch, which brings that distance down to 8.1 um. Each cluster takes the nearest free sites
+within 8.1 um of its grid point, off taps, macros with their halo, and the placement blockages in front of the macros'
+pins. Seven grid points on the macros find none (three on the history macros, four on the checkpoint macros), so the
+largest distances from a point of the core to a cluster, measured along the axes, are 24.6 um in the west leg and
+23.9 um in the south leg, both beside a macro, and 16.6 um in the elbow.
+
+========================  =======================  =========================================
+Figure                    Value                    Basis
+========================  =======================  =========================================
+Clusters                  69: elbow 37, west leg   the pattern on the L (run spares-2)
+                          16, south leg 16
+Spare cells               1,242                    18 a cluster, 2.7% of the base's 46,267
+                                                   placed cells
+Cell area                 156.9 um²                2.274 um² a cluster, 2.6% of the base's
+                                                   cell area
+Leakage at TT              1.05 uW                  4.0% of the standard cells' 26.1 uW, 0.11%
+                                                   of the block's 0.93 mW with the macros
+Utilization               +1.0 point               156.9 um² of the L's core, 16,039 um²;
+                                                   47.6% to 48.6% placed, as the floorplan
+                                                   check counts it
+========================  =======================  =========================================
+
+The base's figures against release 2.0 are in ``runs/010-release-2.1.rst``.
+
+How spares stand in the base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clusters are placed by ``flow/spares.tcl``, which runs after the first global placement and before the scan
+chains are stitched and the clock tree is built. Their cells are fixed where the pattern puts them, so the later
+placement works around them. Every input of a cluster's logic and its flop's D hang on the cluster's tie cell (39
+inputs on one ``TIELOx1``, within a cluster 4.3 um wide), and every gate's output is left open. The logic, the tie
+cells and the tie nets are ``dont_touch``, so that repair neither sizes nor removes them; the ECO lifts it on the
+cells that it takes.
+
+The spare flops are left free, since the tree builder refuses a ``dont_touch`` sink. Each has its clock pin on
+``clk``, so the tree builder hangs it on the nearest leaf (the 69 flops sit on 28 leaf nets), and its scan enable on
+``scan_en``. The stitching then takes them into the ``clk`` chains with every other flop, and each flop's QN is a link
+of its chain. A flop that a fix takes is therefore clocked and scanned without a base change. Since every pin is
+fixed, the flow skips its first global placement, so the stitching orders the flops before they are placed, as in
+release 2.0, and the fixed spare flops form the tail of chain 6 (positions 578 to 646 of 648). Repair put 11 hold
+buffers and 4 inverters on the scan links into spare flops and touched no spare.
+
+The change on the spares
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``SNAPSHOT_FF`` repeats the logic of ``SNAPSHOT_ALL`` on ``wdata[5]``, and its request joins ``SNAPSHOT_ALL`` at the two
+places that take it: the slot check, which also takes the head group's branch flag, and R1's next-state mux of
+``r1_snapshot_all``. The base's synthesis builds both with ``~SNAPSHOT_ALL``, so the ECO builds
+``~(SNAPSHOT_ALL | SNAPSHOT_FF & |first_fault)`` and moves both pins to it. In the base, ``SNAPSHOT_ALL`` reaches
+five pins: its own next state, the CONTROL read mux, a scan link, and those two. ``flow/eco_snapshot_ff.tcl`` finds
+each tap by tracing the logic from the registers' names, checks its function, and stops on any other load or any
+other form of the logic.
+
+* The decode stage stores each op's first-fault flag already qualified by ``dec_dst_ffr``, ``dec_dst_valid`` and
+  ``dec_op_valid``, so the OR of the eight head flags is exactly "the group holds a fault-only-first load".
+* ``SNAPSHOT_FF``'s next state is *load* · ``config_rst_n`` · ``wdata[5]`` + *keep* · ``SNAPSHOT_FF``, the function of
+  every ``CONTROL`` bit in the base, where *load* is a CONTROL write or the configuration reset and *keep* its
+  complement. A configuration reset therefore clears it at the same edge as the other fields, and ``rst_n`` leaves
+  it alone.
+* ``wdata[5]`` comes from the ``cfg_clk`` side held stable behind the synchronized request, as for the other fields,
+  and the constraints bound every ``cfg_clk`` to ``clk`` path by one ``clk`` period whatever its end. The read-back
+  ends on ``read_byte[5]``, a ``clk`` register.
+* ``REVISION`` takes ``rdata_id`` in true polarity, the net that drives ``cfg_rdata[12]`` through its port buffer, so
+  bits [19:16] read 1 exactly when ``ID`` is read.
+
+=============================  ==============================================  =======  ==========================
+Function                       Spares                                          Cluster  Nets tapped
+=============================  ==============================================  =======  ==========================
+``SNAPSHOT_FF`` register       ``SDFHx1``                                      r09c07   the CONTROL write's load
+                                                                                        and keep terms, the
+                                                                                        synchronized
+                                                                                        configuration reset,
+                                                                                        ``wdata[5]``
+Its next state, its true       ``NAND3x1``, 2 ``NAND2x1``, ``INVx2``           r17c05
+value
+Read-back of ``CONTROL[5]``    ``AOI21x1``, ``INVx2``                          r17c05   the CONTROL address
+                                                                                        decode, ``read_byte[5]``'s
+                                                                                        next state and D
+``REVISION`` = 1               ``BUFx4f``                                      r19c05   ``rdata_id``, port
+                                                                                        ``cfg_rdata[16]``
+First-fault OR of the head     2 ``NAND4xp75``, ``NOR2x1``                     r04c02,  the eight
+group                                                                          r05c03   ``head_first_fault`` QN
+Snapshot request               ``OAI21x1``, ``INVx2``                          r09c07   ``~SNAPSHOT_ALL`` at the
+                                                                                        slot check; the slot
+                                                                                        check's and R1 mux's pins
+=============================  ==============================================  =======  ==========================
+
+The change takes 13 spares from five clusters. The register sits by the slot check, since its output leads into the
+snapshot request, and only its configuration paths, which have a whole cycle, come from the register port. The tie
+cell that drove ``cfg_rdata[16]`` stays in place with its output open. 34 nets change their pins: 11 new nets, the
+eight first-fault flags, nine nets of the base's logic (``cfg_rdata[16]`` among them), the spare flop's own scan link,
+and the tie nets of the five clusters.
+
+Timing at 1.000 ns from the base's placement, with wires estimated on the placement of the 2.1 base, the setup
+slack at SS and the hold slack at FF (run eco-3):
+
+=================================================================  ==========  ==========
+Path                                                               Setup, SS   Hold, FF
+=================================================================  ==========  ==========
+``u_decode.head_first_fault[7]`` through the NAND4, the NOR2, the  +117.2 ps   +101.0 ps
+OAI21 and the INVx2 into the slot check, and on through the stall
+checks and ``advance`` to the head entry's clock gate
+``u_decode.u_head_gate``
+``SNAPSHOT_FF`` through the OAI21 and the same path                +160.5 ps   +86.6 ps
+``SNAPSHOT_ALL`` through the OAI21 and the same path               +182.3 ps   +70.5 ps
+Into ``SNAPSHOT_FF`` (the CONTROL write's terms)                   +378.6 ps   +109.2 ps
+Read-back into ``read_byte[5]``                                    +620.2 ps   +29.1 ps
+``rdata_id`` to ``cfg_rdata[16]`` (10 ns, 4 ns outside)            +5,791.5 ps +59.5 ps
+=================================================================  ==========  ==========
+
+The first-fault OR adds four gates and a 45 um wire from the head group's registers to the slot check. The request
+then reaches ``advance`` through the base's own slot and stall logic, which in release 2.0's sign-off kept
++278.4 ps from ``SNAPSHOT_ALL``. The hold figure of the read-back is the base's own path from ``limit[5]``. Sign-off
+of the ECO's database gives the final figures at every corner and mode.
+
+Masks
+~~~~~
+
+No cell moves, so every layer of the cells themselves stays. The new wiring is routed on M2 to M5, with pin access
+on M1 and V1, since ``cfg_rdata[16]``'s pin is on M5 and every other tap lies below it. The router reroutes each
+changed net whole, so the old wiring of five of them (the CONTROL decode, the configuration reset, ``wdata[5]``,
+``read_byte[5]``'s next state and ``~SNAPSHOT_ALL``) leaves M6 and M7. The fix therefore changes the routing masks M1
+to M7 and V1 to V6, and keeps V7, M8, V8 and M9. The fewest that it needs are M1 to M5 and V1 to V4: every old
+branch is cut on M1 or V1 at a pin, and every new connection fits below M6, so a router that kept the unchanged part
+of each net's wiring would leave M6 and M7 alone.
+
+Checks
+~~~~~~
+
+The base is signed off at 1.000 ns under the grade's limits like any release, and ``scripts/spares_report.tcl`` holds
+every spare to its tie, clock and chain. The ECO is signed off against the patched RTL: equivalence from that RTL to
+its synthesis and from the synthesis to the ECO netlist, and a ``[frozen]`` table on the base that keeps the base
+layers, ports, pins, pin order, outline, clock tree and every wire and via from V7 up. The patched bench checks the
+new behaviour within its existing runs: first-fault snapshots and flushes to them with each restore's latency
+(``test=ffr``), the stall at 128 live snapshots with the bit set (``test=limits``), writes under traffic, and the
+reset values and read-back of both fields (``test=regs`` and ``test=reset_cfg``).
