@@ -147,6 +147,41 @@ Everything else in these notes is measured on release 1.0. The abstract's rules,
 resets, the register port and the restore behaviour hold for 2.0 as well. Its scan chains are stitched afresh and hold
 641 flops each on chains 0 to 5, 639 on chain 6 and 25 on chain 7, 4,510 in all (scan trace of run signoff-7).
 
+Release 2.1
+-----------
+
+Release 2.1 adds two register fields, which the interface note of its patched copy states (``eco/snapshot_ff.patch``
+changes the note with the RTL). ``CONTROL[5]`` ``SNAPSHOT_FF`` (RW, reset 0 by the configuration reset) gives every
+group that holds a fault-only-first load a snapshot, as a branch does, so the core can flush to it. ``ID[19:16]``
+``REVISION`` reads 1; it reads 0 in every earlier release. With ``SNAPSHOT_FF`` clear, 2.1 behaves as 2.0 in every
+cycle, and only ``ID`` reads differently. Software that writes ones to the bits of ``CONTROL`` that 2.0 ignored now
+sets ``SNAPSHOT_FF`` too, so bit 5 must be written 0 unless these snapshots are wanted, and a driver tells 2.1 from
+the earlier releases by ``REVISION``.
+
+The block is a metal-only ECO on its base, release 2.0 laid out again with spare cells. The core's top changes
+nothing in its floorplan: the abstract has 2.0's size, origin and pins (layer, shape and place), and ``make
+VARIANT=metal_eco abstract-check`` routes it in the test top with no violation. The ports and their edges are 2.0's.
+The timing models change where the base was placed afresh, and ``cfg_rdata[16]`` is now driven from ``rdata_id``, as
+``cfg_rdata[12]`` is, in place of a tie cell. Figures from run signoff-8:
+
+==============================================  ===============  ===============
+Figure                                          2.0              2.1
+==============================================  ===============  ===============
+Setup WNS at SS, hold WNS at FF                 +29.4, +14.2 ps  +43.0, +13.8 ps
+``clk`` insertion at SS, skew, port registers   237.2, 18.4,     241.1, 22.0,
+                                                10.8 ps          15.3 ps
+Power at TT, full-rate stretch                  65.0 mW          65.4 mW
+Static drop, worst rail (0.70 V)                15.1 mV (2.15%)  15.1 mV (2.15%)
+Scan chains 0 to 5, 6, 7                        641, 639, 25     651, 648, 25
+==============================================  ===============  ===============
+
+The base's seven ``clk`` chains hold its 69 spare flops as well, which form the tail of chain 6, and every chain is cut
+anew, so a pattern set for 2.0 does not fit 2.1: the chains must be traced again from the 2.1 netlist.
+
+The base is a new layout, so 2.1 needs its own mask set once. The ECO on it changes the routing masks M1 to M7 and V1
+to V6 and keeps every base layer (the cells and fill) and V7, M8, V8 and M9 as they are on the base, which sign-off's
+``frozen`` check holds. A later metal-only fix on the same base takes the 1,160 spares that are left.
+
 Views
 -----
 
