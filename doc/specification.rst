@@ -638,7 +638,7 @@ Spare cells               1,242                    18 a cluster, 2.7% of the bas
                                                    placed cells
 Cell area                 156.9 um²                2.274 um² a cluster, 2.6% of the base's
                                                    cell area
-Leakage at TT              1.05 uW                  4.0% of the standard cells' 26.1 uW, 0.11%
+Leakage at TT             1.05 uW                  4.0% of the standard cells' 26.1 uW, 0.11%
                                                    of the block's 0.93 mW with the macros
 Utilization               +1.0 point               156.9 um² of the L's core, 16,039 um²;
                                                    47.6% to 48.6% placed, as the floorplan
@@ -719,19 +719,19 @@ and the tie nets of the five clusters.
 Timing at 1.000 ns from the base's placement, with wires estimated on the placement of the 2.1 base, the setup
 slack at SS and the hold slack at FF (run eco-3):
 
-=================================================================  ==========  ==========
-Path                                                               Setup, SS   Hold, FF
-=================================================================  ==========  ==========
-``u_decode.head_first_fault[7]`` through the NAND4, the NOR2, the  +117.2 ps   +101.0 ps
+=================================================================  ===========  ==========
+Path                                                               Setup, SS    Hold, FF
+=================================================================  ===========  ==========
+``u_decode.head_first_fault[7]`` through the NAND4, the NOR2, the  +117.2 ps    +101.0 ps
 OAI21 and the INVx2 into the slot check, and on through the stall
 checks and ``advance`` to the head entry's clock gate
 ``u_decode.u_head_gate``
-``SNAPSHOT_FF`` through the OAI21 and the same path                +160.5 ps   +86.6 ps
-``SNAPSHOT_ALL`` through the OAI21 and the same path               +182.3 ps   +70.5 ps
-Into ``SNAPSHOT_FF`` (the CONTROL write's terms)                   +378.6 ps   +109.2 ps
-Read-back into ``read_byte[5]``                                    +620.2 ps   +29.1 ps
-``rdata_id`` to ``cfg_rdata[16]`` (10 ns, 4 ns outside)            +5,791.5 ps +59.5 ps
-=================================================================  ==========  ==========
+``SNAPSHOT_FF`` through the OAI21 and the same path                +160.5 ps    +86.6 ps
+``SNAPSHOT_ALL`` through the OAI21 and the same path               +182.3 ps    +70.5 ps
+Into ``SNAPSHOT_FF`` (the CONTROL write's terms)                   +378.6 ps    +109.2 ps
+Read-back into ``read_byte[5]``                                    +620.2 ps    +29.1 ps
+``rdata_id`` to ``cfg_rdata[16]`` (10 ns, 4 ns outside)            +5,791.5 ps  +59.5 ps
+=================================================================  ===========  ==========
 
 The first-fault OR adds four gates and a 45 um wire from the head group's registers to the slot check. The request
 then reaches ``advance`` through the base's own slot and stall logic, which in release 2.0's sign-off kept

@@ -208,3 +208,93 @@ A dash means the stage did not produce the figure.
      - 0, router count 0
      - 5,911 cells + 1,966 macros (2.0)
      - 009
+   * - spares-1
+     - 526f687 with the spares stage (working tree)
+     - 2.1 base routed; tie nets named as their tie cells, which the sign-off netlist reader refuses
+     - +43.0 (SS)
+     - 0
+     - +13.8 (FF)
+     - —
+     - 0, router count 0
+     - 6,075 cells + 1,966 macros
+     - 010
+   * - spares-2
+     - 526f687 with the spares stage (working tree)
+     - 2.1 base, tie nets renamed, whole sign-off: all pass but ``record`` (no row yet), own checks
+     - +43.0 (SS)
+     - 0
+     - +13.8 (FF)
+     - 0 after detailed routing
+     - 0, router count 0
+     - 6,075 cells + 1,966 macros
+     - 010
+   * - spares-3
+     - 1758dba (working tree)
+     - whole sign-off of the base with its figures recorded: PASS
+     - +43.0 (SS)
+     - 0
+     - +13.8 (FF)
+     - as spares-2
+     - 0, router count 0
+     - 6,075 cells + 1,966 macros
+     - 010
+   * - eco-1
+     - working tree
+     - ECO on the 2.1 base: register by the register port; placement-estimated timing
+     - +120.0 (SS, new path)
+     - —
+     - —
+     - —
+     - 0 in the ECO's routing
+     - —
+     - 010
+   * - eco-2
+     - working tree
+     - the OAI21 by the head group's registers; placement-estimated timing
+     - +37.5 (SS, new path)
+     - —
+     - —
+     - —
+     - 0 in the ECO's routing
+     - —
+     - 010
+   * - eco-3
+     - working tree
+     - register by the slot check, NOR2 by the head group; placement-estimated timing
+     - +117.2 (SS, new path)
+     - —
+     - +59.5 (FF, new endpoints)
+     - —
+     - 0 in the ECO's routing
+     - —
+     - 010
+   * - eco-4
+     - working tree, mapping of eco-3
+     - whole sign-off of the ECO: all pass but ``record`` (no row yet); own checks
+     - +43.0 (SS)
+     - 0
+     - +13.8 (FF)
+     - —
+     - 0, router count 0
+     - 6,075 cells + 1,966 macros
+     - 010
+   * - eco-5
+     - 1758dba (working tree)
+     - whole sign-off of the ECO with its figures recorded: PASS
+     - +43.0 (SS)
+     - 0
+     - +13.8 (FF)
+     - —
+     - 0, router count 0
+     - 6,075 cells + 1,966 macros
+     - 010
+   * - signoff-8
+     - c19de86, clean checkout
+     - all five configurations routed, whole sign-off of each, views, release run of 2.1 and three more DRC draws
+     - +43.0 (SS, 2.1)
+     - 0
+     - +13.8 (FF, 2.1)
+     - 0 after detailed routing
+     - 0, router count 0
+     - 6,075 cells + 1,966 macros (2.1)
+     - 010
