@@ -5,10 +5,13 @@ include tools/tools.mk
 # patched copy, laid out afresh for a clk period of 1000 ps. Release 2.1's base is VARIANT spares:
 # release 2.0 laid out again with clusters of spare cells, for fixes made in metal alone. Release
 # 2.1 is VARIANT metal_eco: that copy with a second patch, as a metal-only ECO on the base.
+# Release 2.2 is VARIANT rev2: release 2.1's copy with a third patch, laid out afresh at 1000 ps.
 ECO_SRC     := build/eco/src
 ECO_FILES   := $(ECO_SRC)/rtl/files.f
 METAL_SRC   := build/metal_eco/src
 METAL_FILES := $(METAL_SRC)/rtl/files.f
+REV2_SRC    := build/rev2/src
+REV2_FILES  := $(REV2_SRC)/rtl/files.f
 ifeq ($(VARIANT),eco)
 BUILD          := build/eco
 RTL_FILES      := $(ECO_FILES)
@@ -36,6 +39,17 @@ SIGNOFF_DESIGN := $(BUILD)/design.json
 SIGNOFF_OUT    := build/signoff-metal_eco-views
 FLOW_CONFIG    := flow/config_spares.mk
 FLOW_CONFIGS   := flow/config.mk flow/config_1ghz.mk flow/config_spares.mk
+BENCH_PERIOD   := 1.0
+export PRN_CLK_PERIOD := 1000
+else ifeq ($(VARIANT),rev2)
+BUILD          := build/rev2
+RTL_FILES      := $(REV2_FILES)
+TB_DIR         := $(REV2_SRC)/tb
+SIGNOFF_CONFIG := signoff/prn_rev2.toml
+SIGNOFF_DESIGN := $(REV2_SRC)/design.json
+SIGNOFF_OUT    := build/signoff-rev2-views
+FLOW_CONFIG    := flow/config_rev2.mk
+FLOW_CONFIGS   := flow/config.mk flow/config_1ghz.mk flow/config_spares.mk flow/config_rev2.mk
 BENCH_PERIOD   := 1.0
 export PRN_CLK_PERIOD := 1000
 else ifeq ($(VARIANT),spares)
@@ -79,12 +93,15 @@ PLACED_V   := $(BUILD)/placed/prn_top.v
 endif
 FLOORPLAN_FILES := $(FLOW_CONFIGS) flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl \
   flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl
-ifneq ($(filter 1ghz spares,$(VARIANT)),)
+ifneq ($(filter 1ghz spares rev2,$(VARIANT)),)
 FLOORPLAN_FILES += flow/pins_grade.tcl flow/pins_release1.tcl
 endif
 PLACE_FILES     := flow/scan_stitch.tcl flow/report_placed.tcl
 ifeq ($(VARIANT),spares)
 PLACE_FILES     += flow/spares.tcl flow/spares_scan_stitch.tcl
+endif
+ifeq ($(VARIANT),rev2)
+PLACE_FILES     += flow/spares.tcl
 endif
 CTS_FILES       := flow/clock_tree.mk flow/clock_tree_prepare.tcl flow/clock_tree_repair.tcl
 ROUTE_FILES     := flow/route.mk
@@ -361,6 +378,31 @@ metal-eco:
 	$(MAKE) --no-print-directory VARIANT=metal_eco metal-eco
 endif
 
+# RELEASE 2.2
+# The pick's refill and REVISION 2, as a third patch on release 2.1's copy of the sources, with
+# its bench, design description and interface note. The copy is laid out afresh at 1000 ps on the
+# 2.1 base's settings, pins and spare pattern.
+REV2_PATCH := eco/pick_refill.patch
+
+$(REV2_FILES): $(REV2_PATCH) $(METAL_FILES)
+	rm -rf $(REV2_SRC)
+	mkdir -p $(REV2_SRC)
+	cp -r $(addprefix $(METAL_SRC)/,$(ECO_SOURCES) doc) $(REV2_SRC)/
+	patch -s -p1 -d $(REV2_SRC) < $(REV2_PATCH)
+	sed -i 's#^$(METAL_SRC)/#$(REV2_SRC)/#' $(REV2_FILES)
+	sed -i 's#"$(METAL_SRC)/#"$(REV2_SRC)/#' $(REV2_SRC)/design.json
+
+$(REV2_SRC)/design.json: $(REV2_FILES)
+
+.PHONY: rev2
+
+ifeq ($(VARIANT),rev2)
+rev2: $(FINAL_GDS) $(SIGNOFF_DESIGN)
+else
+rev2:
+	$(MAKE) --no-print-directory VARIANT=rev2 rev2
+endif
+
 # CLOCK SKEW AT PORT REGISTERS
 # Insertion delay and skew of every clock at both corners, against the specification's bound at
 # the registers on port paths.
@@ -385,7 +427,7 @@ clock-skew-fails:
 # first. The views take sign-off's parasitics from a timing run of their own. A miss in one check
 # does not stop the others.
 OWN_CHECKS := equivalence check-floorplan clock-skew scan-shift reset-known instance-count views-level abstract-check
-ifneq ($(filter spares metal_eco,$(VARIANT)),)
+ifneq ($(filter spares metal_eco rev2,$(VARIANT)),)
 OWN_CHECKS += spares-report
 endif
 
@@ -479,7 +521,7 @@ equivalence: $(EQ_DIR)/passed
 # without the unused spares, with each spare flop's chain link joined past it. The spares report
 # holds every spare to its ties, clock and chain. After the ECO, the spare flop that holds a
 # register of the patched RTL takes that register's name in the copy, from the ECO's list.
-ifneq ($(filter spares metal_eco,$(VARIANT)),)
+ifneq ($(filter spares metal_eco rev2,$(VARIANT)),)
 EQ_PLACED_V := $(EQ_DIR)/placed_without_spares.v
 EQ_REGISTERS := $(if $(filter metal_eco,$(VARIANT)),$(ECO_WORK)/registers.txt)
 

@@ -4,12 +4,12 @@ model = ["models/fakeregfile_128x64.sv"]
 
 # The register port is 32 bits wide, while every register behind it holds a byte. The upper half
 # of the read word reads zero, and the identity byte has a constant value with one bit that
-# selects it. Bit 16, the low bit of REVISION, is listed by each release that reads it as 0.
+# selects it. Bits 16 and 17, the low bits of REVISION, are listed by each release where they read 0.
 [[allow]]
 what = "constant_output"
 names = [
   "cfg_rdata[8]", "cfg_rdata[9]", "cfg_rdata[10]", "cfg_rdata[11]", "cfg_rdata[13]", "cfg_rdata[14]",
-  "cfg_rdata[15]", "cfg_rdata[17]", "cfg_rdata[18]", "cfg_rdata[19]", "cfg_rdata[20]",
+  "cfg_rdata[15]", "cfg_rdata[18]", "cfg_rdata[19]", "cfg_rdata[20]",
   "cfg_rdata[21]", "cfg_rdata[22]", "cfg_rdata[23]", "cfg_rdata[24]", "cfg_rdata[25]", "cfg_rdata[26]",
   "cfg_rdata[27]", "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[30]", "cfg_rdata[31]",
 ]

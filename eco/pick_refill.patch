@@ -1,0 +1,124 @@
+diff --git a/design.json b/design.json
+index 0957999..0fd0f06 100644
+--- a/design.json
++++ b/design.json
+@@ -18,8 +18,8 @@
+   "clocks": [
+     {
+       "port": "clk",
+-      "period_ns": 1.143,
+-      "target_ns": 1.143
++      "period_ns": 1.0,
++      "target_ns": 1.0
+     },
+     {
+       "port": "cfg_clk",
+@@ -71,7 +71,7 @@
+   ],
+   "platform": "asap7",
+   "flow": {
+-    "config": "flow/config.mk",
++    "config": "flow/config_rev2.mk",
+     "sdc": [
+       "constraints/prn_func.sdc"
+     ]
+diff --git a/rtl/prn_free_list.sv b/rtl/prn_free_list.sv
+index 30e1811..86f6ead 100644
+--- a/rtl/prn_free_list.sv
++++ b/rtl/prn_free_list.sv
+@@ -130,6 +130,7 @@ module prn_free_list #(
+   // stage_kept + r. Tags that do not fit go back to the free vector.
+   logic [3:0]                stage_kept;
+   logic                      pick_hold;
++  logic                      pick_take;            // the pick register takes the first stage's tags
+   logic [NUM_PREGS-1:0][2:0] rank;
+   logic [NUM_PREGS-1:0]      landed;
+   logic [NUM_PREGS-1:0]      returned;
+@@ -149,7 +150,7 @@ module prn_free_list #(
+     end
+     assign rank[t] = pick_offset[t / 8] + below;
+     assign landed[t] = pick[t] & ((stage_kept + {1'b0, rank[t]}) < 4'd8);
+-    assign returned[t] = pick[t] & ~landed[t] & ~pick_hold;
++    assign returned[t] = pick[t] & ~landed[t] & pick_take;
+   end
+ 
+   always_comb begin
+@@ -161,10 +162,27 @@ module prn_free_list #(
+     end
+   end
+ 
+-  logic pick_clk;
+-  logic pick_load;
++  // While staging is full the pick holds its tags, but it takes a fresh pick, and gives its own
++  // tags back, whenever the free vector held more available tags than it holds in the cycle
++  // before. It therefore stays as full as the free vector allows, and a burst that empties
++  // staging finds a full pick. Its tags return to the free vector at the edge where the new ones
++  // leave it; the two sets are disjoint, so no tag is lost or handed out twice.
++  logic       pick_clk;
++  logic [3:0] free_count;              // available tags in the free vector a cycle ago, up to 8
++  logic       pick_refill;
++  logic       pick_load;
+ 
+-  assign pick_load = ~pick_hold | ~rst_n;
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      free_count <= '0;
++    end else begin
++      free_count <= count_value(inclusive[BLOCKS - 1]);
++    end
++  end
++
++  assign pick_refill = free_count > pick_count;
++  assign pick_take = ~pick_hold | pick_refill;
++  assign pick_load = pick_take | ~rst_n;
+ 
+   prn_clock_gate u_pick_gate (
+     .clk       (clk),
+@@ -319,7 +337,7 @@ module prn_free_list #(
+     if (!rst_n) begin
+       free <= free_reset;
+     end else begin
+-      free <= (free & ~(picked & {NUM_PREGS{~pick_hold}})) | returned | retire_free | restore_free | full_free;
++      free <= (free & ~(picked & {NUM_PREGS{pick_take}})) | returned | retire_free | restore_free | full_free;
+     end
+   end
+ 
+diff --git a/rtl/prn_regs.sv b/rtl/prn_regs.sv
+index 2c74703..f90fb78 100644
+--- a/rtl/prn_regs.sv
++++ b/rtl/prn_regs.sv
+@@ -41,7 +41,7 @@ module prn_regs #(
+   localparam logic [7:0] LIMIT_FLOOR = 8'd25;
+   localparam logic [7:0] LIMIT_CEILING = 8'(NUM_PREGS);
+   localparam logic [7:0] CREDITS = 8'(IQ_CREDITS);
+-  localparam logic [3:0] REVISION = 4'd1;
++  localparam logic [3:0] REVISION = 4'd2;
+ 
+   // CROSSING SIGNALS
+   logic                  request;        // cfg_clk
+diff --git a/tb/prn_model.sv b/tb/prn_model.sv
+index efe4711..bcee935 100644
+--- a/tb/prn_model.sv
++++ b/tb/prn_model.sv
+@@ -8,7 +8,7 @@ package prn_model_pkg;
+   localparam int FFR        = 16;
+   localparam int LIMIT_MIN  = 25;
+   localparam int RESTORE_MAX = 4;
+-  localparam int REVISION = 1;
++  localparam int REVISION = 2;
+   localparam int FULL_FLUSH_LATENCY = 2;
+   localparam real CFG_PERIOD = 10.0;
+   // groups that the input register, the two-entry skid buffer and R1 can hold while rename holds
+diff --git a/tb/prn_tb.sv b/tb/prn_tb.sv
+index 0b39eb9..6ba75d4 100644
+--- a/tb/prn_tb.sv
++++ b/tb/prn_tb.sv
+@@ -2096,7 +2096,7 @@ module prn_tb;
+ 
+     // SNAPSHOT_FF is clear after the configuration reset, and ID gives the revision
+     expect_field("snapshot_ff_reset", CONTROL, 32'hffff_ffff, 32'h0);
+-    expect_field("revision", ID, 32'hffff_0000, 32'h0001_0000);
++    expect_field("revision", ID, 32'hffff_0000, 32'h0002_0000);
+ 
+     // read-only and unused addresses, with traffic running across the clock boundary
+     dec_on = 1;

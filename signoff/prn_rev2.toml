@@ -1,0 +1,16 @@
+include = [
+  "signoff/prn_1ghz.limits.toml", "signoff/prn_common.toml", "signoff/prn_1000mhz.toml",
+  "signoff/prn_revision_2.toml",
+]
+design = "build/rev2/src/design.json"
+
+[files]
+synth = "build/rev2/synth/prn_top.v"
+def = "build/rev2/orfs/results/asap7/prn/rev2/6_final.def"
+gds = "build/rev2/orfs/results/asap7/prn/rev2/6_final.gds"
+
+[vars]
+placed_def = "build/rev2/placed/prn_top.def"
+final_netlist = "build/rev2/orfs/results/asap7/prn/rev2/6_final.v"
+cell_models = "build/rev2/cells/cells.v"
+views = "build/rev2/views/*"
