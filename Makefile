@@ -433,9 +433,9 @@ endif
 
 .PHONY: signoff-level
 
-# The five configurations are judged in three lanes once their databases stand, each lane on
+# The six configurations are judged in three lanes once their databases stand, each lane on
 # cores of its own and each configuration with its own log: 1.0 then the 2.1 base, 1.1 then the
-# 2.1 ECO, and 2.0. Results repeat at the pinned thread count on any set of cores.
+# 2.1 ECO, and 2.0 then 2.2. Results repeat at the pinned thread count on any set of cores.
 BASE_CPUS  ?= 0-4
 ECO_CPUS   ?= 5-9
 GRADE_CPUS ?= 10-14
@@ -444,6 +444,7 @@ signoff: $(FINAL_GDS)
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory grade
 	$(MAKE) --no-print-directory metal-eco
+	$(MAKE) --no-print-directory rev2
 	mkdir -p build
 	{ $(MAKE) --no-print-directory CPUS=$(BASE_CPUS) signoff-level > build/signoff-1.0.log 2>&1; \
 	  echo $$? > build/signoff-1.0.status; \
@@ -455,9 +456,11 @@ signoff: $(FINAL_GDS)
 	  echo $$? > build/signoff-2.1.status; } & second=$$!; \
 	$(MAKE) --no-print-directory VARIANT=1ghz CPUS=$(GRADE_CPUS) signoff-level > build/signoff-2.0.log 2>&1; \
 	echo $$? > build/signoff-2.0.status; \
+	$(MAKE) --no-print-directory VARIANT=rev2 CPUS=$(GRADE_CPUS) signoff-level > build/signoff-2.2.log 2>&1; \
+	echo $$? > build/signoff-2.2.status; \
 	wait $$first; wait $$second; failed=0; \
-	for release in 1.0 1.1 2.0 2.1-base 2.1; do cat build/signoff-$$release.log; done; \
-	for release in 1.0 1.1 2.0 2.1-base 2.1; do \
+	for release in 1.0 1.1 2.0 2.1-base 2.1 2.2; do cat build/signoff-$$release.log; done; \
+	for release in 1.0 1.1 2.0 2.1-base 2.1 2.2; do \
 	  if [ "$$(cat build/signoff-$$release.status)" = 0 ]; then echo "release $$release: passed"; \
 	  else echo "release $$release: failed"; failed=1; fi; \
 	done; [ $$failed -eq 0 ]
@@ -471,14 +474,17 @@ signoff-level: $(FINAL_GDS) $(PLACED_DEF) $(SIGNOFF_DESIGN)
 	echo "own checks of $(VARIANT): $$passed passed, $$failed failed"; [ $$verdict -eq 0 ] && [ $$failed -eq 0 ]
 
 # RELEASE
-# The release bars on release 2.1's configuration (release-2.0 and release-1.1: the earlier
-# releases'), and the DRC deck on three more draws of windows, each in its own folder. A run of the deck checks 48 of the die's
+# The release bars on release 2.2's configuration (release-2.1, release-2.0 and release-1.1: the
+# earlier releases'), and the DRC deck on three more draws of windows, each in its own folder. A run of the deck checks 48 of the die's
 # 238 windows; the windows of all four runs are counted at the end.
 DRC_SEEDS := 2 3 4
 
-.PHONY: release release-2.0 release-1.1 release-level drc-seeds
+.PHONY: release release-2.1 release-2.0 release-1.1 release-level drc-seeds
 
 release:
+	$(MAKE) --no-print-directory VARIANT=rev2 release-level
+
+release-2.1:
 	$(MAKE) --no-print-directory VARIANT=metal_eco release-level
 
 release-2.0:
@@ -674,13 +680,13 @@ bench-fails:
 
 # CONTINUOUS INTEGRATION
 # The locked limits, the design description, every bench run on the RTL, coverage and mutants, of
-# release 1.0 and of the two patched copies, the known misses, the testbench in the simulator and
-# its overlap run on broken copies, and the flows through global placement of release 1.0, the speed grade and the
-# 2.1 base. Each step counts once.
-CI_STEPS := signoff-function eco-function metal-eco-function known-misses bench-sim bench-fails ci-flow grade-flow \
-  spares-flow
+# release 1.0 and of the three patched copies, the known misses, the testbench in the simulator and
+# its overlap run on broken copies, and the flows through global placement of release 1.0, the
+# speed grade, the 2.1 base and release 2.2. Each step counts once.
+CI_STEPS := signoff-function eco-function metal-eco-function rev2-function known-misses bench-sim bench-fails ci-flow \
+  grade-flow spares-flow rev2-flow
 
-.PHONY: ci ci-lane signoff-function eco-function metal-eco-function grade-flow spares-flow
+.PHONY: ci ci-lane signoff-function eco-function metal-eco-function rev2-function grade-flow spares-flow rev2-flow
 
 signoff-function: $(RTL_FILES) $(SIGNOFF_DESIGN)
 	taskset -c $(CPUS) signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants \
@@ -691,6 +697,9 @@ eco-function:
 
 metal-eco-function:
 	$(MAKE) --no-print-directory VARIANT=metal_eco signoff-function
+
+rev2-function:
+	$(MAKE) --no-print-directory VARIANT=rev2 signoff-function
 
 # The speed grade's and the 2.1 base's function checks are the ECO configuration's, on the same
 # sources, so only their lock, their design description and their flow through global placement
@@ -705,11 +714,18 @@ spares-flow:
 	taskset -c $(CPUS) signoff run signoff/prn_spares.toml -j $(THREADS) --only lock,design --out build/signoff-lock-spares
 	$(MAKE) --no-print-directory VARIANT=spares ci-flow
 
+# Release 2.2's function checks run in rev2-function, so its flow step checks the lock, the design
+# description and the flow through global placement.
+rev2-flow:
+	$(MAKE) --no-print-directory VARIANT=rev2 $(REV2_SRC)/design.json
+	taskset -c $(CPUS) signoff run signoff/prn_rev2.toml -j $(THREADS) --only lock,design --out build/signoff-lock-rev2
+	$(MAKE) --no-print-directory VARIANT=rev2 ci-flow
+
 # Three lanes run side by side, each on cores of its own, once the patched copies that several
 # steps read are made.
 CI_LANE_1 := signoff-function bench-sim bench-fails ci-flow
-CI_LANE_2 := eco-function metal-eco-function known-misses
-CI_LANE_3 := grade-flow spares-flow
+CI_LANE_2 := eco-function metal-eco-function rev2-function known-misses
+CI_LANE_3 := grade-flow spares-flow rev2-flow
 CI_THREADS := 5
 
 ci-lane:
@@ -717,7 +733,7 @@ ci-lane:
 	  if $(MAKE) --no-print-directory $$step; then echo "ci step $$step passed"; else echo "ci step $$step failed"; fi; \
 	done
 
-ci: $(ECO_FILES) $(METAL_FILES)
+ci: $(ECO_FILES) $(METAL_FILES) $(REV2_FILES)
 	mkdir -p build
 	$(MAKE) --no-print-directory CPUS=$(GRADE_CPUS) THREADS=$(CI_THREADS) LANE="$(CI_LANE_3)" ci-lane > build/ci-lane-3.log 2>&1 & \
 	third=$$!; \
@@ -868,10 +884,13 @@ TIMER = QT_QPA_PLATFORM=offscreen $(PIN) openroad -exit -no_init -threads $(THRE
 view_mode   = $(word 1,$(subst _, ,$*))
 view_corner = $(CORNER_$(word 2,$(subst _, ,$*)))
 
-.PHONY: views views-2.0 views-1.1 views-1.0 views-level views-fails
+.PHONY: views views-2.1 views-2.0 views-1.1 views-1.0 views-level views-fails
 
-# The hand-off is release 2.1; the views of the earlier releases stay buildable.
+# The hand-off is release 2.2; the views of the earlier releases stay buildable.
 views:
+	$(MAKE) --no-print-directory VARIANT=rev2 views-level
+
+views-2.1:
 	$(MAKE) --no-print-directory VARIANT=metal_eco views-level
 
 views-2.0:
