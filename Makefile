@@ -636,6 +636,40 @@ pick-trace: $(if $(filter rev2,$(VARIANT)),$(REV2_FILES),$(METAL_FILES))
 	grep -E '^(PICK|CHECK FAIL|BENCH (PASS|FAIL))' $(PICK_DIR)/$(PICK_TEST).log; \
 	grep -q -E '^BENCH (PASS|FAIL)' $(PICK_DIR)/$(PICK_TEST).log
 
+# PICK REFILL: CELLS AND PATHS
+# Release 2.2's refill in synthesis, beside release 2.1's netlist: the free list's logic, the
+# hold term's pins and the cells of the compare.
+.PHONY: pick-refill-cells pick-refill-estimate
+
+pick-refill-cells:
+	$(MAKE) --no-print-directory VARIANT=metal_eco synth
+	$(MAKE) --no-print-directory VARIANT=rev2 synth
+	for variant in metal_eco rev2; do \
+	  echo "$$variant:"; grep -E "$(SYNTH_SUMMARY)" build/$$variant/synth/synth.log; \
+	  tclsh scripts/pick_refill_cells.tcl build/$$variant/synth/prn_top.v || exit 1; \
+	done
+
+# The new term on the routed 2.1 base at SS, with the base's sign-off parasitics: release 2.2's
+# gate by the hold term's root (model rtl), and a metal-only fix from the spares that the 2.1 ECO
+# left (model metal). Each model changes the database in the session alone.
+REFILL_BASE_ODB  ?= $(SPARES_RESULTS)/6_final.odb
+REFILL_BASE_SPEF ?= build/signoff-spares-views/parasitics/SS.spef
+REFILL_TAKEN     ?= $(ECO_WORK)/edit.log
+REFILL_DIR       ?= build/spares/pick_refill
+
+pick-refill-estimate:
+	test -s $(REFILL_BASE_ODB) || { echo "Error: no routed 2.1 base at $(REFILL_BASE_ODB)"; exit 1; }
+	test -s $(REFILL_BASE_SPEF) || { echo "Error: no sign-off parasitics at $(REFILL_BASE_SPEF)"; exit 1; }
+	test -s $(REFILL_TAKEN) || { echo "Error: no 2.1 ECO log at $(REFILL_TAKEN)"; exit 1; }
+	mkdir -p $(REFILL_DIR)
+	for model in rtl metal; do \
+	  LIB_FILES="$(call corner_libs,SS)" ODB=$(REFILL_BASE_ODB) SPEF=$(REFILL_BASE_SPEF) SDC=$(FUNC_SDC) \
+	    PRN_CLK_PERIOD=1000 MODEL=$$model TAKEN=$(REFILL_TAKEN) REPORTS=$(REFILL_DIR)/reports \
+	    $(call ROUTER,scripts/pick_refill_estimate.tcl) > $(REFILL_DIR)/$$model.log 2>&1 \
+	    || { tail -20 $(REFILL_DIR)/$$model.log; exit 1; }; \
+	  grep -E "^PICK:" $(REFILL_DIR)/$$model.log; \
+	done
+
 
 # CONTINUOUS INTEGRATION
 ci-flow: place equivalence early check-floorplan check-floorplan-fails
