@@ -261,6 +261,7 @@ proc time_groups {label groups} {
 }
 
 set signoff [time_groups "base, sign-off parasitics" $groups]
+puts [format "PICK: base, sign-off parasitics, the whole block: %+.1f ps" [worst_slack -max]]
 file mkdir $::env(REPORTS)
 report_checks -through $root_pin -to $free_ends -digits 1 -fields {fanout capacitance} > $::env(REPORTS)/hold_free_signoff.rpt
 report_checks -through $root_pin -to $pick_end -digits 1 -fields {fanout capacitance} > $::env(REPORTS)/hold_pick_gate_signoff.rpt
@@ -484,7 +485,7 @@ if {$::env(MODEL) eq "rtl"} {
   set used [lrange $taken $eco_taken end]
   set clusters [lsort -unique [lmap inst $used { regexp -inline {^spare_r\d+c\d+} [$inst getName] }]]
   puts "PICK: [llength $used] spares from [llength $clusters] clusters ([join $clusters {, }]),\
-    [llength $spares] free before"
+    of the [expr {[llength $spares] - $eco_taken}] that the 2.1 ECO left"
   foreach inst $used {
     set far 0
     foreach iterm [$inst getITerms] {
