@@ -616,6 +616,66 @@ known-misses:
 	$(MAKE) --no-print-directory VARIANT=metal_eco known-misses
 endif
 
+# PICK TRACE
+# The pick-stall miss's run with the free list's pick and staging printed at each edge from
+# PICK_FROM to PICK_TO, on release 2.1's copy, or on 2.2's with VARIANT=rev2. PICK_PATCH, if given,
+# is applied to the copy after the bench patches.
+PICK_TEST  ?= ffr
+PICK_FROM  ?= 4374
+PICK_TO    ?= 4452
+PICK_PATCH ?=
+PICK_SRC    = $(if $(filter rev2,$(VARIANT)),$(REV2_SRC),$(METAL_SRC))
+PICK_DIR    = $(BENCH_DIR)/pick_trace
+
+.PHONY: pick-trace
+
+pick-trace: $(if $(filter rev2,$(VARIANT)),$(REV2_FILES),$(METAL_FILES))
+	rm -rf $(PICK_DIR)
+	mkdir -p $(PICK_DIR)
+	cp -r $(PICK_SRC) $(PICK_DIR)/src
+	patch -s -p1 -d $(PICK_DIR)/src < tests/cases/pick_stall_repro.patch
+	patch -s -p1 -d $(PICK_DIR)/src < tests/cases/pick_stall_trace.patch
+	$(if $(PICK_PATCH),patch -s -p1 -d $(PICK_DIR)/src < $(PICK_PATCH))
+	sed "s#^$(PICK_SRC)/#$(PICK_DIR)/src/#" $(PICK_SRC)/rtl/files.f > $(PICK_DIR)/files.f
+	$(call SIMULATE,$(PICK_DIR)/files.f,$(BENCH_MODELS) $(PICK_DIR)/src/tb/prn_model.sv $(PICK_DIR)/src/tb/prn_tb.sv,prn_tb,$(PICK_DIR)/cache,+test=$(PICK_TEST) +period_ns=$(BENCH_PERIOD) +pick_from=$(PICK_FROM) +pick_to=$(PICK_TO)) \
+	  > $(PICK_DIR)/$(PICK_TEST).log 2>&1; \
+	grep -E '^(PICK|CHECK FAIL|BENCH (PASS|FAIL))' $(PICK_DIR)/$(PICK_TEST).log; \
+	grep -q -E '^BENCH (PASS|FAIL)' $(PICK_DIR)/$(PICK_TEST).log
+
+# PICK REFILL: CELLS AND PATHS
+# Release 2.2's refill in synthesis, beside release 2.1's netlist: the free list's logic, the
+# hold term's pins and the cells of the compare.
+.PHONY: pick-refill-cells pick-refill-estimate
+
+pick-refill-cells:
+	$(MAKE) --no-print-directory VARIANT=metal_eco synth
+	$(MAKE) --no-print-directory VARIANT=rev2 synth
+	for variant in metal_eco rev2; do \
+	  echo "$$variant:"; grep -E "$(SYNTH_SUMMARY)" build/$$variant/synth/synth.log; \
+	  tclsh scripts/pick_refill_cells.tcl build/$$variant/synth/prn_top.v || exit 1; \
+	done
+
+# The new term on the routed 2.1 base at SS, with the base's sign-off parasitics: release 2.2's
+# gate by the hold term's root (model rtl), and a metal-only fix from the spares that the 2.1 ECO
+# left (model metal). Each model changes the database in the session alone.
+REFILL_BASE_ODB  ?= $(SPARES_RESULTS)/6_final.odb
+REFILL_BASE_SPEF ?= build/signoff-spares-views/parasitics/SS.spef
+REFILL_TAKEN     ?= $(ECO_WORK)/edit.log
+REFILL_DIR       ?= build/spares/pick_refill
+
+pick-refill-estimate:
+	test -s $(REFILL_BASE_ODB) || { echo "Error: no routed 2.1 base at $(REFILL_BASE_ODB)"; exit 1; }
+	test -s $(REFILL_BASE_SPEF) || { echo "Error: no sign-off parasitics at $(REFILL_BASE_SPEF)"; exit 1; }
+	test -s $(REFILL_TAKEN) || { echo "Error: no 2.1 ECO log at $(REFILL_TAKEN)"; exit 1; }
+	mkdir -p $(REFILL_DIR)
+	for model in rtl metal; do \
+	  LIB_FILES="$(call corner_libs,SS)" ODB=$(REFILL_BASE_ODB) SPEF=$(REFILL_BASE_SPEF) SDC=$(FUNC_SDC) \
+	    PRN_CLK_PERIOD=1000 MODEL=$$model TAKEN=$(REFILL_TAKEN) REPORTS=$(REFILL_DIR)/reports \
+	    $(call ROUTER,scripts/pick_refill_estimate.tcl) > $(REFILL_DIR)/$$model.log 2>&1 \
+	    || { tail -20 $(REFILL_DIR)/$$model.log; exit 1; }; \
+	  grep -E "^PICK:" $(REFILL_DIR)/$$model.log; \
+	done
+
 
 # CONTINUOUS INTEGRATION
 ci-flow: place equivalence early check-floorplan check-floorplan-fails
