@@ -283,6 +283,7 @@ proc clock_of {flop} {
 
 # Each chain runs backwards from scan_out through QN to SI, so every flop has one successor.
 set on_chain {}
+set chain_flops {}
 set lengths {}
 set chains_ok 1
 set ends_ok 1
@@ -292,6 +293,7 @@ for {set number 0} {$number < 8} {incr number} {
   if {$port eq "NULL"} {
     set chains_ok 0
     lappend lengths 0
+    dict set chain_flops $number {}
     continue
   }
   set source [source_of [$port getNet]]
@@ -303,20 +305,82 @@ for {set number 0} {$number < 8} {incr number} {
       set ends_ok 0
     }
   }
+  set order {}
   while {[lindex $source 0] eq "flop"} {
     set flop [lindex $source 1]
     if {[dict exists $on_chain $flop] || [clock_of $flop] ne $domain} { set chains_ok 0; break }
     dict set on_chain $flop $number
     incr length
+    set order [linsert $order 0 $flop]
     set source [source_of [[$flop findITerm SI] getNet]]
   }
   if {$source ne [list port "scan_in\[$number\]"]} { set chains_ok 0 }
   lappend lengths $length
+  dict set chain_flops $number $order
 }
 figure "scan flops" [llength $flops] "all flops" [expr {[llength $flops] > 0}]
 figure "flops on chains" [dict size $on_chain] [llength $flops] [expr {[dict size $on_chain] == [llength $flops]}]
 figure "chain lengths" [join $lengths ,] "scan_in to scan_out, one clock each" $chains_ok
 figure "chain ends" [expr {$ends_ok ? "plain flops" : "first stage"}] "no synchronizer first stage" $ends_ok
+
+# SCAN ORDER
+# Where the flow stitches by location, each clock's chains must follow the snake of the placed
+# flops. Detailed placement moves flops after stitching, and each chain's last flop is moved to a
+# reset flop, which makes the chains 4 to 9 % longer than the snake recomputed here. The bound of
+# 1.25 leaves about three times that. Chains restitched in netlist order on a placement that never
+# saw them run over twice the snake. A placement made with netlist-order chains follows them,
+# though, and comes within the bound, so the chains must also climb the bands. Detailed placement
+# pushes a few flops over a band line and a moved last flop can lie in an earlier band, so steps
+# back within 1 um of the line are not counted, and one per chain and 1 % of the links are allowed.
+set scan_order [expr {[dict exists $settings SCAN_ORDER] ? [dict get $settings SCAN_ORDER] : ""}]
+if {$scan_order ne ""} {
+  figure "scan order" $scan_order "location" [expr {$scan_order eq "location"}]
+}
+if {$scan_order eq "location"} {
+  source [file join [file dirname [info script]] scan_order.tcl]
+  set band [expr {round(10.0 * $dbu)}]
+  set tolerance [expr {round(1.0 * $dbu)}]
+  set wire_bound 1.25
+  foreach {domain numbers} {clk {0 1 2 3 4 5 6} cfg_clk {7}} {
+    set own [lmap flop $flops { if {[clock_of $flop] ne $domain} continue; set flop }]
+    set placed 0
+    foreach flop $own {
+      if {[dict exists $on_chain $flop] && [dict get $on_chain $flop] in $numbers} { incr placed }
+    }
+    figure "$domain flops on $domain chains" "$placed of [llength $own]" "all" \
+      [expr {[llength $own] > 0 && $placed == [llength $own]}]
+
+    set wire 0.0
+    set steps 0
+    set links 0
+    foreach number $numbers {
+      set chain [dict get $chain_flops $number]
+      set wire [expr {$wire + [scan_wire $chain]}]
+      incr steps [steps_back $chain $band $tolerance]
+      incr links [expr {max([llength $chain] - 1, 0)}]
+    }
+    set snake [snake_wire $own $band [llength $numbers]]
+    if {$snake > 0} {
+      set ratio [expr {$wire / $snake}]
+      set ok [expr {$ratio <= $wire_bound}]
+      figure "scan wire $domain" [format "%.0f um, %.3f x" $wire $ratio] \
+        [format "<= %.2f x snake of %.0f um" $wire_bound $snake] $ok
+      if {!$ok} {
+        puts [format "FAULT scan chains of %s: scan wire %.0f um is %.2f x the snake's %.0f um, over %.2f" \
+          $domain $wire $ratio $snake $wire_bound]
+      }
+    } else {
+      figure "scan wire $domain" [format "%.0f um" $wire] "snake longer than 0 um" 0
+      puts "FAULT scan chains of $domain: the snake of [llength $own] flops has no length to compare with"
+    }
+    set step_bound [expr {[llength $numbers] + $links / 100}]
+    set ok [expr {$links > 0 && $steps <= $step_bound}]
+    figure "band steps back $domain" "$steps of $links links" "<= $step_bound" $ok
+    if {!$ok} {
+      puts "FAULT scan chains of $domain: $steps of $links links step back below a band, over $step_bound"
+    }
+  }
+}
 
 puts "$misses figures miss their targets"
 if {$misses > 0} { exit 1 }
