@@ -111,7 +111,7 @@ FINAL_FILES     := flow/final_report.tcl
 ORFS_GIVEN := -o $(abspath $(RESULTS)/1_2_yosys.v) -o $(abspath $(RESULTS)/1_2_yosys.sdc)
 
 .PHONY: synth floorplan place cts grt route final gds equivalence early check-floorplan check-floorplan-fails \
-  layout-image readme-image ci-flow clock-skew clock-skew-fails signoff signoff-slack
+  check-floorplan-chains-fails layout-image readme-image ci-flow clock-skew clock-skew-fails signoff signoff-slack
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -567,6 +567,29 @@ check-floorplan-fails:
 	! DEF=tests/cases/floorplan_bad.def CONFIG=tests/cases/floorplan_bad.mk $(FLOORPLAN_CHECK) \
 	  > $(BUILD)/check_floorplan_bad.txt 2>&1
 	grep -E "^[1-9][0-9]* figures miss their targets" $(BUILD)/check_floorplan_bad.txt
+
+# Where the chains are stitched by location, the check must also fail on chains that ignore the
+# placement: release 2.2's placed design with every clk chain restitched in instance-list order.
+CHAINS_BAD := $(BUILD)/chains_bad
+
+ifeq ($(VARIANT),rev2)
+check-floorplan-fails: check-floorplan-chains-fails
+
+check-floorplan-chains-fails: $(PLACED_DEF)
+	mkdir -p $(CHAINS_BAD)
+	DEF=$(PLACED_DEF) COPY=$(CHAINS_BAD)/prn_top.def $(call ROUTER,tests/cases/scan_reorder.tcl) \
+	  > $(CHAINS_BAD)/reorder.log 2>&1 || { tail -5 $(CHAINS_BAD)/reorder.log; exit 1; }
+	! DEF=$(CHAINS_BAD)/prn_top.def CONFIG="$(FLOW_CONFIGS)" $(FLOORPLAN_CHECK) > $(CHAINS_BAD)/check_floorplan.txt 2>&1
+	grep -E "^FAULT" $(CHAINS_BAD)/check_floorplan.txt
+	grep -q -E "^FAULT scan chains of clk: scan wire [0-9]+ um is [0-9.]+ x the snake's [0-9]+ um, over 1.25$$" \
+	  $(CHAINS_BAD)/check_floorplan.txt
+	grep -q -E "^FAULT scan chains of clk: [0-9]+ of [0-9]+ links step back below a band, over [0-9]+$$" \
+	  $(CHAINS_BAD)/check_floorplan.txt
+	grep -q -E "^2 figures miss their targets$$" $(CHAINS_BAD)/check_floorplan.txt
+else
+check-floorplan-chains-fails:
+	$(MAKE) --no-print-directory VARIANT=rev2 check-floorplan-chains-fails
+endif
 
 # PICTURE OF THE PLACED DESIGN
 # The README's picture: the routed layout without the grid, scaled down. Needs ImageMagick.
