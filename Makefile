@@ -806,11 +806,11 @@ scan-shift-fails: $(CELL_MODELS)
 # SCAN MEASURE
 # Scan wire of the placed chains against the snake, the chains' lengths, and the buffers that
 # repair put on the scan links of the routed netlist. Hold slack at FF comes from a sign-off
-# report when SIGNOFF_REPORT names one (build/signoff/NAME/report.json).
-SCAN_MEASURE_DEF ?= $(PLACED_DEF)
-SCAN_MEASURE_V   ?= $(FINAL_V)
-SCAN_MEASURE_DIR ?= $(BUILD)/scan_measure
-SIGNOFF_REPORT   ?=
+# report when SCAN_SIGNOFF_REPORT names one (build/signoff/NAME/report.json).
+SCAN_MEASURE_DEF    ?= $(PLACED_DEF)
+SCAN_MEASURE_V      ?= $(FINAL_V)
+SCAN_MEASURE_DIR    ?= $(BUILD)/scan_measure
+SCAN_SIGNOFF_REPORT ?=
 
 .PHONY: scan-measure scan-measure-fails
 
@@ -820,7 +820,7 @@ scan-measure:
 	  > $(SCAN_MEASURE_DIR)/measure.log 2>&1 \
 	  || { grep -E "^(FAULT|Error|[0-9]+ faults)" $(SCAN_MEASURE_DIR)/measure.log; exit 1; }
 	sed -n '/^chain /,$$p' $(SCAN_MEASURE_DIR)/measure.log
-	$(if $(SIGNOFF_REPORT),python3 scripts/signoff_hold.py $(SIGNOFF_REPORT))
+	$(if $(SCAN_SIGNOFF_REPORT),python3 scripts/signoff_hold.py $(SCAN_SIGNOFF_REPORT))
 
 # The measure must fail on a routed netlist with one chain link cut, and on a sign-off report
 # that is not there.
@@ -831,7 +831,7 @@ scan-measure-fails:
 	  SCAN_MEASURE_DIR=$(SCAN_MEASURE_DIR)/broken/link_cut > $(SCAN_MEASURE_DIR)/broken/link_cut.log 2>&1
 	grep -E "^FAULT chain [0-7] of the routed netlist: net .* reaches 0 scan inputs or outputs$$" \
 	  $(SCAN_MEASURE_DIR)/broken/link_cut/measure.log
-	! $(MAKE) --no-print-directory scan-measure SIGNOFF_REPORT=$(SCAN_MEASURE_DIR)/broken/absent.json \
+	! $(MAKE) --no-print-directory scan-measure SCAN_SIGNOFF_REPORT=$(SCAN_MEASURE_DIR)/broken/absent.json \
 	  SCAN_MEASURE_DIR=$(SCAN_MEASURE_DIR)/broken/no_report > $(SCAN_MEASURE_DIR)/broken/no_report.log 2>&1
 	grep -E "^FAULT no sign-off report at " $(SCAN_MEASURE_DIR)/broken/no_report.log
 
