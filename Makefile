@@ -111,7 +111,7 @@ FINAL_FILES     := flow/final_report.tcl
 ORFS_GIVEN := -o $(abspath $(RESULTS)/1_2_yosys.v) -o $(abspath $(RESULTS)/1_2_yosys.sdc)
 
 .PHONY: synth floorplan place cts grt route final gds equivalence early check-floorplan check-floorplan-fails \
-  layout-image readme-image ci-flow clock-skew clock-skew-fails signoff signoff-slack
+  check-floorplan-chains-fails layout-image readme-image ci-flow clock-skew clock-skew-fails signoff signoff-slack
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -574,6 +574,29 @@ check-floorplan-fails:
 	  > $(BUILD)/check_floorplan_bad.txt 2>&1
 	grep -E "^[1-9][0-9]* figures miss their targets" $(BUILD)/check_floorplan_bad.txt
 
+# Where the chains are stitched by location, the check must also fail on chains that ignore the
+# placement: release 2.2's placed design with every clk chain restitched in instance-list order.
+CHAINS_BAD := $(BUILD)/chains_bad
+
+ifeq ($(VARIANT),rev2)
+check-floorplan-fails: check-floorplan-chains-fails
+
+check-floorplan-chains-fails: $(PLACED_DEF)
+	mkdir -p $(CHAINS_BAD)
+	DEF=$(PLACED_DEF) COPY=$(CHAINS_BAD)/prn_top.def $(call ROUTER,tests/cases/scan_reorder.tcl) \
+	  > $(CHAINS_BAD)/reorder.log 2>&1 || { tail -5 $(CHAINS_BAD)/reorder.log; exit 1; }
+	! DEF=$(CHAINS_BAD)/prn_top.def CONFIG="$(FLOW_CONFIGS)" $(FLOORPLAN_CHECK) > $(CHAINS_BAD)/check_floorplan.txt 2>&1
+	grep -E "^FAULT" $(CHAINS_BAD)/check_floorplan.txt
+	grep -q -E "^FAULT scan chains of clk: scan wire [0-9]+ um is [0-9.]+ x the snake's [0-9]+ um, over 1.25$$" \
+	  $(CHAINS_BAD)/check_floorplan.txt
+	grep -q -E "^FAULT scan chains of clk: [0-9]+ of [0-9]+ links step back below a band, over [0-9]+$$" \
+	  $(CHAINS_BAD)/check_floorplan.txt
+	grep -q -E "^2 figures miss their targets$$" $(CHAINS_BAD)/check_floorplan.txt
+else
+check-floorplan-chains-fails:
+	$(MAKE) --no-print-directory VARIANT=rev2 check-floorplan-chains-fails
+endif
+
 # PICTURE OF THE PLACED DESIGN
 # The README's picture: the routed layout without the grid, scaled down. Needs ImageMagick.
 readme-image: $(FINAL_DEF)
@@ -855,6 +878,38 @@ scan-shift-fails: $(CELL_MODELS)
 	! $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(SCAN_DIR)/broken/no_shift.v \
 	  SCAN_DIR=$(SCAN_DIR)/broken/no_shift > $(SCAN_DIR)/broken/no_shift.log 2>&1
 	grep -E "^SCAN FAIL [1-9]" $(SCAN_DIR)/broken/no_shift/shift.log
+
+# SCAN MEASURE
+# Scan wire of the placed chains against the snake, the chains' lengths, and the buffers that
+# repair put on the scan links of the routed netlist. Hold slack at FF comes from a sign-off
+# report when SCAN_SIGNOFF_REPORT names one (build/signoff/NAME/report.json).
+SCAN_MEASURE_DEF    ?= $(PLACED_DEF)
+SCAN_MEASURE_V      ?= $(FINAL_V)
+SCAN_MEASURE_DIR    ?= $(BUILD)/scan_measure
+SCAN_SIGNOFF_REPORT ?=
+
+.PHONY: scan-measure scan-measure-fails
+
+scan-measure:
+	mkdir -p $(SCAN_MEASURE_DIR)
+	PLACED_DEF=$(SCAN_MEASURE_DEF) ROUTED_V=$(SCAN_MEASURE_V) $(call ROUTER,scripts/scan_measure.tcl) \
+	  > $(SCAN_MEASURE_DIR)/measure.log 2>&1 \
+	  || { grep -E "^(FAULT|Error|[0-9]+ faults)" $(SCAN_MEASURE_DIR)/measure.log; exit 1; }
+	sed -n '/^chain /,$$p' $(SCAN_MEASURE_DIR)/measure.log
+	$(if $(SCAN_SIGNOFF_REPORT),python3 scripts/signoff_hold.py $(SCAN_SIGNOFF_REPORT))
+
+# The measure must fail on a routed netlist with one chain link cut, and on a sign-off report
+# that is not there.
+scan-measure-fails:
+	mkdir -p $(SCAN_MEASURE_DIR)/broken
+	tclsh tests/cases/scan_break.tcl $(SCAN_MEASURE_V) $(SCAN_MEASURE_DIR)/broken/link_cut.v SI
+	! $(MAKE) --no-print-directory scan-measure SCAN_MEASURE_V=$(SCAN_MEASURE_DIR)/broken/link_cut.v \
+	  SCAN_MEASURE_DIR=$(SCAN_MEASURE_DIR)/broken/link_cut > $(SCAN_MEASURE_DIR)/broken/link_cut.log 2>&1
+	grep -E "^FAULT chain [0-7] of the routed netlist: net .* reaches 0 scan inputs or outputs$$" \
+	  $(SCAN_MEASURE_DIR)/broken/link_cut/measure.log
+	! $(MAKE) --no-print-directory scan-measure SCAN_SIGNOFF_REPORT=$(SCAN_MEASURE_DIR)/broken/absent.json \
+	  SCAN_MEASURE_DIR=$(SCAN_MEASURE_DIR)/broken/no_report > $(SCAN_MEASURE_DIR)/broken/no_report.log 2>&1
+	grep -E "^FAULT no sign-off report at " $(SCAN_MEASURE_DIR)/broken/no_report.log
 
 # KNOWN OUTPUTS AFTER RESET
 # Four-state runs of the RTL and of the placed netlist with every input known. From the third
