@@ -110,10 +110,110 @@ index efe4711..bcee935 100644
    localparam real CFG_PERIOD = 10.0;
    // groups that the input register, the two-entry skid buffer and R1 can hold while rename holds
 diff --git a/tb/prn_tb.sv b/tb/prn_tb.sv
-index 0b39eb9..6ba75d4 100644
+index 0b39eb9..371c9ed 100644
 --- a/tb/prn_tb.sv
 +++ b/tb/prn_tb.sv
-@@ -2096,7 +2096,7 @@ module prn_tb;
+@@ -1568,6 +1568,57 @@ module prn_tb;
+   endtask
+ 
+   // STRUCTURES AT THEIR LIMITS
++  // Staging fills at a take that leaves the given number of available tags in the free vector,
++  // so the pick holds no more than that while staging stays full. Retires then bring tags back,
++  // and a burst of groups of eight takes the staged tags: each group must be taken in the cycle
++  // after the one before it. With staging and the pick full, a take of k tags leaves k fewer in
++  // the free vector, so the groups before the last one take all spare tags but the given number.
++  task automatic staging_refill_case(int left);
++    dec_group_t gs[$];
++    int spare;
++    int free_before;
++    int first;
++    bit ok;
++    string got;
++
++    reset_window();
++    retire_mode = 0;
++    send(writer_group(8, 0, 0));
++    wait_presented();
++    spare = model.free_now() - 16 - left;
++    if (spare % 8 > 0) gs.push_back(writer_group(spare % 8, 8, 0));
++    for (int i = 0; i < spare / 8 + 1; i++) gs.push_back(writer_group(8, i, 0));
++    send_queue(gs);
++    wait_presented();
++    tick(10);
++    if (model.free_now() != 8 + left) stimulus_fail($sformatf("%0d tags free after the fill, expected %0d",
++                                                               model.free_now(), 8 + left));
++
++    // tags come back, then the burst
++    for (int i = 0; i < 8; i++) retire_one();
++    tick(20);
++    gs.delete();
++    for (int i = 0; i < 5; i++) begin
++      gs.push_back(writer_group(8, 3 * i, 0));
++      gs[i].not_before = cycle + 2;
++    end
++    free_before = model.free_now();
++    first = script_take_cycles.size();
++    send_queue(gs);
++    wait_presented();
++    ok = 1;
++    got = "";
++    for (int i = first + 1; i < script_take_cycles.size(); i++) begin
++      if (script_take_cycles[i] != script_take_cycles[i - 1] + 1) ok = 0;
++      got = {got, $sformatf(" %0d", script_take_cycles[i] - script_take_cycles[i - 1])};
++    end
++    $display("INFO cycle %0d: burst after staging filled with %0d tags left in the free vector, cycles between takes%s",
++             cycle, left, got);
++    if (!ok) model.fail("staging_refill", $sformatf("a group of the burst waited with %0d tags free before it, cycles between takes%s",
++                                                    free_before, got));
++    else model.pass("staging_refill");
++  endtask
++
+   task automatic test_limits();
+     dec_group_t gs[$];
+     longint count_then;
+@@ -1596,6 +1647,10 @@ module prn_tb;
+     else model.pass("tag_stall");
+     dec_script.delete();
+ 
++    // staging refill after a pick left empty, then after one left with four tags
++    staging_refill_case(0);
++    staging_refill_case(4);
++
+     // 128 groups in flight and 128 live snapshots, with dec_ready and iq_valid predicted every cycle.
+     // SNAPSHOT_FF is set, and every other group takes its slot for a first-fault load instead of a
+     // branch; all of them would need more tags than the pool has.
+@@ -1888,22 +1943,22 @@ module prn_tb;
+     send(reader_group());
+     wait_presented();
+ 
+-    // FFR-heavy traffic with flushes, with SNAPSHOT_FF clear and then set under the traffic, and
+-    // flushes to first-fault snapshots that measure the restore
++    // FFR-heavy traffic with flushes, with SNAPSHOT_FF clear and then set between two spells of it,
++    // and flushes to first-fault snapshots that measure the restore
+     cfg_wr(CONTROL, 32'h0);
+     ffr_dst_pct = 40;
+     ff_pct = 50;
+     retire_mode = 2;
+     retire_age = 3;
+     branch_pct = 10;
+-    dec_on = 1;
+-    flush_per_mille = 15;
+-    flush_all_per_mille = 2;
+-    tick(1500);
++    random_traffic(1500, 15, 2);
++
++    // Traffic stops while CONTROL is written, so tags come back while staging is full, and the
++    // first groups after the gap arrive as a burst.
+     cfg_wr(CONTROL, 32'h20);
+     branch_pct = 2;
+-    flush_per_mille = 20;
+-    tick(1500);
++    random_traffic(1500, 20, 2);
++    dec_on = 1;
+     flush_per_mille = 0;
+     flush_all_per_mille = 0;
+     for (int i = 0; i < 8; i++) begin
+@@ -2096,7 +2151,7 @@ module prn_tb;
  
      // SNAPSHOT_FF is clear after the configuration reset, and ID gives the revision
      expect_field("snapshot_ff_reset", CONTROL, 32'hffff_ffff, 32'h0);
