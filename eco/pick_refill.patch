@@ -22,6 +22,37 @@ index 0957999..0fd0f06 100644
      "sdc": [
        "constraints/prn_func.sdc"
      ]
+diff --git a/doc/interface.rst b/doc/interface.rst
+index b216ea5..9ee5c21 100644
+--- a/doc/interface.rst
++++ b/doc/interface.rst
+@@ -330,7 +330,7 @@ Address  Name          Access  Reset       Fields
+                                            [3] FREE: mark every tag free in the next snapshot, parity kept
+                                            right; [4] HISTORY: flip the parity of op slot 0 in the next
+                                            history entry; each arm bit clears when it has been used
+-4        ID            RO      see right   [7:0] ``NUM_PREGS``; [15:8] ``IQ_CREDITS``; [19:16] REVISION, 1 in
++4        ID            RO      see right   [7:0] ``NUM_PREGS``; [15:8] ``IQ_CREDITS``; [19:16] REVISION, 2 in
+                                            this release
+ =======  ============  ======  ==========  ==================================================================
+ 
+@@ -345,6 +345,17 @@ The lower bound of 25 (17 committed registers and one full group) keeps rename g
+ Software that writes ones to the bits that release 2.0 ignored now sets ``SNAPSHOT_FF`` as well, so bit 5 must be
+ written 0 unless these snapshots are wanted. A driver can tell release 2.1 from the earlier ones by ``REVISION``.
+ 
++Release 2.2 adds no field and sets ``REVISION`` to 2. ``REVISION`` reads 0 in releases 1.0 to 2.0, 1 in release 2.1
++and 2 in release 2.2. Release 2.2 also keeps the rule of `Rename`_ that ``dec_ready`` stays high with every resource
++to spare in a case where the earlier releases break it. The free list moves up to eight tags a cycle from the free
++vector through a pick register into eight staging registers, and in releases 1.0 to 2.1 the pick register is held for
++as long as staging is full. When staging fills while fewer than eight tags are free, the pick keeps only those, even
++after retires or flushes have freed many more. A group that then takes all eight staged tags leaves staging short for
++a cycle, and releases 1.0 to 2.1 can hold ``dec_ready`` low for that cycle, and present the groups behind it a cycle
++later, with tags, history slots, snapshot slots and credits to spare. Release 2.2 refills the pick while staging is
++full whenever more tags are free than it holds, so ``dec_ready`` stays high in that case too, including after staging
++filled with no tag free. The tag that a destination takes is not specified, and it can differ between the releases.
++
+ Requests that meet on one resource
+ ----------------------------------
+ 
 diff --git a/rtl/prn_free_list.sv b/rtl/prn_free_list.sv
 index 30e1811..86f6ead 100644
 --- a/rtl/prn_free_list.sv
