@@ -14,3 +14,14 @@ placed_def = "build/rev2/placed/prn_top.def"
 final_netlist = "build/rev2/orfs/results/asap7/prn/rev2/6_final.v"
 cell_models = "build/rev2/cells/cells.v"
 views = "build/rev2/views/*"
+
+# FAULTS
+# The bench must catch a patched copy whose pick is held while staging is full, as in release 2.1,
+# and one whose ID reads the revision of release 2.1.
+[[fault]]
+patch = "tests/cases/pick_refill_removed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/pick_refill_revision_one.patch"
+fails = "bench"
