@@ -585,10 +585,14 @@ layout-image: $(PLACED_DEF)
 # means the miss was fixed, and the list must change.
 KNOWN_MISSES := pick_stall:ffr
 
+# Misses that release 2.2 fixes. The same patched bench and run, with 2.2's RTL in place of 2.1's,
+# must pass.
+FIXED_IN_REV2 := pick_stall:ffr
+
 .PHONY: known-misses
 
 ifeq ($(VARIANT),metal_eco)
-known-misses: $(METAL_FILES)
+known-misses: $(METAL_FILES) $(REV2_FILES)
 	failed=0; for pair in $(KNOWN_MISSES); do \
 	  miss=$${pair%%:*}; test=$${pair#*:}; listed=tests/cases/$${miss}_repro.txt; \
 	  work=$(BENCH_DIR)/known/$$miss; rm -rf $$work; mkdir -p $$work; cp -r $(METAL_SRC) $$work/src; \
@@ -603,6 +607,18 @@ known-misses: $(METAL_FILES)
 	    echo "known miss $$miss no longer shows: test=$$test passes, so take it off KNOWN_MISSES"; failed=1; \
 	  else \
 	    echo "known miss $$miss: test=$$test does not fail as $$listed lists"; diff $$listed $$work/found.txt; failed=1; \
+	  fi; \
+	done; \
+	for pair in $(FIXED_IN_REV2); do \
+	  miss=$${pair%%:*}; test=$${pair#*:}; work=$(BENCH_DIR)/known/$$miss; \
+	  $(call SIMULATE,$(REV2_FILES),$(BENCH_MODELS) $$work/src/tb/prn_model.sv $$work/src/tb/prn_tb.sv,prn_tb,$$work/rev2_cache,+test=$$test +period_ns=$(BENCH_PERIOD)) \
+	    > $$work/$$test.rev2.log 2>&1; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$work/$$test.rev2.log | tail -1); \
+	  if [ "$$verdict" = "BENCH PASS" ]; then \
+	    echo "known miss $$miss: fixed in release 2.2, test=$$test passes on its RTL"; \
+	  else \
+	    echo "known miss $$miss: test=$$test on release 2.2's RTL gives $${verdict:-no verdict}"; \
+	    grep '^CHECK FAIL' $$work/$$test.rev2.log; failed=1; \
 	  fi; \
 	done; exit $$failed
 else
