@@ -25,3 +25,11 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/pick_refill_revision_one.patch"
 fails = "bench"
+
+# known-misses must fail when the same copy without the refill is run on the stimulus that showed
+# the miss on release 2.1. Make is told not to remake the copy that the patch changes.
+[[fault]]
+name = "refill_removed_known_miss"
+patch = "tests/cases/pick_refill_removed.patch"
+command = "make VARIANT=metal_eco -o build/rev2/src/rtl/files.f known-misses"
+says = "on release 2.2's RTL gives BENCH FAIL"
