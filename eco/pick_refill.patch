@@ -54,58 +54,74 @@ index b216ea5..9ee5c21 100644
  ----------------------------------
  
 diff --git a/rtl/prn_free_list.sv b/rtl/prn_free_list.sv
-index 30e1811..86f6ead 100644
+index 30e1811..9d6bb7c 100644
 --- a/rtl/prn_free_list.sv
 +++ b/rtl/prn_free_list.sv
-@@ -130,6 +130,7 @@ module prn_free_list #(
+@@ -69,6 +69,7 @@ module prn_free_list #(
+   logic [3:0]            pick_count;
+   logic [7:0][6:0]       stage;
+   logic [3:0]            stage_count;
++  logic                  pick_merge;           // staging full and no take: the pick joins the free vector
+   logic [NUM_PREGS-1:0]  stamp_valid;
+   logic [NUM_PREGS-1:0][6:0] stamp_group;
+ 
+@@ -76,7 +77,9 @@ module prn_free_list #(
+   assign stage_tag = stage;
+ 
+   // FIRST PICK STAGE
+-  // The eight lowest available tags, ranked by blocks of eight.
++  // The eight lowest available tags, ranked by blocks of eight. While staging is full and R1 takes
++  // nothing, the pick's own tags count as available too, so that a reload of the pick keeps them
++  // and adds free tags up to eight. The condition comes from registers alone, ahead of the take.
+   logic [BLOCKS*8-1:0]         available;
+   logic [BLOCKS*8-1:0][7:0]    in_block;
+   logic [BLOCKS-1:0][7:0]      block_count;
+@@ -86,7 +89,7 @@ module prn_free_list #(
+ 
+   for (genvar t = 0; t < BLOCKS * 8; t++) begin : g_available
+     if (t < NUM_PREGS) begin : g_tag
+-      assign available[t] = free[t] & (8'(t) < pool_limit);
++      assign available[t] = (free[t] | (pick[t] & pick_merge)) & (8'(t) < pool_limit);
+     end else begin : g_pad
+       assign available[t] = 1'b0;
+     end
+@@ -130,6 +133,8 @@ module prn_free_list #(
    // stage_kept + r. Tags that do not fit go back to the free vector.
    logic [3:0]                stage_kept;
    logic                      pick_hold;
++  logic                      pick_refill;
 +  logic                      pick_take;            // the pick register takes the first stage's tags
    logic [NUM_PREGS-1:0][2:0] rank;
    logic [NUM_PREGS-1:0]      landed;
    logic [NUM_PREGS-1:0]      returned;
-@@ -149,7 +150,7 @@ module prn_free_list #(
+@@ -149,7 +154,7 @@ module prn_free_list #(
      end
      assign rank[t] = pick_offset[t / 8] + below;
      assign landed[t] = pick[t] & ((stage_kept + {1'b0, rank[t]}) < 4'd8);
 -    assign returned[t] = pick[t] & ~landed[t] & ~pick_hold;
-+    assign returned[t] = pick[t] & ~landed[t] & pick_take;
++    assign returned[t] = pick[t] & ~landed[t] & pick_take & ~picked[t];
    end
  
    always_comb begin
-@@ -161,10 +162,27 @@ module prn_free_list #(
+@@ -161,10 +166,16 @@ module prn_free_list #(
      end
    end
  
--  logic pick_clk;
--  logic pick_load;
-+  // While staging is full the pick holds its tags, but it takes a fresh pick, and gives its own
-+  // tags back, whenever the free vector held more available tags than it holds in the cycle
-+  // before. It therefore stays as full as the free vector allows, and a burst that empties
-+  // staging finds a full pick. Its tags return to the free vector at the edge where the new ones
-+  // leave it; the two sets are disjoint, so no tag is lost or handed out twice.
-+  logic       pick_clk;
-+  logic [3:0] free_count;              // available tags in the free vector a cycle ago, up to 8
-+  logic       pick_refill;
-+  logic       pick_load;
++  // A short pick reloads while staging is full. It loses no tag at that edge, since its own tags
++  // are in the first stage's choice, and those that the choice leaves out go back to the free
++  // vector.
+   logic pick_clk;
+   logic pick_load;
  
 -  assign pick_load = ~pick_hold | ~rst_n;
-+  always_ff @(posedge clk) begin
-+    if (!rst_n) begin
-+      free_count <= '0;
-+    end else begin
-+      free_count <= count_value(inclusive[BLOCKS - 1]);
-+    end
-+  end
-+
-+  assign pick_refill = free_count > pick_count;
++  assign pick_merge = stage_count[3] & ~take;
++  assign pick_refill = pick_merge & ~pick_count[3];
 +  assign pick_take = ~pick_hold | pick_refill;
 +  assign pick_load = pick_take | ~rst_n;
  
    prn_clock_gate u_pick_gate (
      .clk       (clk),
-@@ -319,7 +337,7 @@ module prn_free_list #(
+@@ -319,7 +330,7 @@ module prn_free_list #(
      if (!rst_n) begin
        free <= free_reset;
      end else begin
