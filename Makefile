@@ -657,8 +657,9 @@ endif
 
 # PICK TRACE
 # The pick-stall miss's run with the free list's pick and staging printed at each edge from
-# PICK_FROM to PICK_TO, on release 2.1's copy, or on 2.2's with VARIANT=rev2. PICK_PATCH, if given,
-# is applied to the copy after the bench patches.
+# PICK_FROM to PICK_TO, on release 2.1's copy, or on 2.2's with VARIANT=rev2. The patches in
+# PICK_PATCH, if any, are applied to the copy in turn after the bench patches. 2.2's bench already
+# holds the miss's stimulus, so its copy takes the trace patch alone.
 PICK_TEST  ?= ffr
 PICK_FROM  ?= 4374
 PICK_TO    ?= 4452
@@ -672,9 +673,9 @@ pick-trace: $(if $(filter rev2,$(VARIANT)),$(REV2_FILES),$(METAL_FILES))
 	rm -rf $(PICK_DIR)
 	mkdir -p $(PICK_DIR)
 	cp -r $(PICK_SRC) $(PICK_DIR)/src
-	patch -s -p1 -d $(PICK_DIR)/src < tests/cases/pick_stall_repro.patch
+	$(if $(filter rev2,$(VARIANT)),,patch -s -p1 -d $(PICK_DIR)/src < tests/cases/pick_stall_repro.patch)
 	patch -s -p1 -d $(PICK_DIR)/src < tests/cases/pick_stall_trace.patch
-	$(if $(PICK_PATCH),patch -s -p1 -d $(PICK_DIR)/src < $(PICK_PATCH))
+	for file in $(PICK_PATCH); do patch -s -p1 -d $(PICK_DIR)/src < $$file || exit 1; done
 	sed "s#^$(PICK_SRC)/#$(PICK_DIR)/src/#" $(PICK_SRC)/rtl/files.f > $(PICK_DIR)/files.f
 	$(call SIMULATE,$(PICK_DIR)/files.f,$(BENCH_MODELS) $(PICK_DIR)/src/tb/prn_model.sv $(PICK_DIR)/src/tb/prn_tb.sv,prn_tb,$(PICK_DIR)/cache,+test=$(PICK_TEST) +period_ns=$(BENCH_PERIOD) +pick_from=$(PICK_FROM) +pick_to=$(PICK_TO)) \
 	  > $(PICK_DIR)/$(PICK_TEST).log 2>&1; \
