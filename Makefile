@@ -683,8 +683,8 @@ pick-trace: $(if $(filter rev2,$(VARIANT)),$(REV2_FILES),$(METAL_FILES))
 	grep -q -E '^BENCH (PASS|FAIL)' $(PICK_DIR)/$(PICK_TEST).log
 
 # PICK REFILL: CELLS AND PATHS
-# Release 2.2's refill in synthesis, beside release 2.1's netlist: the free list's logic, the
-# hold term's pins and the cells of the compare.
+# Release 2.2's merge in synthesis, beside release 2.1's netlist: the free list's logic, the first
+# pick stage, pick_take, pick_refill and pick_merge, and the take term's pins in the free vector.
 .PHONY: pick-refill-cells pick-refill-estimate
 
 pick-refill-cells:

@@ -140,6 +140,78 @@ proc sort_pins {net} {
   return $classes
 }
 
+proc source_net {net} {
+  while {[dict exists $::driver $net] && [is_repeater [dict get $::driver $net]]} {
+    set net [dict get $::pins [dict get $::driver $net] A]
+  }
+  return $net
+}
+
+proc describe {net} {
+  set inst [dict get $::driver $net]
+  set text "$inst ([dict get $::master $inst]), which reaches [fanout $net] pins"
+  if {[fanout $net] > 8} {
+    append text ": " [join [lmap {class count} [sort_pins $net] { format "%d into %s" $count $class }] {, }]
+  }
+  return $text
+}
+
+proc cone_summary {net} {
+  lassign [cone [list $net]] sources cells
+  set names [lsort [lmap source $sources { regsub {\$.*} $source "" }]]
+  if {[llength $names] > 4} { set names [concat [lrange $names 0 3] [list "[expr {[llength $names] - 4}] more"]] }
+  return "[llength $cells] cells back to [join $names {, }]"
+}
+
+proc input_nets {inst} {
+  set nets {}
+  dict for {pin net} [dict get $::pins $inst] {
+    if {$pin ni $::outputs} { lappend nets $net }
+  }
+  return $nets
+}
+
+# Whether the logic cone behind nets holds a register whose name matches pattern. The search
+# stops at the first such register and at the nets in stop.
+proc reads {nets pattern {stop {}}} {
+  set seen $stop
+  set queue $nets
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen $net] || ![dict exists $::driver $net]} continue
+    dict set seen $net 1
+    set inst [dict get $::driver $net]
+    if {[is_register $inst]} {
+      if {[regexp $pattern $inst]} { return 1 }
+      continue
+    }
+    lappend queue {*}[input_nets $inst]
+  }
+  return 0
+}
+
+# The pins that a net reaches through repeaters, and the nets of its repeater tree.
+proc tree_pins {net {nets_name ""}} {
+  if {$nets_name ne ""} { upvar $nets_name nets }
+  dict set nets $net 1
+  set found {}
+  foreach load [expr {[dict exists $::loads $net] ? [dict get $::loads $net] : {}}] {
+    lassign $load inst pin
+    if {[is_repeater $inst]} {
+      lappend found {*}[tree_pins [output_of $inst] nets]
+    } else {
+      lappend found $load
+    }
+  }
+  return $found
+}
+
+proc kinds_of {insts} {
+  set kinds {}
+  foreach inst $insts { dict incr kinds [regsub {_ASAP7.*} [dict get $::master $inst] ""] }
+  return [join [lmap {kind number} [lsort -stride 2 -index 1 -integer -decreasing $kinds] { format "%d %s" $number $kind }] {, }]
+}
+
 # FREE LIST
 set registers [lsearch -all -inline -glob [dict keys $master] {u_free_list.*}]
 set inputs {}
@@ -152,78 +224,117 @@ lassign [cone $inputs] sources logic
 puts "cells: [dict size $master], free list registers and clock gates: [llength $registers],\
   logic in their cones: [llength $logic]"
 
-# The pick's clock gate takes pick_load. The hold term is the input whose cone holds stage_count.
+# PICK LOAD
+# The pick's clock gate takes pick_load, an OR with ~rst_n. Its other input is the hold term in
+# release 2.1, and pick_take in 2.2, which is told apart by pick_count in its cone.
 set gate [lsearch -inline -glob [dict keys $master] {u_free_list.u_pick_gate.*}]
 set load_gate [dict get $driver [dict get $pins $gate ENA]]
+set take_net ""
+foreach net [input_nets $load_gate] {
+  set source [source_net $net]
+  if {[dict exists $driver $source]} { set take_net $source }
+}
+if {$take_net eq ""} {
+  puts "Error: the pick's clock gate takes no logic besides rst_n"
+  exit 1
+}
 puts "pick_load: $load_gate ([dict get $master $load_gate])"
-dict for {pin net} [dict get $pins $load_gate] {
-  if {$pin in $outputs} continue
-  set source $net
-  while {[dict exists $driver $source] && [is_repeater [dict get $driver $source]]} {
-    set source [dict get $pins [dict get $driver $source] A]
-  }
-  if {[dict exists $driver $source]} {
-    set inst [dict get $driver $source]
-    puts "  $pin: from $inst ([dict get $master $inst]), which reaches [fanout $source] pins"
-    if {[fanout $source] > 8} {
-      puts "    [join [lmap {class count} [sort_pins $source] { format "%d into %s" $count $class }] {, }]"
+
+if {![reads [list $take_net] {^u_free_list\.pick_count\[}]} {
+  puts "pick_take: none, the gate takes the hold term [describe $take_net]"
+  set refill_gate ""
+} else {
+  set take_gate [dict get $driver $take_net]
+  puts "pick_take: [describe $take_net]"
+  set refill_net ""
+  foreach net [input_nets $take_gate] {
+    set source [source_net $net]
+    if {[reads [list $source] {^u_free_list\.pick_count\[}]} {
+      set refill_net $source
+    } else {
+      puts "  hold term: [describe $source]"
     }
   }
-  lassign [cone [list $net]] sources cells
-  set names [lsort [lmap source $sources { regsub {\$.*} $source "" }]]
-  if {[llength $names] > 4} { set names [concat [lrange $names 0 3] [list "[expr {[llength $names] - 4}] more"]] }
-  puts "  $pin: [llength $cells] cells back to [join $names {, }]"
+  set refill_gate [dict get $driver $refill_net]
+  puts "  pick_refill: $refill_gate ([dict get $master $refill_gate])"
 }
 
-# RELEASE 2.2'S REFILL
-# The cells that are functions of free_count and pick_count alone make the compare. The gates
-# that take both the compare and the hold term make pick_take and pick_load.
-set counts [lsearch -all -inline -regexp $registers {^u_free_list\.(free|pick)_count\[}]
-set free_count [lsearch -all -inline -glob $counts {u_free_list.free_count*}]
-if {[llength $free_count] == 0} {
-  puts "free_count: none"
-  exit 0
-}
-set compare {}
-set queue [lmap flop $free_count { output_of $flop }]
-set seen {}
-while {[llength $queue] > 0} {
-  set queue [lassign $queue net]
-  if {[dict exists $seen $net] || ![dict exists $loads $net]} continue
-  dict set seen $net 1
-  foreach load [dict get $loads $net] {
-    lassign $load inst
-    if {[is_register $inst] || $inst in $compare} continue
-    lassign [cone [list [output_of $inst]]] sources
-    if {[llength [lmap source $sources { if {$source in $counts} continue; set source }]] > 0} continue
-    lappend compare $inst
-    lappend queue [output_of $inst]
-  }
-}
-foreach inst $compare {
-  dict for {pin net} [dict get $pins $inst] {
-    if {$pin in $outputs} continue
-    set source [expr {[dict exists $driver $net] ? [dict get $driver $net] : ""}]
-    if {$source ne "" && ![is_register $source] && $source ni $compare} { lappend compare $source }
-  }
-}
-set kinds {}
-foreach inst $compare { dict incr kinds [regsub {_ASAP7.*} [dict get $master $inst] ""] }
-puts "free_count: [llength $free_count] flops ([dict get $master [lindex $free_count 0]]),\
-  compare: [llength $compare] cells ([join [lmap {kind number} $kinds { format "%d %s" $number $kind }] {, }])"
-foreach inst $compare {
-  if {![is_repeater $inst]} continue
-  set source [dict get $driver [dict get $pins $inst A]]
-  set users [lmap load [dict get $loads [output_of $inst]] { dict get $master [lindex $load 0] }]
-  puts "  [dict get $master $inst] on [regsub {\$.*} $source ""], into [join [lsort $users] {, }]"
-}
-foreach inst $compare {
-  foreach load [dict get $loads [output_of $inst]] {
-    lassign $load user
-    if {$user in $compare || [is_register $user]} continue
-    puts "  takes the compare: $user ([dict get $master $user]), which reaches [fanout [output_of $user]] pins"
-    if {[fanout [output_of $user]] > 8} {
-      puts "    [join [lmap {class count} [sort_pins [output_of $user]] { format "%d into %s" $count $class }] {, }]"
+# PICK MERGE
+# pick_refill takes pick_count[3] and pick_merge. pick_merge reaches the first stage, where each
+# gate that takes it also takes pick bits through repeaters.
+if {$refill_gate ne ""} {
+  set merge_net ""
+  foreach net [input_nets $refill_gate] {
+    set source [source_net $net]
+    if {[dict exists $driver $source] && ![regexp {^u_free_list\.pick_count\[} [dict get $driver $source]]} {
+      set merge_net $source
     }
   }
+  set merge_gate [dict get $driver $merge_net]
+  puts "pick_merge: $merge_gate ([dict get $master $merge_gate]), which reaches [fanout $merge_net] pins"
+  foreach net [input_nets $merge_gate] {
+    set source [source_net $net]
+    set from [expr {[dict exists $driver $source] ? [dict get $driver $source] : "port $source"}]
+    if {[dict exists $master $from] && [is_register $from]} {
+      puts "  from [regsub {\$.*} $from ""]"
+    } else {
+      puts "  from $from ([dict get $master $from]), [cone_summary $source]"
+    }
+  }
+  set merge_gates {}
+  set tags {}
+  foreach load [tree_pins $merge_net] {
+    lassign $load inst
+    if {$inst eq $refill_gate} continue
+    lappend merge_gates $inst
+    foreach net [input_nets $inst] {
+      set source [source_net $net]
+      if {[dict exists $driver $source] && [regexp {^u_free_list\.pick\[(\d+)\]} [dict get $driver $source] -> tag]} {
+        dict set tags $tag 1
+      }
+    }
+  }
+  puts "  [llength $merge_gates] gates in the first stage ([kinds_of $merge_gates]), which take the pick bits\
+    of [dict size $tags] tags"
 }
+
+# FIRST PICK STAGE
+set stage_inputs {}
+foreach register [lsearch -all -inline -regexp $registers {^u_free_list\.pick(_count|_offset)?\[}] {
+  lappend stage_inputs [dict get $pins $register D]
+}
+lassign [cone $stage_inputs] sources stage_logic
+puts "first pick stage: [llength $stage_logic] cells in the cones of pick, pick_count and pick_offset"
+
+# RETURN TERM
+# Each tag's pins on the take term feed its free bit alone, about two a tag: the clear term, whose
+# gate takes the free bit, and the return term, whose gate reads the pick bit. Synthesis shares
+# these gates in other ways too, so the split is only counted. A gate that reads the pick bit and
+# also the free vector reads it through picked, which only release 2.2's return term takes.
+set tree {}
+set pin_count 0
+set tags {}
+set clear 0
+set return {}
+set return_picked 0
+foreach load [tree_pins $take_net tree] {
+  lassign $load inst
+  set ends [reached $inst]
+  if {[llength $ends] != 1 || ![regexp {^u_free_list\.free\[(\d+)\]$} [lindex $ends 0] -> tag]} continue
+  incr pin_count
+  dict incr tags $tag
+  set direct [lmap net [input_nets $inst] { source_net $net }]
+  set direct [lmap net $direct { expr {[dict exists $driver $net] ? [dict get $driver $net] : ""} }]
+  if {[lsearch -regexp $direct "^u_free_list\\.free\\\[$tag\\\]"] >= 0} {
+    incr clear
+  } elseif {[reads [input_nets $inst] "^u_free_list\\.pick\\\[$tag\\\]" $tree]} {
+    lappend return $inst
+    if {[reads [input_nets $inst] {^u_free_list\.free\[} $tree]} { incr return_picked }
+  }
+}
+set spread {}
+dict for {tag count} $tags { dict incr spread $count }
+puts "take term into one free bit: $pin_count pins for [dict size $tags] tags\
+  ([join [lmap {count number} [lsort -stride 2 -integer $spread] { format "%d with %d" $number $count }] {, }])"
+puts "  $clear gates take the tag's free bit, [llength $return] read its pick bit ([kinds_of $return]),\
+  $return_picked of these read the free vector"
