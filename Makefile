@@ -695,9 +695,10 @@ pick-refill-cells:
 	  tclsh scripts/pick_refill_cells.tcl build/$$variant/synth/prn_top.v || exit 1; \
 	done
 
-# The new term on the routed 2.1 base at SS, with the base's sign-off parasitics: release 2.2's
-# gate by the hold term's root (model rtl), and a metal-only fix from the spares that the 2.1 ECO
-# left (model metal). Each model changes the database in the session alone.
+# The new terms on the routed 2.1 base at SS, with the base's sign-off parasitics: release 2.2's
+# merge gate a tag in front of the first stage and pick_take by the hold term's root (model rtl),
+# and a metal-only fix from the spares that the 2.1 ECO left (model metal). Each model changes the
+# database in the session alone.
 REFILL_BASE_ODB  ?= $(SPARES_RESULTS)/6_final.odb
 REFILL_BASE_SPEF ?= build/signoff-spares-views/parasitics/SS.spef
 REFILL_TAKEN     ?= $(ECO_WORK)/edit.log
