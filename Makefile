@@ -717,6 +717,22 @@ pick-refill-estimate:
 	  grep -E "^PICK:" $(REFILL_DIR)/$$model.log; \
 	done
 
+# Release 2.2's own first placement at SS with the placement estimate and ideal clocks: the worst
+# paths through pick_merge and pick_take as synthesis built them.
+.PHONY: pick-merge-placed
+
+ifeq ($(VARIANT),rev2)
+pick-merge-placed: $(PLACED_DEF)
+	mkdir -p $(BUILD)/pick_merge
+	LIB_FILES="$(call corner_libs,SS)" ODB=$(RESULTS)/3_place.odb SDC=$(FUNC_SDC) REPORTS=$(BUILD)/pick_merge \
+	  $(call ROUTER,scripts/pick_merge_placed.tcl) > $(BUILD)/pick_merge/placed.log 2>&1 \
+	  || { tail -20 $(BUILD)/pick_merge/placed.log; exit 1; }
+	grep -E "^PICK:" $(BUILD)/pick_merge/placed.log
+else
+pick-merge-placed:
+	$(MAKE) --no-print-directory VARIANT=rev2 pick-merge-placed
+endif
+
 
 # CONTINUOUS INTEGRATION
 ci-flow: place equivalence early check-floorplan check-floorplan-fails
