@@ -101,7 +101,7 @@ ifeq ($(VARIANT),spares)
 PLACE_FILES     += flow/spares.tcl flow/spares_scan_stitch.tcl
 endif
 ifeq ($(VARIANT),rev2)
-PLACE_FILES     += flow/spares.tcl
+PLACE_FILES     += flow/spares.tcl flow/spares_cfg_clk.tcl flow/stitch_after_place.tcl flow/scan_port_buffers.tcl
 endif
 CTS_FILES       := flow/clock_tree.mk flow/clock_tree_prepare.tcl flow/clock_tree_repair.tcl
 ROUTE_FILES     := flow/route.mk

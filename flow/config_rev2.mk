@@ -1,8 +1,10 @@
 # Release 2.2 is laid out afresh on the 2.1 base's settings, pins and spare pattern. The spare
-# clusters still stand before the timing-driven global placement; the chains are stitched after
-# it, by the flops' places.
+# clusters still stand before the timing-driven global placement; the cfg_clk spare flops are
+# added after it, beside the clusters nearest the register port, and the chains are then
+# stitched by the flops' places.
 include $(dir $(abspath $(lastword $(MAKEFILE_LIST))))config_spares.mk
 
 # SPARE CELLS, THEN SCAN CHAINS
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)spares.tcl
-export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)stitch_after_place.tcl
+export SPARE_CFG_CLK_FLOPS           = 4
