@@ -297,7 +297,10 @@ spares-report:
 	sed -n '/^kind /,$$p' $(SPARES_REPORT_DIR)/report.txt
 
 # The report must fail on a layout with a spare gate input cut from its tie, and a spare flop cut
-# from its clock and from its chain, and name each fault.
+# from its clock and from its chain, and name each fault. In release 2.2 a cfg_clk spare flop is
+# also cut from its clock and moved to the head of chain 0.
+SPARES_BROKEN_FAULTS := $(if $(filter rev2,$(VARIANT)),5,3)
+
 spares-report-fails:
 	mkdir -p $(SPARES_REPORT_DIR)/broken
 	tclsh tests/cases/spares_break.tcl $(SPARES_DEF) $(SPARES_REPORT_DIR)/broken/prn_top.def
@@ -307,7 +310,12 @@ spares-report-fails:
 	grep -q -E "^FAULT spare_r[0-9]+c[0-9]+_nand2_0/A is floating$$" $(SPARES_REPORT_DIR)/broken/report.txt
 	grep -q -E "^FAULT spare_r[0-9]+c[0-9]+_flop is not clocked by clk$$" $(SPARES_REPORT_DIR)/broken/report.txt
 	grep -q -E "^FAULT spare_r[0-9]+c[0-9]+_flop is not in a scan chain: nothing shifts into SI$$" $(SPARES_REPORT_DIR)/broken/report.txt
-	grep -E "^3 faults in the spare cells$$" $(SPARES_REPORT_DIR)/broken/report.txt
+ifeq ($(VARIANT),rev2)
+	grep -q -E "^FAULT spare_r[0-9]+c[0-9]+_cfg_flop is not clocked by cfg_clk$$" $(SPARES_REPORT_DIR)/broken/report.txt
+	grep -q -E "^FAULT spare_r[0-9]+c[0-9]+_cfg_flop is in chain 0, not in a chain of cfg_clk \(7\)$$" \
+	  $(SPARES_REPORT_DIR)/broken/report.txt
+endif
+	grep -E "^$(SPARES_BROKEN_FAULTS) faults in the spare cells$$" $(SPARES_REPORT_DIR)/broken/report.txt
 
 
 # METAL ECO: RELEASE 2.1

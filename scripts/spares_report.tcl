@@ -1,5 +1,5 @@
 # Run in the router with DEF in the environment. Lists the spare cells of a layout and exits 1 if
-# one is left floating, unclocked or out of its scan chain.
+# one is left floating, off its clock or out of its clock's scan chains.
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
@@ -114,6 +114,13 @@ proc is_tie {net} {
   expr {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]}
 }
 
+# CLOCKS AND CHAINS
+# Each clock's own chains, as the stitching makes them. A spare_<cluster>_flop is on clk and a
+# spare_<cluster>_cfg_flop on cfg_clk. A spare flop's link must come from one of its clock's
+# scan_in ports or from a flop on the same clock; the scan shift check follows each chain whole.
+set clock_chains {clk {0 1 2 3 4 5 6} cfg_clk {7}}
+set flop_clocks {flop clk cfg_flop cfg_clk}
+
 # SPARES
 # A spare is named spare_<cluster>_<kind>. A gate is unused while its output is open, and then
 # every input must sit on a tie net; once a fix uses it, every input must be driven.
@@ -130,6 +137,7 @@ foreach inst [$block getInsts] {
   if {![regexp {^spare_(r\d+c\d+)_(\w+)$} [$inst getName] -> cluster kind]} continue
   set leakage [lindex [sta::instance_power [sta::find_instance [$inst getName]] $scene] 2]
   lappend spares [list $inst $cluster [regsub {_\d$} $kind {}] $area $leakage]
+  if {$kind eq "cfg_flop"} continue
   lassign [$inst getLocation] x y
   dict lappend clusters $cluster [list $x $y [$master getWidth] [$master getHeight]]
 }
@@ -146,10 +154,12 @@ foreach spare $spares {
     fault "$name is not fixed in place"
   }
 
-  # Flops: clocked by clk, scan enable from scan_en, and linked into a chain on both sides.
+  # Flops: on their clock, scan enable from scan_en, and linked into one of that clock's chains
+  # on both sides.
   if {[string match SDFH* $master]} {
-    if {[source_of [$inst findITerm CLK]] ne {port clk}} {
-      fault "$name is not clocked by clk"
+    set clock [dict get $flop_clocks $kind]
+    if {[source_of [$inst findITerm CLK]] ne [list port $clock]} {
+      fault "$name is not clocked by $clock"
     }
     if {[source_of [$inst findITerm SE]] ne {port scan_en}} {
       fault "$name has no scan enable from scan_en"
@@ -158,6 +168,17 @@ foreach spare $spares {
     if {!([lindex $previous 0] eq "port" && [string match scan_in* [lindex $previous 1]]) \
         && !([lindex $previous 0] eq "pin" && [[[lindex $previous 1] getMTerm] getName] eq "QN")} {
       fault "$name is not in a scan chain: nothing shifts into SI"
+    } elseif {[lindex $previous 0] eq "port"} {
+      set chain [string trim [string range [lindex $previous 1] [string length scan_in] end] {[]}]
+      if {$chain ni [dict get $clock_chains $clock]} {
+        fault "$name is in chain $chain, not in a chain of $clock ([join [dict get $clock_chains $clock] {, }])"
+      }
+    } else {
+      set before [[lindex $previous 1] getInst]
+      set before_clock [source_of [$before findITerm CLK]]
+      if {[lindex $before_clock 0] eq "port" && [lindex $before_clock 1] ne $clock} {
+        fault "$name shifts from [$before getName], a flop on [lindex $before_clock 1]"
+      }
     }
     set next 0
     foreach sink [sinks_of [$inst findITerm QN]] {
@@ -228,7 +249,7 @@ dict for {cluster boxes} $clusters {
 }
 
 # LIST
-puts [format "%-28s %-22s %9s %9s  %s" spare master "x (um)" "y (um)" region]
+puts [format "%-28s %-22s %9s %9s  %-8s %s" spare master "x (um)" "y (um)" clock region]
 set counts {}
 set used_counts {}
 set spare_area 0.0
@@ -247,8 +268,9 @@ foreach spare [lsort -index 1 $spares] {
   }
   set spare_area [expr {$spare_area + $area}]
   set spare_leakage [expr {$spare_leakage + $leakage}]
-  puts [format "%-28s %-22s %9.3f %9.3f  %s" [$inst getName] [[$inst getMaster] getName] [microns $x] [microns $y] \
-    [dict get $region_names $region]]
+  set clock [expr {[dict exists $flop_clocks $kind] ? [dict get $flop_clocks $kind] : "-"}]
+  puts [format "%-28s %-22s %9.3f %9.3f  %-8s %s" [$inst getName] [[$inst getMaster] getName] [microns $x] [microns $y] \
+    $clock [dict get $region_names $region]]
 }
 
 puts ""
@@ -264,6 +286,51 @@ foreach kind [concat $kinds clusters] {
     }
   }
   puts [format "%-10s %9d %9d %9d %9d" {*}$row]
+}
+
+# SPARE FLOPS BY CLOCK
+# For each clock, its registers and spare flops, and the largest Manhattan distance from one of
+# its registers to the nearest spare flop on the same clock.
+set spare_flops {}
+foreach spare $spares {
+  lassign $spare inst cluster kind
+  if {[dict exists $flop_clocks $kind]} { dict lappend spare_flops [dict get $flop_clocks $kind] $inst }
+}
+set registers {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+  lassign [source_of [$inst findITerm CLK]] type clock
+  if {$type eq "port"} { dict lappend registers $clock $inst }
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+puts ""
+puts [format "%-10s %9s %11s %9s  %s" clock registers "spare flops" chains "largest distance to a spare flop"]
+dict for {clock chains} $clock_chains {
+  set flops [expr {[dict exists $spare_flops $clock] ? [dict get $spare_flops $clock] : {}}]
+  set clocked [expr {[dict exists $registers $clock] ? [dict get $registers $clock] : {}}]
+  set farthest ""
+  set farthest_distance -1
+  set places [lmap flop $flops { centre $flop }]
+  foreach register $clocked {
+    lassign [centre $register] x y
+    set nearest ""
+    foreach place $places {
+      set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+      if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+    }
+    if {$nearest ne "" && $nearest > $farthest_distance} {
+      set farthest_distance $nearest
+      set farthest $register
+    }
+  }
+  set reach [expr {$farthest eq "" ? "none" : [format "%.1f um, from %s" [microns $farthest_distance] [string map {\\ {}} [$farthest getName]]]}]
+  puts [format "%-10s %9d %11d %9s  %s" $clock [llength $clocked] [llength $flops] \
+    [expr {[llength $chains] > 1 ? "[lindex $chains 0]-[lindex $chains end]" : $chains}] $reach]
 }
 
 # Spares that a fix has taken, and what is left of each kind

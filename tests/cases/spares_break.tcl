@@ -24,6 +24,33 @@ foreach pin [list "spare_${cluster}_nand2_0 A" "spare_${cluster}_flop CLK" "spar
   puts "cut $pin from its net"
 }
 
+# Where the layout has spare flops on cfg_clk, the first of them is cut from its clock and its scan
+# input is moved onto scan_in[0], the head of a clk chain.
+if {[regexp {spare_(r\d+c\d+)_cfg_flop } $text -> cfg_cluster]} {
+  set nets [string first "\nNETS " $text]
+  set cut "( spare_${cfg_cluster}_cfg_flop CLK )"
+  set at [string first $cut $text $nets]
+  if {$at < 0} {
+    puts "Error: no net holds spare_${cfg_cluster}_cfg_flop CLK"
+    exit 1
+  }
+  set text [string replace $text $at [expr {$at + [string length $cut] - 1}] ""]
+  puts "cut spare_${cfg_cluster}_cfg_flop CLK from its net"
+
+  set cut "( spare_${cfg_cluster}_cfg_flop SI )"
+  set at [string first $cut $text $nets]
+  set head "( PIN scan_in\[0\] )"
+  set to [string first $head $text $nets]
+  if {$at < 0 || $to < 0} {
+    puts "Error: no net holds spare_${cfg_cluster}_cfg_flop SI, or none scan_in\[0\]"
+    exit 1
+  }
+  set text [string replace $text $at [expr {$at + [string length $cut] - 1}] ""]
+  set to [string first $head $text $nets]
+  set text [string replace $text $to [expr {$to + [string length $head] - 1}] "$head $cut"]
+  puts "moved spare_${cfg_cluster}_cfg_flop SI onto scan_in\[0\]"
+}
+
 set file [open $target w]
 puts -nonewline $file $text
 close $file
