@@ -43,6 +43,28 @@ proc is_first_stage {flop domain domains} {
   return 0
 }
 
+# A synchronizer with a reset sees the other clock's flop through its reset gate, which the rule
+# above passes over. Where SCAN_END_LOGIC_DEPTH is set, a flop that another clock's flop reaches
+# through up to that many logic gates, buffers and inverters aside, must not end a chain either.
+proc crosses_in_logic {net domain domains depth} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return 0 }
+  set source [$driver getInst]
+  if {[dict exists $domains $source]} { return [expr {[dict get $domains $source] ne $domain}] }
+  set master [$source getMaster]
+  if {[$master isBlock] || [$master isSequential]} { return 0 }
+  if {![regexp {^(BUF|INV|HB)} [$master getName]]} {
+    if {$depth == 0} { return 0 }
+    incr depth -1
+  }
+  foreach input [$source getITerms] {
+    if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+    if {[crosses_in_logic [$input getNet] $domain $domains $depth]} { return 1 }
+  }
+  return 0
+}
+set logic_depth [expr {[info exists ::env(SCAN_END_LOGIC_DEPTH)] ? $::env(SCAN_END_LOGIC_DEPTH) : 0}]
+
 set domains {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -74,7 +96,8 @@ dict for {domain numbers} $chains {
     set last [expr {[llength $chain] - 1}]
     for {set i $last} {$i >= 0} {incr i -1} {
       set flop [lindex $chain $i]
-      if {[string match {*$_SDFF*} [$flop getName]] && ![is_first_stage $flop $domain $domains]} break
+      if {![string match {*$_SDFF*} [$flop getName]] || [is_first_stage $flop $domain $domains]} continue
+      if {$logic_depth == 0 || ![crosses_in_logic [[$flop findITerm D] getNet] $domain $domains $logic_depth]} break
     }
     if {$i < 0} { error "chain $number holds no reset flop that may end it" }
     set chain [concat [lreplace $chain $i $i] [list [lindex $chain $i]]]
