@@ -33,3 +33,13 @@ name = "refill_removed_known_miss"
 patch = "tests/cases/pick_refill_removed.patch"
 command = "make VARIANT=metal_eco -o build/rev2/src/rtl/files.f known-misses"
 says = "on release 2.2's RTL gives BENCH FAIL"
+
+# The spares report must fail on a layout whose first cluster has a gate input cut from its tie and
+# its flop cut from the clock and the chain, and whose first cfg_clk spare flop is cut from cfg_clk
+# and shifts from scan_in[0]. Make is told not to remake the layout file that the build step
+# replaces.
+[[fault]]
+name = "spare_cut"
+build = "tclsh tests/cases/spares_break.tcl build/rev2/orfs/results/asap7/prn/rev2/6_final.def build/rev2/orfs/results/asap7/prn/rev2/6_final.def"
+command = "make VARIANT=rev2 -o build/rev2/orfs/results/asap7/prn/rev2/6_final.def spares-report"
+says = "is in chain 0, not in a chain of cfg_clk (7)"
