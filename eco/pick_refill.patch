@@ -23,10 +23,34 @@ index 0957999..0fd0f06 100644
        "constraints/prn_func.sdc"
      ]
 diff --git a/doc/interface.rst b/doc/interface.rst
-index b216ea5..9ee5c21 100644
+index b216ea5..5af7989 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -330,7 +330,7 @@ Address  Name          Access  Reset       Fields
+@@ -154,6 +154,23 @@ presented every cycle, dependent ones included.
+   ``dec_dst_valid`` and ``dec_dst_ffr``) takes a snapshot exactly as a group with a branch does. It takes a slot,
+   waits for one when all 128 are live, shows it on ``iq_ckpt``, releases it as any other, and can be flushed to.
+ 
++A freed tag is to spare only for a group presented late enough after the event that freed it. Until then the group
++can only take tags that were freed earlier. The history and snapshot slots have their own delays (see `Requests that
++meet on one resource`_).
++
++=============================================  ================================================
++Tags freed by                                  Can be taken by a group presented from cycle
++=============================================  ================================================
++a retire in cycle *r*                          *r* + 6
++a flush in cycle *f* with restore latency *L*  *f* + *L* + 5
++a full flush in cycle *f*                      *f* + 6
++a parity recovery that ends in cycle *p*       *p* + 2
++=============================================  ================================================
++
++A recovery ends in the first cycle in which a group can be presented again (see `Errors and recovery`_). The first
++two groups after a flush or a recovery, and the first group after a full flush, therefore take tags that were freed
++before the event.
++
+ Ready bits and wakeups
+ ~~~~~~~~~~~~~~~~~~~~~~
+ 
+@@ -330,7 +347,7 @@ Address  Name          Access  Reset       Fields
                                             [3] FREE: mark every tag free in the next snapshot, parity kept
                                             right; [4] HISTORY: flip the parity of op slot 0 in the next
                                             history entry; each arm bit clears when it has been used
@@ -35,7 +59,7 @@ index b216ea5..9ee5c21 100644
                                             this release
  =======  ============  ======  ==========  ==================================================================
  
-@@ -345,6 +345,17 @@ The lower bound of 25 (17 committed registers and one full group) keeps rename g
+@@ -345,6 +362,22 @@ The lower bound of 25 (17 committed registers and one full group) keeps rename g
  Software that writes ones to the bits that release 2.0 ignored now sets ``SNAPSHOT_FF`` as well, so bit 5 must be
  written 0 unless these snapshots are wanted. A driver can tell release 2.1 from the earlier ones by ``REVISION``.
  
@@ -46,12 +70,27 @@ index b216ea5..9ee5c21 100644
 +as long as staging is full. When staging fills while fewer than eight tags are free, the pick keeps only those, even
 +after retires or flushes have freed many more. A group that then takes all eight staged tags leaves staging short for
 +a cycle, and releases 1.0 to 2.1 can hold ``dec_ready`` low for that cycle, and present the groups behind it a cycle
-+later, with tags, history slots, snapshot slots and credits to spare. Release 2.2 refills the pick while staging is
-+full whenever more tags are free than it holds, so ``dec_ready`` stays high in that case too, including after staging
-+filled with no tag free. The tag that a destination takes is not specified, and it can differ between the releases.
++later, with tags, history slots, snapshot slots and credits to spare. In release 2.2 the pick is reloaded in every
++cycle in which staging is full, the pick holds fewer than eight tags and no group is renamed. The reload chooses up
++to eight tags among the pick's own and the free ones below the pool limit, and the pick's tags that it leaves out go
++back to the free vector. The pick then holds eight tags whenever it and the free vector together hold eight below the
++limit, and ``dec_ready`` stays high in that case too, including after staging filled with no tag free. One case
++remains: while a group is renamed in every cycle and none of them has a destination, the pick is not reloaded, and
++the groups with destinations that follow such a run can find it short and wait a cycle with tags to spare. The tag
++that a destination takes is not specified, and it can differ between the releases.
 +
  Requests that meet on one resource
  ----------------------------------
+ 
+@@ -417,7 +450,8 @@ Resets
+     ``CONTROL``, ``POOL_LIMIT``, ``STATUS`` and ``INJECT`` return to their reset values in the ``clk`` domain within
+     four ``clk`` cycles of the first ``cfg_clk`` edge that samples it low. Every field changes at one ``clk`` edge, as
+     for a write, so a pool limit that returns to ``NUM_PREGS`` under traffic loses no tag. ``cfg_ack`` is 0 and any access under way is
+-    dropped. Rename goes on. In the first ``cfg_clk`` cycle after the reset a request can be raised. Where the ``clk``
++    dropped. Rename goes on, and the free, staged and allocated tags keep their state, since the configuration reset
++    reaches only the registers above. In the first ``cfg_clk`` cycle after the reset a request can be raised. Where the ``clk``
+     side still holds an acknowledge from before the reset, the block waits for it to fall before it serves the new
+     request, so the request is delayed and not lost.
  
 diff --git a/rtl/prn_free_list.sv b/rtl/prn_free_list.sv
 index 30e1811..9d6bb7c 100644
