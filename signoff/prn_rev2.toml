@@ -26,6 +26,12 @@ fails = "bench"
 patch = "tests/cases/pick_refill_revision_one.patch"
 fails = "bench"
 
+# The limits run must catch a copy whose pick takes tags at or above the pool limit: more than 16
+# destinations then take such tags after a lower limit is acknowledged.
+[[fault]]
+patch = "tests/cases/pick_limit_ignored.patch"
+fails = "bench:run/test=limits"
+
 # known-misses must fail when the same copy without the refill is run on the stimulus that showed
 # the miss on release 2.1. Make is told not to remake the copy that the patch changes.
 [[fault]]
