@@ -626,9 +626,6 @@ KNOWN_MISSES := pick_stall:ffr
 # must pass.
 FIXED_IN_REV2 := pick_stall:ffr
 
-# Misses that release 2.2 still shows, each a bench patch on 2.2's copy of the sources, listed in
-# the same way as those of 2.1.
-KNOWN_MISSES_REV2 := plain_groups:limits
 
 .PHONY: known-misses
 
@@ -660,22 +657,6 @@ known-misses: $(METAL_FILES) $(REV2_FILES)
 	  else \
 	    echo "known miss $$miss: test=$$test on release 2.2's RTL gives $${verdict:-no verdict}"; \
 	    grep '^CHECK FAIL' $$work/$$test.rev2.log; failed=1; \
-	  fi; \
-	done; \
-	for pair in $(KNOWN_MISSES_REV2); do \
-	  miss=$${pair%%:*}; test=$${pair#*:}; listed=tests/cases/$${miss}_repro.txt; \
-	  work=$(BENCH_DIR)/known/$$miss; rm -rf $$work; mkdir -p $$work; cp -r $(REV2_SRC) $$work/src; \
-	  patch -s -p1 -d $$work/src < tests/cases/$${miss}_repro.patch; \
-	  sed "s#^$(REV2_SRC)/#$$work/src/#" $(REV2_FILES) > $$work/files.f; \
-	  $(call SIMULATE,$$work/files.f,$(BENCH_MODELS) $$work/src/tb/prn_model.sv $$work/src/tb/prn_tb.sv,prn_tb,$$work/cache,+test=$$test +period_ns=$(BENCH_PERIOD)) \
-	    > $$work/$$test.log 2>&1; \
-	  grep -E '^(CHECK FAIL|BENCH (PASS|FAIL))' $$work/$$test.log > $$work/found.txt; \
-	  if cmp -s $$listed $$work/found.txt; then \
-	    grep '^CHECK FAIL' $$work/found.txt | sed "s/^/known miss $$miss of release 2.2: /"; \
-	  elif grep -q '^BENCH PASS' $$work/found.txt; then \
-	    echo "known miss $$miss no longer shows on release 2.2: test=$$test passes, so take it off KNOWN_MISSES_REV2"; failed=1; \
-	  else \
-	    echo "known miss $$miss: test=$$test on release 2.2's RTL does not fail as $$listed lists"; diff $$listed $$work/found.txt; failed=1; \
 	  fi; \
 	done; exit $$failed
 else

@@ -23,7 +23,7 @@ index 0957999..0fd0f06 100644
        "constraints/prn_func.sdc"
      ]
 diff --git a/doc/interface.rst b/doc/interface.rst
-index b216ea5..5af7989 100644
+index b216ea5..598c5cf 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -154,6 +154,23 @@ presented every cycle, dependent ones included.
@@ -59,7 +59,7 @@ index b216ea5..5af7989 100644
                                             this release
  =======  ============  ======  ==========  ==================================================================
  
-@@ -345,6 +362,22 @@ The lower bound of 25 (17 committed registers and one full group) keeps rename g
+@@ -345,6 +362,21 @@ The lower bound of 25 (17 committed registers and one full group) keeps rename g
  Software that writes ones to the bits that release 2.0 ignored now sets ``SNAPSHOT_FF`` as well, so bit 5 must be
  written 0 unless these snapshots are wanted. A driver can tell release 2.1 from the earlier ones by ``REVISION``.
  
@@ -71,18 +71,17 @@ index b216ea5..5af7989 100644
 +after retires or flushes have freed many more. A group that then takes all eight staged tags leaves staging short for
 +a cycle, and releases 1.0 to 2.1 can hold ``dec_ready`` low for that cycle, and present the groups behind it a cycle
 +later, with tags, history slots, snapshot slots and credits to spare. In release 2.2 the pick is reloaded in every
-+cycle in which staging is full, the pick holds fewer than eight tags and no group is renamed. The reload chooses up
-+to eight tags among the pick's own and the free ones below the pool limit, and the pick's tags that it leaves out go
-+back to the free vector. The pick then holds eight tags whenever it and the free vector together hold eight below the
-+limit, and ``dec_ready`` stays high in that case too, including after staging filled with no tag free. One case
-+remains: while a group is renamed in every cycle and none of them has a destination, the pick is not reloaded, and
-+the groups with destinations that follow such a run can find it short and wait a cycle with tags to spare. The tag
-+that a destination takes is not specified, and it can differ between the releases.
++cycle in which staging is full, the pick holds fewer than eight tags and no group with a destination is renamed. The
++reload chooses up to eight tags among the pick's own and the free ones below the pool limit, and the pick's tags that
++it leaves out go back to the free vector. The pick then holds eight tags whenever it and the free vector together hold
++eight below the limit, and ``dec_ready`` stays high in that case too, including after staging filled with no tag free
++and while groups without destinations are renamed back to back. The tag that a destination takes is not specified,
++and it can differ between the releases.
 +
  Requests that meet on one resource
  ----------------------------------
  
-@@ -417,7 +450,8 @@ Resets
+@@ -417,7 +449,8 @@ Resets
      ``CONTROL``, ``POOL_LIMIT``, ``STATUS`` and ``INJECT`` return to their reset values in the ``clk`` domain within
      four ``clk`` cycles of the first ``cfg_clk`` edge that samples it low. Every field changes at one ``clk`` edge, as
      for a write, so a pool limit that returns to ``NUM_PREGS`` under traffic loses no tag. ``cfg_ack`` is 0 and any access under way is
@@ -93,29 +92,30 @@ index b216ea5..5af7989 100644
      request, so the request is delayed and not lost.
  
 diff --git a/rtl/prn_free_list.sv b/rtl/prn_free_list.sv
-index 30e1811..9d6bb7c 100644
+index 30e1811..ee8d6e8 100644
 --- a/rtl/prn_free_list.sv
 +++ b/rtl/prn_free_list.sv
 @@ -69,6 +69,7 @@ module prn_free_list #(
    logic [3:0]            pick_count;
    logic [7:0][6:0]       stage;
    logic [3:0]            stage_count;
-+  logic                  pick_merge;           // staging full and no take: the pick joins the free vector
++  logic                  pick_merge;           // staging stays full: the pick joins the free vector
    logic [NUM_PREGS-1:0]  stamp_valid;
    logic [NUM_PREGS-1:0][6:0] stamp_group;
  
-@@ -76,7 +77,9 @@ module prn_free_list #(
+@@ -76,7 +77,10 @@ module prn_free_list #(
    assign stage_tag = stage;
  
    // FIRST PICK STAGE
 -  // The eight lowest available tags, ranked by blocks of eight.
 +  // The eight lowest available tags, ranked by blocks of eight. While staging is full and R1 takes
-+  // nothing, the pick's own tags count as available too, so that a reload of the pick keeps them
-+  // and adds free tags up to eight. The condition comes from registers alone, ahead of the take.
++  // no tag from it, the pick's own tags count as available too, so that a reload of the pick keeps
++  // them and adds free tags up to eight. The condition comes from registers alone, ahead of the
++  // take.
    logic [BLOCKS*8-1:0]         available;
    logic [BLOCKS*8-1:0][7:0]    in_block;
    logic [BLOCKS-1:0][7:0]      block_count;
-@@ -86,7 +89,7 @@ module prn_free_list #(
+@@ -86,7 +90,7 @@ module prn_free_list #(
  
    for (genvar t = 0; t < BLOCKS * 8; t++) begin : g_available
      if (t < NUM_PREGS) begin : g_tag
@@ -124,7 +124,7 @@ index 30e1811..9d6bb7c 100644
      end else begin : g_pad
        assign available[t] = 1'b0;
      end
-@@ -130,6 +133,8 @@ module prn_free_list #(
+@@ -130,6 +134,8 @@ module prn_free_list #(
    // stage_kept + r. Tags that do not fit go back to the free vector.
    logic [3:0]                stage_kept;
    logic                      pick_hold;
@@ -133,7 +133,7 @@ index 30e1811..9d6bb7c 100644
    logic [NUM_PREGS-1:0][2:0] rank;
    logic [NUM_PREGS-1:0]      landed;
    logic [NUM_PREGS-1:0]      returned;
-@@ -149,7 +154,7 @@ module prn_free_list #(
+@@ -149,7 +155,7 @@ module prn_free_list #(
      end
      assign rank[t] = pick_offset[t / 8] + below;
      assign landed[t] = pick[t] & ((stage_kept + {1'b0, rank[t]}) < 4'd8);
@@ -142,7 +142,7 @@ index 30e1811..9d6bb7c 100644
    end
  
    always_comb begin
-@@ -161,10 +166,16 @@ module prn_free_list #(
+@@ -161,10 +167,16 @@ module prn_free_list #(
      end
    end
  
@@ -153,14 +153,14 @@ index 30e1811..9d6bb7c 100644
    logic pick_load;
  
 -  assign pick_load = ~pick_hold | ~rst_n;
-+  assign pick_merge = stage_count[3] & ~take;
++  assign pick_merge = stage_count[3] & ~(take & |take_count);
 +  assign pick_refill = pick_merge & ~pick_count[3];
 +  assign pick_take = ~pick_hold | pick_refill;
 +  assign pick_load = pick_take | ~rst_n;
  
    prn_clock_gate u_pick_gate (
      .clk       (clk),
-@@ -319,7 +330,7 @@ module prn_free_list #(
+@@ -319,7 +331,7 @@ module prn_free_list #(
      if (!rst_n) begin
        free <= free_reset;
      end else begin
@@ -210,7 +210,7 @@ index efe4711..eac7f6d 100644
    localparam longint LONG_AGO = -64'sd1000;
  
 diff --git a/tb/prn_tb.sv b/tb/prn_tb.sv
-index 0b39eb9..ea15d5d 100644
+index 0b39eb9..a9a8ec4 100644
 --- a/tb/prn_tb.sv
 +++ b/tb/prn_tb.sv
 @@ -269,6 +269,8 @@ module prn_tb;
@@ -230,7 +230,7 @@ index 0b39eb9..ea15d5d 100644
  
      // reset pulses
      if (cmd_reset_cycles > 0) begin
-@@ -1568,6 +1571,431 @@ module prn_tb;
+@@ -1568,6 +1571,455 @@ module prn_tb;
    endtask
  
    // STRUCTURES AT THEIR LIMITS
@@ -650,6 +650,30 @@ index 0b39eb9..ea15d5d 100644
 +    cfg_wr(POOL_LIMIT, NUM_PREGS);
 +  endtask
 +
++  // Retires free 48 tags while staging is full and groups without destinations are renamed back
++  // to back; the groups of eight destinations behind them must follow without a gap.
++  task automatic burst_after_plain_groups();
++    dec_group_t gs[$];
++    longint takes[$];
++    longint presents[$];
++    clean_start();
++    fill_tags(gs, 8);
++    burst_first = script_take_cycles.size();
++    burst_count = 27;
++    present_log.delete();
++    present_logging = 1;
++    for (int i = 0; i < burst_count; i++) begin
++      dec_group_t g = i < 24 ? plain_group(8, 0) : writer_group(8, 3 * i, 0);
++      g.not_before = cycle + 2;
++      dec_script.push_back(g);
++    end
++    tick(6);
++    repeat (6) retire_one();
++    burst_cycles(takes, presents);
++    back_to_back("burst_after_plain_groups", "48 tags freed while groups without destinations are renamed back to back",
++                 takes, presents, burst_count);
++  endtask
++
 +  task automatic test_short_pick();
 +    bursts_after_frees();
 +    bursts_after_restore();
@@ -662,19 +686,20 @@ index 0b39eb9..ea15d5d 100644
    task automatic test_limits();
      dec_group_t gs[$];
      longint count_then;
-@@ -1596,6 +2024,11 @@ module prn_tb;
+@@ -1596,6 +2048,12 @@ module prn_tb;
      else model.pass("tag_stall");
      dec_script.delete();
  
 +    // staging refill after a pick left empty, then after one left with four tags
 +    staging_refill_case(0);
 +    staging_refill_case(4);
++    burst_after_plain_groups();
 +    test_short_pick();
 +
      // 128 groups in flight and 128 live snapshots, with dec_ready and iq_valid predicted every cycle.
      // SNAPSHOT_FF is set, and every other group takes its slot for a first-fault load instead of a
      // branch; all of them would need more tags than the pool has.
-@@ -1888,22 +2321,22 @@ module prn_tb;
+@@ -1888,22 +2346,22 @@ module prn_tb;
      send(reader_group());
      wait_presented();
  
@@ -705,7 +730,7 @@ index 0b39eb9..ea15d5d 100644
      flush_per_mille = 0;
      flush_all_per_mille = 0;
      for (int i = 0; i < 8; i++) begin
-@@ -2096,7 +2529,7 @@ module prn_tb;
+@@ -2096,7 +2554,7 @@ module prn_tb;
  
      // SNAPSHOT_FF is clear after the configuration reset, and ID gives the revision
      expect_field("snapshot_ff_reset", CONTROL, 32'hffff_ffff, 32'h0);
