@@ -21,6 +21,16 @@ at 128 live snapshots and each reset. Three findings were serious if a condition
 did not show. None held, and each fix is a check or a statement, R31 to R38. Run signoff-8 is the closing run of
 release 2.1.
 
+The specification's section on release 2.2 was reviewed before its layout by a reviewer who had no part in it and saw
+only the requirements, the section, the patched interface note and the grade's timing records. The reviewer worked the
+pick, staging and the free vector cycle by cycle through staging full with no tag free, flushes, full flushes and
+restores at the pick's load, a pick tag above a lowered pool limit, a parity recovery and both resets with tags in the
+pick, the pool held by live groups, and the new term's timing. The review read the section's first rule, which
+replaced the pick when the free vector held more tags than it. Four findings were serious, and the rule was changed to
+the merge that the section now gives, R39 to R48. The bench's directed cases for them found one more case, groups
+without destinations renamed back to back, which the merge now covers too (the limits run's
+``burst_after_plain_groups``).
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 32 25
@@ -335,3 +345,76 @@ release 2.1.
      - The section gives 39 inputs on each ``TIELOx1`` and says that the gates' outputs stay open, while each
        flop's QN is a link of its chain.
      - Sign-off ``electrical`` and the spares report, run signoff-8.
+   * - R39
+     - Staging full, the free vector empty, 7 tags freed and refilled into the pick, then 7 more freed. The first
+       rule replaced the pick from the free vector alone, and 7 > 7 never fired, so the pick stayed at 7 with 14 tags
+       free, and a burst of groups of eight stalled its second group.
+     - serious
+     - The merge: while staging is full and R1 takes no tag, the pick's own tags join the first stage's choice, and
+       a short pick reloads with the lowest eight of the two together. It fills once they hold eight.
+     - Bench ``test=limits``, ``burst_two_frees`` and ``staging_refill``; the record's short stimulus against the
+       first rule.
+   * - R40
+     - The pool held by live groups, staging at 3, then 8 and 5 tags freed on successive edges: the first rule left
+       pick 5 and free vector 3, and a burst's second group waited with 16 tags free.
+     - serious
+     - As R39.
+     - Bench ``test=limits``, ``burst_pool_exhausted``.
+   * - R41
+     - A flush, a full flush or a recovery entered with a short pick: the restore frees its tags at one edge, the
+       first group takes the staged tags, and the second group can wait a cycle.
+     - serious as raised
+     - With the merge the pick reloads while R1 holds for the restore, so the wait is left only where the restore's
+       own tags are not yet usable. The interface note states from which cycle a freed tag is to spare, and no
+       promise covers the earlier cycles.
+     - Bench ``test=limits``, ``burst_after_restore`` (flush, full flush, recovery; 2.1 fails 4 of 6).
+   * - R42
+     - The interface note gave no cycle from which a freed tag counts as to spare, so the bench could not judge the
+       promise after a retire or a flush.
+     - minor
+     - Rename gives them: a retire in cycle *r* from *r* + 6, a flush from *f* + *L* + 5, a full flush from *f* + 6
+       and a recovery ending in cycle *p* from *p* + 2, by the cycle in which the group is presented.
+     - Bench ``test=limits``, ``tag_spare_latency`` (23 points; 2.1 fails 10).
+   * - R43
+     - A refill in the restore window would lose or duplicate tags if the restore overwrote the free vector, and the
+       consistency check could see a returned tag nowhere.
+     - minor; serious if the condition held
+     - It does not hold: the free vector's next state is an OR of its kept tags, the returns and the freed tags at
+       every edge, which the section now states, and the check counts the pick as staged.
+     - Bench ``test=restore`` and ``test=overlap``, with ``tag_leak`` and the consistency bit in every run.
+   * - R44
+     - A lower pool limit written near a burst: the first rule's refill under the new limit shrank a pick below what
+       its tags allowed, and a group waited, against "groups are not stalled by the write itself".
+     - serious, narrow
+     - With the merge the pick keeps its tags below the limit and drops only those at or above it, which the note's
+       16 destinations already allow.
+     - Bench ``test=limits``, ``burst_limit_write`` and ``limit_write_allowance`` at eight offsets; fault
+       ``pick_limit_ignored`` in ``prn_rev2.toml``.
+   * - R45
+     - The section said that each reset clears the pick, staging and the free vector, while the interface note keeps
+       rename going across a configuration reset.
+     - serious if built as written
+     - Only ``rst_n`` clears the free list, and ``cfg_rst_n`` reaches only the register port; the section and the
+       note say so.
+     - Bench ``test=reset_cfg`` with ``tag_leak``; known outputs after reset on 2.2's netlist.
+   * - R46
+     - The budget had no required time for the compare, missed the pool limit's paths into the free vector and the
+       pick, which share the new term's cones, and counted a new start point as none.
+     - minor
+     - The section's table gives the pool limit's, the merge's, ``pick_take``'s and the clock gate's paths, each
+       with the 2.1 figure and a target at placement.
+     - Sign-off of 2.2 at every corner and mode, closing run.
+   * - R47
+     - Hold in 2.x is set by bare scan hops, and 2.2 stitches every chain anew.
+     - minor
+     - Hold at FF is judged on 2.2's own sign-off, and the scan measure counts the hold buffers on scan links
+       against the 2.1 base.
+     - Sign-off hold at FF; ``make scan-measure``; scan shift through every chain, closing run.
+   * - R48
+     - The note's refill condition ("more tags free than it holds") differed from the section's, the note claimed
+       the fix also after staging filled with no tag free, the section cited records by file name, and the core's
+       top was said to change only the revision.
+     - minor
+     - The note and the section give the merge in the same words, the section names the record by its title, and
+       the section and the integration notes say that the top times the block against 2.2's own views.
+     - Review of the documents.

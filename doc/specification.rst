@@ -759,3 +759,124 @@ layers, ports, pins, pin order, outline, clock tree and every wire and via from 
 new behaviour within its existing runs: first-fault snapshots and flushes to them with each restore's latency
 (``test=ffr``), the stall at 128 live snapshots with the bit set (``test=limits``), writes under traffic, and the
 reset values and read-back of both fields (``test=regs`` and ``test=reset_cfg``).
+
+Release 2.2
+-----------
+
+Release 2.2 is the next all-layer release of the 1 GHz line. It fixes the free list's pick, which in every earlier
+release can stall rename for a cycle with tags to spare, and sets ``ID[19:16]`` ``REVISION`` to 2. It is laid out
+afresh on the 2.1 base's settings, pins and spare pattern, with the scan chains stitched by location after the
+timing-driven global placement and with spare flops on ``cfg_clk``. Its outline, pins and abstract are 2.1's, so the
+core's top keeps its floorplan and reads a new revision, and it times the block against 2.2's own views.
+
+The pick
+~~~~~~~~
+
+Tags move from the free vector through the pick register into the eight staging registers. In a cycle where staging
+keeps fewer than eight tags after R2's take, the pick register loads the first stage's eight lowest available tags,
+its own tags land in the free staging registers in rank order, and those that do not fit go back to the free vector.
+Staging is full (``pick_hold``) when it keeps all eight. In releases 1.0 to 2.1 the pick register is then held, with
+its clock gated, and the free vector keeps its tags.
+
+A pick that loaded while fewer than eight tags were free stays short for as long as staging stays full, however many
+tags retires and flushes bring back. A group that then takes all eight staged tags leaves staging with only the pick's
+tags, and the next group waits a cycle. The run record "The pick stall and release 2.2's refill" gives the trace, the
+cause and what a fix on the 2.1 spares would have taken.
+
+In release 2.2 a short pick reloads while staging is full, and keeps its own tags:
+
+* ``pick_merge`` is ``stage_count[3] & ~(take & |take_count)``: staging holds eight and R1 takes no tag from it in
+  this cycle, because it renames no group or one without destinations. It comes from registers and a few gates, well
+  ahead of ``pick_hold``, and implies ``pick_hold``.
+* While ``pick_merge`` is set, the pick's tags count as available in the first stage, beside the free vector's. The
+  first stage therefore chooses the eight lowest tags of the two together, below the pool limit.
+* ``pick_refill`` is ``pick_merge & ~pick_count[3]``, a pick with fewer than eight tags, and ``pick_take`` is
+  ``~pick_hold | pick_refill``. It replaces ``~pick_hold`` in the free vector's update, in the return of tags, and in
+  the pick's clock gate.
+* At a refill the pick takes the first stage's choice. The free vector gives up the chosen tags that it held, and
+  takes back the pick's tags that the choice left out (``returned = pick & ~landed & pick_take & ~picked``).
+
+A refill loses nothing of the pick below the pool limit, since the lowest eight of a set that contains the pick's tags
+hold at least as many as the pick. The pick therefore fills as soon as the free vector and the pick hold eight tags
+together, one edge after the tags reach the free vector. While the two together hold fewer, it reloads the same tags at
+each edge, which changes nothing. A pick tag at or above a lowered pool limit is not available, so a refill returns it to
+the free vector, where it stays. A full pick keeps such a tag until it lands, within the 16 destinations that the
+interface note allows after the write.
+
+Every tag is handed out once because each one is in exactly one place: the free vector, the pick register, staging,
+an op in flight (its stamp valid), or the committed map. The free vector's next state is
+
+    ``free & ~(picked & pick_take) | returned | retire_free | restore_free | full_free``
+
+at every edge. ``picked`` and ``returned`` are disjoint, because a tag that the pick keeps is in ``picked`` and not in
+``returned``, and a tag that leaves the pick is in ``returned`` and not in ``picked``. Retire, flush, full flush and a
+parity recovery free only tags whose stamp is valid, which are never in the pick or staging, so a refill in the same
+cycle as any of them meets no common tag. The restore's consistency check counts the pick as staged, as before. The
+core reset ``rst_n`` clears the pick, its count and staging, and sets the free vector to tags 17 to 127. The
+configuration reset ``cfg_rst_n`` resets the pool limit to ``NUM_PREGS`` and leaves the free list alone.
+
+The change adds the merge term to each tag's available bit (an AND-OR beside the pool-limit compare), ``pick_merge``,
+``pick_refill`` and the OR for ``pick_take``, and widens the return term. No register is added.
+
+Scan chains by location
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With every pin fixed, the flow skips its first global placement, so in release 2.0 and the 2.1 base the chains were
+stitched before any flop had a place, in netlist order. In 2.2 ``flow/stitch_after_place.tcl`` stitches them in the
+hook after the timing-driven global placement, with the rule of ``flow/scan_stitch.tcl``: the flops of each clock are
+ordered along a snake of 10 um horizontal bands and cut into chains of equal length, seven for ``clk`` and one for
+``cfg_clk``. Each chain ends on its last flop that a reset sets and that is no synchronizer's first stage. In 2.2 the
+search for a first stage also looks through one logic gate, since chain 6, ordered by place, came to end beside the
+register port on ``u_request_sync.sync_first``, whose data comes through its reset gate. The spare flops join the
+chains of their clock like any flop, and each scan port gets a buffer once the chains stand.
+
+The measure is the scan wire, the sum of the distances along the axes from one SI pin to the next, taken on the
+placed design for each clock and set against the snake that the same placement gives. Detailed placement moves flops
+after the stitching, and each chain's end flop is moved, so a chain stitched by location comes out a few percent
+longer than the snake. A chain in netlist order is no longer when the placer has pulled its flops along it, but it
+runs back and forth across the bands. The floorplan check therefore holds each clock's chains to two bounds where the
+flow stitches by location:
+
+* scan wire at most 1.25 times the snake's,
+* at most one link a chain, plus 1% of the links, that steps back below the band of the flop before it by more than
+  1 um.
+
+The 2.1 base reads 1.25 times the snake and 167 steps back for ``clk``, and fails the second bound. The chains'
+lengths in flops and the hold buffers on scan links are compared with the 2.1 base in the closing run's record.
+
+Spare flops on ``cfg_clk``
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 2.1 base's spare flops are all on ``clk``, so a fix in the register port's ``cfg_clk`` side needed a base change.
+2.2 adds four ``SDFHx1`` (RVT) on ``cfg_clk``, one beside each of the four clusters nearest the centre of the register
+port's logic, the cells of ``u_regs`` and the 72 ``cfg_*`` pins: r19c05, r19c03, r17c05 and r19c01. Four flops hold a
+field of four bits, such as ``REVISION``, or a read-back bit with its handshake. They are placed after the global
+placement, since the register port has a place only then, and before the stitching, which takes them into chain 7.
+Each has D on its cluster's tie and SE on ``scan_en``, and is fixed. The largest distance from a ``cfg_clk`` register
+to one of them is 9.1 um, and the spares report lists the spare flops by clock.
+
+Timing budget of the new terms
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both terms start from registers. ``pick_merge`` is two gates from ``stage_count``, ``take`` and ``take_count``, and it
+enters each tag's available bit beside the pool-limit compare, ahead of the first stage's count. ``pick_take`` is one
+OR behind ``pick_hold`` at the root of the tree that reaches the free vector's update, the returns and the pick's clock
+gate. Their budgets at 1.000 ns, less the 35 ps of uncertainty of every ``clk`` path, are set against the 2.1 base's
+sign-off, and the placement figure is the target that leaves room for the 20 ps that 2.x loses from placement to
+sign-off:
+
+=================================================  =================  ===============  ====================
+Path                                               2.1 base at SS     New logic        Target at placement
+=================================================  =================  ===============  ====================
+``u_regs.limit`` through the first stage into      +32.9 ps (2.0)     none             +20 ps
+the free vector and the pick register
+``pick_merge`` through the first stage into the    (new)              two gates and    +25 ps
+free vector and the pick register                                     an AND-OR
+R2's take count through ``pick_hold`` and the OR   +89.5 ps           one OR           +25 ps
+into the free vector
+The pick's clock gate                              +252.8 ps          one OR           +25 ps
+=================================================  =================  ===============  ====================
+
+Hold needs no budget of its own. Every new path passes the first stage's count or the tree behind ``pick_hold``
+before it reaches a register, while hold in 2.x is set by scan hops. The re-stitched chains change those hops, so hold
+at FF is judged on 2.2's own sign-off.

@@ -78,18 +78,19 @@ could give it.
 The fix: release 2.2
 --------------------
 
-``eco/pick_refill.patch`` lets the pick's own tags take part in the first stage while staging is full and R1 renames
-nothing. In 2.2's ``prn_free_list.sv``::
+``eco/pick_refill.patch`` lets the pick's own tags take part in the first stage while staging is full and R1 takes
+no tag from it. In 2.2's ``prn_free_list.sv``::
 
-     92      assign available[t] = (free[t] | (pick[t] & pick_merge)) & (8'(t) < pool_limit);
-    157    assign returned[t] = pick[t] & ~landed[t] & pick_take & ~picked[t];
-    175  assign pick_merge = stage_count[3] & ~take;
-    176  assign pick_refill = pick_merge & ~pick_count[3];
-    177  assign pick_take = ~pick_hold | pick_refill;
-    178  assign pick_load = pick_take | ~rst_n;
-    333      free <= (free & ~(picked & {NUM_PREGS{pick_take}})) | returned | retire_free | restore_free | full_free;
+     93      assign available[t] = (free[t] | (pick[t] & pick_merge)) & (8'(t) < pool_limit);
+    158    assign returned[t] = pick[t] & ~landed[t] & pick_take & ~picked[t];
+    176  assign pick_merge = stage_count[3] & ~(take & |take_count);
+    177  assign pick_refill = pick_merge & ~pick_count[3];
+    178  assign pick_take = ~pick_hold | pick_refill;
+    179  assign pick_load = pick_take | ~rst_n;
+    334      free <= (free & ~(picked & {NUM_PREGS{pick_take}})) | returned | retire_free | restore_free | full_free;
 
-``pick_merge`` comes from staging's count register and R1's ``take``, not from the first stage. While it is set, the
+``pick_merge`` comes from staging's count register, R1's ``take`` and R1's destination count, not from the first
+stage. While it is set, the
 first stage chooses the lowest eight tags of the free vector and the pick together, and a pick of fewer than eight
 tags reloads with that choice. It keeps its tags that are chosen again and gains free ones up to eight, so the pick
 stays short only while the two together hold fewer than eight tags.
@@ -116,6 +117,19 @@ the pick's tags while they merge::
 
 The traffic is not cycle for cycle the same as in 2.1, because the bench answers the design, so this run shows that
 the miss is gone and not what 2.2 does at cycle 4448.
+
+The merge first left out every cycle in which R1 renames a group, as ``stage_count[3] & ~take``. A group without a
+destination takes no tag, so staging stays full, but the pick did not reload. The bench's directed case
+``burst_after_plain_groups`` (run ``test=limits``) renames 24 such groups back to back while retires free 48 tags, then
+sends groups of eight destinations. With that term a group of eight waited a cycle with tags to spare::
+
+    CHECK FAIL ready_no_stall cycle 1654: dec_ready is low with every resource to spare
+    CHECK FAIL latency_3 cycle 1657: group taken in cycle 1652 is presented in cycle 1657 with nothing stalling it
+    CHECK FAIL burst_after_plain_groups cycle 1660: 48 tags freed while groups without destinations are renamed back
+    to back: one of the first 27 groups waited
+
+The term is now ``~(take & |take_count)``, which still comes from registers, and the case passes. 2.1's RTL fails it
+in the same way.
 
 The first rule
 ~~~~~~~~~~~~~~
