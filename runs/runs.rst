@@ -298,3 +298,35 @@ A dash means the stage did not produce the figure.
      - 0, router count 0
      - 6,075 cells + 1,966 macros (2.1)
      - 010
+   * - rev2-1
+     - 5e73d70
+     - 2.2 routed, GDS, timing, electrical and clock checks: ``port_buffers`` fails on ``scan_out[6]`` and ``[7]``
+     - +61.2 placed, +38.8 routed (SS)
+     - 0
+     - +9.4 (FF)
+     - 2 gcell edges 2 tracks over their adjusted capacity, with free tracks; 0 after detailed routing
+     - 0, router count 0
+     - 6,046 cells + 1,966 macros
+     - 011
+   * - rev2-2
+     - 3381d04
+     - 2.2 with spare flops on ``cfg_clk`` and scan port buffers, routed, timing, electrical and clock checks pass;
+       chain 6 ends on a synchronizer's first stage, which ``crossings`` fails
+     - +60.9 placed, +41.9 routed (SS)
+     - 0
+     - +13.4 (FF)
+     - as rev2-1
+     - 0, router count 0
+     - 6,119 cells + 1,966 macros
+     - 011
+   * - rev2-3
+     - 925f70a
+     - 2.2 with chain ends kept off synchronizer first stages, routed, GDS, own checks, whole sign-off: all pass but
+       ``record`` (no row yet); a second run with ``--record``: PASS
+     - +58.8 placed, +39.9 routed (SS)
+     - 0
+     - +12.5 (FF)
+     - as rev2-1
+     - 0, router count 0
+     - 6,061 cells + 1,966 macros
+     - 011

@@ -117,7 +117,7 @@ proc is_tie {net} {
 # CLOCKS AND CHAINS
 # Each clock's own chains, as the stitching makes them. A spare_<cluster>_flop is on clk and a
 # spare_<cluster>_cfg_flop on cfg_clk. A spare flop's link must come from one of its clock's
-# scan_in ports or from a flop on the same clock; the scan shift check follows each chain whole.
+# scan_in ports or from a flop on the same clock. The scan shift check follows each chain whole.
 set clock_chains {clk {0 1 2 3 4 5 6} cfg_clk {7}}
 set flop_clocks {flop clk cfg_flop cfg_clk}
 
