@@ -307,7 +307,7 @@ A dash means the stage did not produce the figure.
      - 2 gcell edges 2 tracks over their adjusted capacity, with free tracks; 0 after detailed routing
      - 0, router count 0
      - 6,046 cells + 1,966 macros
-     - 011
+     - 012
    * - rev2-2
      - 3381d04
      - 2.2 with spare flops on ``cfg_clk`` and scan port buffers, routed, timing, electrical and clock checks pass;
@@ -318,7 +318,7 @@ A dash means the stage did not produce the figure.
      - as rev2-1
      - 0, router count 0
      - 6,119 cells + 1,966 macros
-     - 011
+     - 012
    * - rev2-3
      - 925f70a
      - 2.2 with chain ends kept off synchronizer first stages, routed, GDS, own checks, whole sign-off: all pass but
@@ -329,4 +329,4 @@ A dash means the stage did not produce the figure.
      - as rev2-1
      - 0, router count 0
      - 6,061 cells + 1,966 macros
-     - 011
+     - 012

@@ -85,29 +85,6 @@ prn_metal_eco,setup_slack_ns,0.042968
 prn_metal_eco,synth_cells,39731
 prn_metal_eco,timed_endpoints,20388
 prn_metal_eco,wire_length_um,382627
-prn_rev2,bench_cycles,8605
-prn_rev2,bench_full_rate_end_ns,2253.1
-prn_rev2,bench_ops_per_cycle,8
-prn_rev2,bench_recovery_cycles_max,7
-prn_rev2,bench_restore_cycles_max,3
-prn_rev2,bench_throttle_gap0_ops_per_cycle,4
-prn_rev2,bench_throttle_gap1_ops_per_cycle,2.667
-prn_rev2,bench_throttle_gap2_ops_per_cycle,2
-prn_rev2,bench_throttle_gap3_ops_per_cycle,1.6
-prn_rev2,bench_throttle_off_gap3_ops_per_cycle,8
-prn_rev2,cell_area_um2,6060.72
-prn_rev2,core_area_um2,21599.3
-prn_rev2,die_area_um2,22241.3
-prn_rev2,excepted_endpoints,174
-prn_rev2,exceptions,12
-prn_rev2,hold_slack_ns,0.012499
-prn_rev2,max_delays_ns,30
-prn_rev2,period_ns,1
-prn_rev2,power_mw,64.9812
-prn_rev2,setup_slack_ns,0.039908
-prn_rev2,synth_cells,39014
-prn_rev2,timed_endpoints,20414
-prn_rev2,wire_length_um,368695
 prn_spares,bench_cycles,8605
 prn_spares,bench_full_rate_end_ns,2253.1
 prn_spares,bench_ops_per_cycle,8
@@ -131,3 +108,26 @@ prn_spares,setup_slack_ns,0.042967
 prn_spares,synth_cells,38669
 prn_spares,timed_endpoints,20384
 prn_spares,wire_length_um,382286
+prn_rev2,bench_cycles,8605
+prn_rev2,bench_full_rate_end_ns,2253.1
+prn_rev2,bench_ops_per_cycle,8
+prn_rev2,bench_recovery_cycles_max,7
+prn_rev2,bench_restore_cycles_max,3
+prn_rev2,bench_throttle_gap0_ops_per_cycle,4
+prn_rev2,bench_throttle_gap1_ops_per_cycle,2.667
+prn_rev2,bench_throttle_gap2_ops_per_cycle,2
+prn_rev2,bench_throttle_gap3_ops_per_cycle,1.6
+prn_rev2,bench_throttle_off_gap3_ops_per_cycle,8
+prn_rev2,cell_area_um2,6190.83
+prn_rev2,core_area_um2,21599.3
+prn_rev2,die_area_um2,22241.3
+prn_rev2,excepted_endpoints,174
+prn_rev2,exceptions,12
+prn_rev2,hold_slack_ns,0.012812
+prn_rev2,max_delays_ns,30
+prn_rev2,period_ns,1
+prn_rev2,power_mw,65.4052
+prn_rev2,setup_slack_ns,0.045629
+prn_rev2,synth_cells,39442
+prn_rev2,timed_endpoints,20398
+prn_rev2,wire_length_um,375458

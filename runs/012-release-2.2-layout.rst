@@ -1,5 +1,5 @@
-011 Release 2.2 layout: chains by location and spare flops on cfg_clk
-======================================================================
+012 Release 2.2 layout: chains by location and spare flops on cfg_clk
+=====================================================================
 
 Release 2.2 (``VARIANT=rev2``) lays out release 2.1's copy of the sources with ``eco/pick_refill.patch`` afresh at
 1.000 ns, on the 2.1 base's settings, pins and spare pattern. The layout fixes two faults of the 2.x line: the chains
