@@ -182,13 +182,42 @@ The base is a new layout, so 2.1 needs its own mask set once. The ECO on it chan
 to V6 and keeps every base layer (the cells and fill) and V7, M8, V8 and M9 as they are on the base, which sign-off's
 ``frozen`` check holds. A later metal-only fix on the same base takes the 1,160 spares that are left.
 
+Release 2.2
+-----------
+
+Release 2.2 adds no field. ``ID[19:16]`` ``REVISION`` reads 2, and the free list's pick no longer stalls rename for a
+cycle with tags to spare after staging filled while few tags were free, which the interface note of its patched copy
+states (``eco/pick_refill.patch`` changes the note with the RTL). A driver tells 2.2 from 2.1 by ``REVISION``. Which
+tag a destination takes can differ from 2.1's, and the interface note leaves it free in every release.
+
+The block is laid out afresh, so every mask is new. The core's top changes nothing in its floorplan or pins: the
+outline, the ports and their edges are 2.1's, the abstract equals 2.1's pin for pin (769 pins with the supply straps,
+the same layer, shape and place), and ``make VARIANT=rev2 abstract-check`` routes it in the test top with no
+violation. The top reads the new revision and times the block against 2.2's own views, since the timing models and
+parasitics come from a new layout. Figures from sign-off of 2.2's database:
+
+==============================================  ===============  ===============
+Figure                                          2.1              2.2
+==============================================  ===============  ===============
+Setup WNS at SS, hold WNS at FF                 +43.0, +13.8 ps  +45.6, +12.8 ps
+``clk`` insertion at SS, skew, port registers   241.1, 22.0,     244.3, 23.3,
+                                                15.3 ps          15.8 ps
+Power at TT, full-rate stretch                  65.4 mW          65.4 mW
+Static drop, worst rail (0.70 V)                15.1 mV (2.15%)  15.1 mV (2.15%)
+Scan chains 0 to 5, 6, 7                        651, 648, 25     651, 649, 29
+==============================================  ===============  ===============
+
+The chains of 2.2 are stitched by location, and chain 7 holds four spare flops on ``cfg_clk``, so a pattern set for
+2.1 does not fit 2.2: the chains must be traced again from the 2.2 netlist. A later metal-only fix on 2.2 takes its
+1,173 spare gates and flops on ``clk`` and its four on ``cfg_clk``.
+
 Views
 -----
 
-``make views``, ``make views-1.1`` and ``make views-1.0`` write a release's views into ``views`` under its build
-folder, or into ``VIEWS``, once sign-off has run on the routed database. It reads the database and sign-off's own
-parasitics, and stops with an error when sign-off's report lists the final DEF or GDS with another checksum, so the
-views always describe the layout that sign-off judged.
+``make views`` (release 2.2) and ``make views-2.1``, ``views-2.0``, ``views-1.1`` and ``views-1.0`` write a release's
+views into ``views`` under its build folder, or into ``VIEWS``, once sign-off has run on the routed database. It reads
+the database and sign-off's own parasitics, and stops with an error when sign-off's report lists the final DEF or GDS
+with another checksum, so the views always describe the layout that sign-off judged.
 
 The views are then checked. Each must be present and not empty. Each timing model must have cell ``prn_top`` with a
 pin for every port of the netlist, an arc on every ``dec_``, ``iq_``, ``wk_``, ``rob_``, ``scan_in`` and ``scan_out``

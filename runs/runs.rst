@@ -330,3 +330,96 @@ A dash means the stage did not produce the figure.
      - 0, router count 0
      - 6,061 cells + 1,966 macros
      - 012
+   * - refill-1
+     - 44d44ee
+     - synthesis of 2.2's first rule beside 2.1 at 1000 ps
+     - +1 (estimate)
+     - —
+     - —
+     - —
+     - —
+     - 7,008 synthesized (2.1: 7,047)
+     - 011
+   * - refill-2
+     - 44d44ee
+     - the first rule's gate modelled on the routed 2.1 base of signoff-8, sign-off parasitics plus the
+       placement-estimated change
+     - +55.0 (SS, new path, estimate)
+     - —
+     - —
+     - —
+     - —
+     - —
+     - 011
+   * - refill-3
+     - 44d44ee
+     - the first rule as a metal-only fix on the 2.1 base's spares (20 spares from 6 clusters; per-tag gates counted)
+     - -47.6 (SS, new path, estimate)
+     - —
+     - —
+     - —
+     - —
+     - —
+     - 011
+   * - refill-4
+     - 8e00af3 (working tree)
+     - synthesis of 2.1 and of 2.2's merge at 1000 ps; 2.1 byte-identical to signoff-8
+     - 0 (estimate, 2.2), +1 (estimate, 2.1)
+     - —
+     - —
+     - —
+     - —
+     - 7,056 synthesized (2.2)
+     - 011
+   * - refill-5
+     - 8e00af3 (working tree)
+     - 2.2's merge modelled on the routed 2.1 base of signoff-8 as a gate a tag
+     - -254.3 into the free vector, -250.5 into the pick register (SS, estimate); ``pick_take`` +55.5
+     - —
+     - —
+     - —
+     - —
+     - —
+     - 011
+   * - refill-6
+     - 8e00af3 (working tree)
+     - the merge as a metal-only fix on the same base: ``pick_take`` from spares, per-tag gates counted (357 spares)
+     - -81.5 through ``pick_refill``, +18.4 through ``pick_hold`` (SS, estimate)
+     - —
+     - —
+     - —
+     - —
+     - —
+     - 011
+   * - refill-7
+     - 8e00af3 (working tree)
+     - 2.2's merge placed (``make VARIANT=rev2 place``, ``pick-merge-placed``)
+     - +40.8 placed (SS); through ``pick_merge`` +75.4
+     - 0
+     - -5.0 placed (FF)
+     - —
+     - —
+     - 7,708 design area at placement
+     - 011
+   * - rev2-4
+     - 7abd72e
+     - 2.2's merge with the layout of rev2-3, routed; own checks 9 of 9; the whole sign-off stopped by hand in the DRC
+       deck, every check before it passing, once the bench found groups without destinations keeping a short pick
+     - +40.6 placed (SS)
+     - 0
+     - +2.6 placed (FF)
+     - as rev2-1
+     - 0, router count 0
+     - —
+     - 013
+   * - rev2-5
+     - 5a2d08f, clean worktree
+     - 2.2 with the merge's take-count term, routed at 8 threads; own checks 9 of 9; whole sign-off with its figures
+       recorded: PASS
+     - +45.6 (SS)
+     - 0
+     - +12.8 (FF)
+     - as rev2-1
+     - 0, router count 0
+     - 6,191 cells + 1,966 macros
+     - 013
