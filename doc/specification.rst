@@ -849,11 +849,12 @@ Spare flops on ``cfg_clk``
 
 The 2.1 base's spare flops are all on ``clk``, so a fix in the register port's ``cfg_clk`` side needed a base change.
 2.2 adds four ``SDFHx1`` (RVT) on ``cfg_clk``, one beside each of the four clusters nearest the centre of the register
-port's logic, the cells of ``u_regs`` and the 72 ``cfg_*`` pins: r19c05, r19c03, r17c05 and r19c01. Four flops hold a
+port's logic, the cells of ``u_regs`` and the 72 ``cfg_*`` pins: r19c05, r19c03, r19c01 and r17c03, which lie
+5.1 to 22.5 um from that centre in 2.2's placement. Four flops hold a
 field of four bits, such as ``REVISION``, or a read-back bit with its handshake. They are placed after the global
 placement, since the register port has a place only then, and before the stitching, which takes them into chain 7.
 Each has D on its cluster's tie and SE on ``scan_en``, and is fixed. The largest distance from a ``cfg_clk`` register
-to one of them is 9.1 um, and the spares report lists the spare flops by clock.
+to one of them is 9.3 um (from ``u_regs.rdata_byte[0]``), and the spares report lists the spare flops by clock.
 
 Timing budget of the new terms
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
