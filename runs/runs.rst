@@ -423,3 +423,14 @@ A dash means the stage did not produce the figure.
      - 0, router count 0
      - 6,191 cells + 1,966 macros
      - 013
+   * - signoff-9
+     - d8b99d2, clean checkout
+     - all six configurations routed, whole sign-off of each, views; release run of 2.2 and three more DRC draws in
+       rev2-5's worktree at the same commit
+     - +45.6 (SS, 2.2)
+     - 0
+     - +12.8 (FF, 2.2)
+     - 0 after detailed routing
+     - 0, router count 0
+     - 6,191 cells + 1,966 macros (2.2)
+     - 013
