@@ -6,6 +6,7 @@ include tools/tools.mk
 # release 2.0 laid out again with clusters of spare cells, for fixes made in metal alone. Release
 # 2.1 is VARIANT metal_eco: that copy with a second patch, as a metal-only ECO on the base.
 # Release 2.2 is VARIANT rev2: release 2.1's copy with a third patch, laid out afresh at 1000 ps.
+# Release 3.0 is VARIANT compact: release 2.2's copy, laid out afresh at 1000 ps on a smaller L.
 ECO_SRC     := build/eco/src
 ECO_FILES   := $(ECO_SRC)/rtl/files.f
 METAL_SRC   := build/metal_eco/src
@@ -52,6 +53,17 @@ FLOW_CONFIG    := flow/config_rev2.mk
 FLOW_CONFIGS   := flow/config.mk flow/config_1ghz.mk flow/config_spares.mk flow/config_rev2.mk
 BENCH_PERIOD   := 1.0
 export PRN_CLK_PERIOD := 1000
+else ifeq ($(VARIANT),compact)
+BUILD          := build/compact
+RTL_FILES      := $(REV2_FILES)
+TB_DIR         := $(REV2_SRC)/tb
+SIGNOFF_CONFIG := signoff/prn_compact.toml
+SIGNOFF_DESIGN := $(BUILD)/design.json
+SIGNOFF_OUT    := build/signoff-compact-views
+FLOW_CONFIG    := flow/config_compact.mk
+FLOW_CONFIGS   := flow/config.mk flow/config_1ghz.mk flow/config_spares.mk flow/config_rev2.mk flow/config_compact.mk
+BENCH_PERIOD   := 1.0
+export PRN_CLK_PERIOD := 1000
 else ifeq ($(VARIANT),spares)
 BUILD          := build/spares
 RTL_FILES      := $(ECO_FILES)
@@ -93,14 +105,17 @@ PLACED_V   := $(BUILD)/placed/prn_top.v
 endif
 FLOORPLAN_FILES := $(FLOW_CONFIGS) flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl \
   flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl
-ifneq ($(filter 1ghz spares rev2,$(VARIANT)),)
+ifneq ($(filter 1ghz spares rev2 compact,$(VARIANT)),)
 FLOORPLAN_FILES += flow/pins_grade.tcl flow/pins_release1.tcl
+endif
+ifeq ($(VARIANT),compact)
+FLOORPLAN_FILES += flow/pins_compact.tcl
 endif
 PLACE_FILES     := flow/scan_stitch.tcl flow/report_placed.tcl
 ifeq ($(VARIANT),spares)
 PLACE_FILES     += flow/spares.tcl flow/spares_scan_stitch.tcl
 endif
-ifeq ($(VARIANT),rev2)
+ifneq ($(filter rev2 compact,$(VARIANT)),)
 PLACE_FILES     += flow/spares.tcl flow/spares_cfg_clk.tcl flow/stitch_after_place.tcl flow/scan_port_buffers.tcl
 endif
 CTS_FILES       := flow/clock_tree.mk flow/clock_tree_prepare.tcl flow/clock_tree_repair.tcl
@@ -299,7 +314,7 @@ spares-report:
 # The report must fail on a layout with a spare gate input cut from its tie, and a spare flop cut
 # from its clock and from its chain, and name each fault. In release 2.2 a cfg_clk spare flop is
 # also cut from its clock and moved to the head of chain 0.
-SPARES_BROKEN_FAULTS := $(if $(filter rev2,$(VARIANT)),5,3)
+SPARES_BROKEN_FAULTS := $(if $(filter rev2 compact,$(VARIANT)),5,3)
 
 spares-report-fails:
 	mkdir -p $(SPARES_REPORT_DIR)/broken
@@ -310,7 +325,7 @@ spares-report-fails:
 	grep -q -E "^FAULT spare_r[0-9]+c[0-9]+_nand2_0/A is floating$$" $(SPARES_REPORT_DIR)/broken/report.txt
 	grep -q -E "^FAULT spare_r[0-9]+c[0-9]+_flop is not clocked by clk$$" $(SPARES_REPORT_DIR)/broken/report.txt
 	grep -q -E "^FAULT spare_r[0-9]+c[0-9]+_flop is not in a scan chain: nothing shifts into SI$$" $(SPARES_REPORT_DIR)/broken/report.txt
-ifeq ($(VARIANT),rev2)
+ifneq ($(filter rev2 compact,$(VARIANT)),)
 	grep -q -E "^FAULT spare_r[0-9]+c[0-9]+_cfg_flop is not clocked by cfg_clk$$" $(SPARES_REPORT_DIR)/broken/report.txt
 	grep -q -E "^FAULT spare_r[0-9]+c[0-9]+_cfg_flop is in chain 0, not in a chain of cfg_clk \(7\)$$" \
 	  $(SPARES_REPORT_DIR)/broken/report.txt
@@ -411,6 +426,23 @@ rev2:
 	$(MAKE) --no-print-directory VARIANT=rev2 rev2
 endif
 
+# RELEASE 3.0
+# Release 2.2's copy of the sources, laid out afresh at 1000 ps on a smaller L, with new pin
+# positions and abstract. Its design description is 2.2's with the compact flow's settings.
+.PHONY: compact
+
+ifeq ($(VARIANT),compact)
+$(SIGNOFF_DESIGN): $(REV2_FILES)
+	mkdir -p $(BUILD)
+	sed 's#"flow/config_rev2.mk"#"flow/config_compact.mk"#' $(REV2_SRC)/design.json > $@
+	grep -q '"flow/config_compact.mk"' $@
+
+compact: $(FINAL_GDS) $(SIGNOFF_DESIGN)
+else
+compact:
+	$(MAKE) --no-print-directory VARIANT=compact compact
+endif
+
 # CLOCK SKEW AT PORT REGISTERS
 # Insertion delay and skew of every clock at both corners, against the specification's bound at
 # the registers on port paths.
@@ -435,7 +467,7 @@ clock-skew-fails:
 # first. The views take sign-off's parasitics from a timing run of their own. A miss in one check
 # does not stop the others.
 OWN_CHECKS := equivalence check-floorplan clock-skew scan-shift reset-known instance-count views-level abstract-check
-ifneq ($(filter spares metal_eco rev2,$(VARIANT)),)
+ifneq ($(filter spares metal_eco rev2 compact,$(VARIANT)),)
 OWN_CHECKS += spares-report
 endif
 

@@ -1,6 +1,6 @@
 # L OUTLINE
-# The outline is frozen: a bounding box of 136.836 x 162.540 um less its north-east quarter.
-# It was sized so that cells and macros fill 46 % of the L's core, with every flop counted at
+# The outline is frozen: a bounding box of 136.836 x 162.540 um less its north-east quarter
+# (L_HALF_SITES and L_HALF_ROWS set it otherwise for a derivative). It was sized so that cells and macros fill 46 % of the L's core, with every flop counted at
 # the size of its scan twin, which replaces it right after the floorplan. The utilization is
 # still printed, and the floorplan check holds it to its target.
 set block [ord::get_db_block]
@@ -32,8 +32,10 @@ set margin $::env(CORE_MARGIN)
 
 # Half the die is a whole number of sites and rows, so the notch corner lies exactly at the
 # middle of the bounding box and every leg of the core starts on the row grid.
-set half_width [expr {1267 * $site_width}]
-set half_height [expr {301 * $row_height}]
+set half_sites [expr {[info exists ::env(L_HALF_SITES)] ? $::env(L_HALF_SITES) : 1267}]
+set half_rows [expr {[info exists ::env(L_HALF_ROWS)] ? $::env(L_HALF_ROWS) : 301}]
+set half_width [expr {$half_sites * $site_width}]
+set half_height [expr {$half_rows * $row_height}]
 set width [expr {2 * $half_width}]
 set height [expr {2 * $half_height}]
 set die [list 0 0  $width 0  $width $half_height  $half_width $half_height  $half_width $height  0 $height]

@@ -1,0 +1,19 @@
+# Release 3.0, the compact derivative: release 2.2's netlist and flow on a smaller L. The
+# specification's section "Compact derivative" derives each setting below.
+include $(dir $(abspath $(lastword $(MAKEFILE_LIST))))config_rev2.mk
+
+# L OUTLINE
+# Half the bounding box in sites and rows: 119.232 x 149.040 um, 17,770.3 um2.
+export L_HALF_SITES     = 1104
+export L_HALF_ROWS      = 276
+export CORE_UTILIZATION = 58
+
+# PINS
+export IO_CONSTRAINTS = $(FLOW_DIR)pins_compact.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.70
+
+# SPARE CELLS
+# The 2.2 pattern's pitch scaled with the L, so that the clusters keep their count and share.
+export SPARE_PITCH = 14.4

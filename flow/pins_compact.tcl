@@ -1,0 +1,89 @@
+# PIN PLACEMENT OF THE COMPACT DERIVATIVE
+# Each interface keeps its edge and its pin order. pins.tcl places the clock, the flush and the
+# retire pins by rule against the new notch. Every other pin takes the place that the pin placer
+# chose for release 1.0 (flow/pins_release1.tcl), scaled along its edge to the new L: the west
+# edge by the heights, the south edge by the widths, and the north edge by the stretch west of
+# the clock that pins.tcl gives the register port, then set on its layer's track and at least
+# two tracks from its neighbour, in the same order.
+set flow_dir [file dirname [info script]]
+source $flow_dir/pins.tcl
+
+set release1_width 136.836
+set release1_height 162.540
+set release1_north_end [expr {$release1_width / 2 - 6}]
+
+# The flush pins sit in the middle of the gap between the checkpoint store's two rows. The rows
+# are those of macro_place.tcl: the lower one on the first point of its grid above the notch's
+# inner corner, the upper one on the last point that keeps it inside the core.
+set db [ord::get_db]
+set macro [$db findMaster fakeregfile_128x64]
+set macro_height [expr {double([$macro getHeight]) / $dbu}]
+foreach lib [$db getLibs] {
+  if {[$lib findSite $::env(PLACE_SITE)] ne "NULL"} { set site [$lib findSite $::env(PLACE_SITE)] }
+}
+proc compact_gcd {a b} {
+  while {$b != 0} { lassign [list $b [expr {$a % $b}]] a b }
+  return $a
+}
+set row_step [$site getHeight]
+set m4_grid [$block findTrackGrid [[$db getTech] findLayer M4]]
+set m4_step [lindex [$m4_grid getGridPatternY 0] 2]
+set y_grid [expr {double($row_step / [compact_gcd $row_step $m4_step] * $m4_step) / $dbu}]
+set low_y [expr {ceil(($notch_y - $margin) / $y_grid - 1e-6) * $y_grid}]
+set high_y [expr {floor(($height - $margin - $macro_height) / $y_grid + 1e-6) * $y_grid}]
+set gap_middle [expr {($low_y + $macro_height + $high_y) / 2}]
+puts [format "Checkpoint rows: gap %.3f to %.3f um, flush pins centred at %.3f um" \
+  [expr {$low_y + $macro_height}] $high_y $gap_middle]
+set first [expr {$gap_middle - $pitch * ([llength $flush] - 1) / 2}]
+foreach port $flush {
+  set y [expr {$track_offset + $track_x * round(($first - $track_offset) / $track_x)}]
+  place_pin -pin_name $port -layer M4 -location [list [expr {$notch_x - $notch_spacing - $pin_length / 2}] $y] \
+    -pin_size [list $pin_length 0.024]
+  set first [expr {$first + $pitch}]
+}
+
+# Release 1.0's pins, by edge
+set scale [dict create \
+  west [expr {$height / $release1_height}] \
+  south [expr {$width / $release1_width}] \
+  north [expr {($notch_x - 6) / $release1_north_end}]]
+set edges [dict create west {} south {} north {}]
+set source [open $flow_dir/pins_release1.tcl]
+foreach line [split [read $source] \n] {
+  if {![string match "place_pin *" $line]} continue
+  if {![regexp {^place_pin -pin_name \{(\S+)\} -layer (M\d) -location \{([\d.]+) ([\d.]+)\} -pin_size \{([\d.]+) ([\d.]+)\}$} \
+        $line -> name layer x y size_x size_y]} {
+    error "unparsed line in pins_release1.tcl: $line"
+  }
+  if {$x < 0.1} {
+    dict lappend edges west [list $name $layer $y $size_x $size_y]
+  } elseif {$y < 0.1} {
+    dict lappend edges south [list $name $layer $x $size_x $size_y]
+  } elseif {$y > $release1_height - 0.1} {
+    dict lappend edges north [list $name $layer $x $size_x $size_y]
+  } else {
+    error "pin $name of release 1.0 is on no edge that this L keeps"
+  }
+}
+close $source
+
+set min_step [expr {2 * $track_x}]
+dict for {edge pins} $edges {
+  set factor [dict get $scale $edge]
+  set last -1.0
+  set placed 0
+  foreach pin [lsort -real -index 2 $pins] {
+    lassign $pin name layer position size_x size_y
+    set position [expr {$track_offset + $track_x * round(($position * $factor - $track_offset) / $track_x)}]
+    if {$position < $last + $min_step - 1e-6} { set position [expr {$last + $min_step}] }
+    set last $position
+    switch $edge {
+      west  { set location [list [expr {$size_x / 2}] $position] }
+      south { set location [list $position [expr {$size_y / 2}]] }
+      north { set location [list $position [expr {$height - $size_y / 2}]] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size [list $size_x $size_y]
+    incr placed
+  }
+  puts [format "Pins on the %s edge: %d, scaled by %.4f, last at %.3f um" $edge $placed $factor $last]
+}
