@@ -955,8 +955,9 @@ scan-shift-fails: $(CELL_MODELS)
 	grep -E "^SCAN FAIL [1-9]" $(SCAN_DIR)/broken/no_shift/shift.log
 
 # SCAN MEASURE
-# Scan wire of the placed chains against the snake, the chains' lengths, and the buffers that
-# repair put on the scan links of the routed netlist. Hold slack at FF comes from a sign-off
+# Scan wire of the placed chains against the snake, the chains' lengths, the buffers that repair
+# put on the scan links of the routed netlist, and the share of links whose two flops hang on one
+# leaf buffer of the tree. Hold slack at FF comes from a sign-off
 # report when SCAN_SIGNOFF_REPORT names one (build/signoff/NAME/report.json).
 SCAN_MEASURE_DEF    ?= $(PLACED_DEF)
 SCAN_MEASURE_V      ?= $(FINAL_V)
@@ -973,8 +974,8 @@ scan-measure:
 	sed -n '/^chain /,$$p' $(SCAN_MEASURE_DIR)/measure.log
 	$(if $(SCAN_SIGNOFF_REPORT),python3 scripts/signoff_hold.py $(SCAN_SIGNOFF_REPORT))
 
-# The measure must fail on a routed netlist with one chain link cut, and on a sign-off report
-# that is not there.
+# The measure must fail on a routed netlist with one chain link cut, on the placed netlist, whose
+# flops hang on no leaf of a tree, and on a sign-off report that is not there.
 scan-measure-fails:
 	mkdir -p $(SCAN_MEASURE_DIR)/broken
 	tclsh tests/cases/scan_break.tcl $(SCAN_MEASURE_V) $(SCAN_MEASURE_DIR)/broken/link_cut.v SI
@@ -982,6 +983,10 @@ scan-measure-fails:
 	  SCAN_MEASURE_DIR=$(SCAN_MEASURE_DIR)/broken/link_cut > $(SCAN_MEASURE_DIR)/broken/link_cut.log 2>&1
 	grep -E "^FAULT chain [0-7] of the routed netlist: net .* reaches 0 scan inputs or outputs$$" \
 	  $(SCAN_MEASURE_DIR)/broken/link_cut/measure.log
+	! $(MAKE) --no-print-directory scan-measure SCAN_MEASURE_V=$(PLACED_V) \
+	  SCAN_MEASURE_DIR=$(SCAN_MEASURE_DIR)/broken/no_tree > $(SCAN_MEASURE_DIR)/broken/no_tree.log 2>&1
+	grep -E "^FAULT chain [0-7] of the routed netlist: [0-9]+ flops hang on no leaf buffer of a clock tree$$" \
+	  $(SCAN_MEASURE_DIR)/broken/no_tree/measure.log
 	! $(MAKE) --no-print-directory scan-measure SCAN_SIGNOFF_REPORT=$(SCAN_MEASURE_DIR)/broken/absent.json \
 	  SCAN_MEASURE_DIR=$(SCAN_MEASURE_DIR)/broken/no_report > $(SCAN_MEASURE_DIR)/broken/no_report.log 2>&1
 	grep -E "^FAULT no sign-off report at " $(SCAN_MEASURE_DIR)/broken/no_report.log

@@ -127,6 +127,9 @@ proc loads {net} {
   }
   return $count
 }
+proc share {part whole} {
+  expr {$whole > 0 ? [format "%.1f%%" [expr {100.0 * $part / $whole}]] : "-"}
+}
 proc area {inst} {
   set master [$inst getMaster]
   expr {double([$master getWidth]) * [$master getHeight] / [$::block getDbUnitsPerMicron] ** 2}
@@ -139,7 +142,9 @@ set shared 0
 for {set number 0} {$number < 8} {incr number} {
   set count 0
   set cell_area 0.0
+  set per_link($number) {}
   foreach path $link_cells($number) {
+    set before $count
     set alone 1
     foreach cell [lreverse $path] {
       set output [[$cell findITerm Y] getNet]
@@ -156,12 +161,46 @@ for {set number 0} {$number < 8} {incr number} {
         incr inverters
       }
     }
+    lappend per_link($number) [expr {$count - $before}]
   }
   dict set hold $number [list $count $cell_area]
 }
 
+# LEAF BUFFERS
+# The cell that drives a flop's clock pin in the routed netlist is its leaf of the tree. A link
+# whose two flops share a leaf sees no skew, so repair seldom needs a hold buffer on it.
+set leaf_links {}
+for {set number 0} {$number < 8} {incr number} {
+  set flops [dict get $routed $number]
+  set leaves {}
+  set untreed 0
+  foreach flop $flops {
+    set driver [[[$flop findITerm CLK] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
+      incr untreed
+      lappend leaves ""
+    } else {
+      lappend leaves [$driver getInst]
+    }
+  }
+  if {$untreed > 0} {
+    fault "chain $number of the routed netlist: $untreed flops hang on no leaf buffer of a clock tree"
+  }
+  # The path into the chain's flop i is the link from flop i - 1.
+  set same 0
+  set same_cells 0
+  foreach first [lrange $leaves 0 end-1] second [lrange $leaves 1 end] cells [lrange $per_link($number) 1 end] {
+    if {$first ne "" && $first eq $second} {
+      incr same
+      incr same_cells $cells
+    }
+  }
+  dict set leaf_links $number [list [expr {max([llength $flops] - 1, 0)}] $same $same_cells]
+}
+
 # REPORT
-puts [format "%-6s %-8s %6s %6s %14s %11s %14s" chain clock placed routed "scan wire um" "hold cells" "hold area um2"]
+puts [format "%-6s %-8s %6s %6s %14s %11s %14s %10s" chain clock placed routed "scan wire um" "hold cells" \
+  "hold area um2" "same leaf"]
 set total_wire 0.0
 set total_hold 0
 set total_area 0.0
@@ -170,8 +209,9 @@ dict for {domain numbers} $domains {
     set flops [llength [dict get $placed $number]]
     set routed_flops [llength [dict get $routed $number]]
     lassign [dict get $hold $number] count cell_area
-    puts [format "%-6d %-8s %6d %6d %14.1f %11d %14.3f" $number $domain $flops $routed_flops \
-      [dict get $wire $number] $count $cell_area]
+    lassign [dict get $leaf_links $number] links same
+    puts [format "%-6d %-8s %6d %6d %14.1f %11d %14.3f %10s" $number $domain $flops $routed_flops \
+      [dict get $wire $number] $count $cell_area [share $same $links]]
     if {$flops != $routed_flops} {
       fault "chain $number holds $flops flops in the placed design and $routed_flops in the routed netlist"
     }
@@ -180,9 +220,12 @@ dict for {domain numbers} $domains {
     set total_area [expr {$total_area + $cell_area}]
   }
 }
-puts [format "%-6s %-8s %6d %6d %14.1f %11d %14.3f" total "" \
+set total_links [tcl::mathop::+ {*}[lmap {number counts} $leaf_links { lindex $counts 0 }]]
+set total_same [tcl::mathop::+ {*}[lmap {number counts} $leaf_links { lindex $counts 1 }]]
+puts [format "%-6s %-8s %6d %6d %14.1f %11d %14.3f %10s" total "" \
   [tcl::mathop::+ {*}[lmap {number flops} $placed { llength $flops }]] \
-  [tcl::mathop::+ {*}[lmap {number flops} $routed { llength $flops }]] $total_wire $total_hold $total_area]
+  [tcl::mathop::+ {*}[lmap {number flops} $routed { llength $flops }]] $total_wire $total_hold $total_area \
+  [share $total_same $total_links]]
 
 set sizes [lmap {number flops} $placed { llength $flops }]
 foreach {extreme size} [list longest [tcl::mathfunc::max {*}$sizes] shortest [tcl::mathfunc::min {*}$sizes]] {
@@ -194,6 +237,14 @@ dict for {domain numbers} $domains {
   set reference [dict get $snake $domain]
   puts [format "scan wire of %s: %.1f um, %s the snake's %.1f um" $domain $stitched \
     [expr {$reference > 0 ? [format "%.3f x" [expr {$stitched / $reference}]] : "against"}] $reference]
+}
+dict for {domain numbers} $domains {
+  set links [tcl::mathop::+ {*}[lmap number $numbers { lindex [dict get $leaf_links $number] 0 }]]
+  set same [tcl::mathop::+ {*}[lmap number $numbers { lindex [dict get $leaf_links $number] 1 }]]
+  set same_cells [tcl::mathop::+ {*}[lmap number $numbers { lindex [dict get $leaf_links $number] 2 }]]
+  set cells [tcl::mathop::+ {*}[lmap number $numbers { lindex [dict get $hold $number] 0 }]]
+  puts "links of $domain on one leaf buffer: $same of $links ([share $same $links]), with $same_cells of\
+    the chains' $cells hold cells"
 }
 puts "other cells on the routed links: $inverters inverters driving a link alone, $port_cells port buffers, $shared shared with functional loads"
 
