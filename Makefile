@@ -119,6 +119,9 @@ ifneq ($(filter rev2 compact,$(VARIANT)),)
 PLACE_FILES     += flow/spares.tcl flow/spares_cfg_clk.tcl flow/stitch_after_place.tcl flow/scan_port_buffers.tcl
 endif
 CTS_FILES       := flow/clock_tree.mk flow/clock_tree_prepare.tcl flow/clock_tree_repair.tcl
+ifeq ($(VARIANT),compact)
+CTS_FILES       += flow/scan_leaf_repair.tcl flow/scan_leaf_order.tcl scripts/scan_order.tcl
+endif
 ROUTE_FILES     := flow/route.mk
 FINAL_FILES     := flow/final_report.tcl
 

@@ -17,3 +17,9 @@ export PLACE_DENSITY = 0.70
 # SPARE CELLS
 # The 2.2 pattern's pitch scaled with the L, so that the clusters keep their count and share.
 export SPARE_PITCH = 14.4
+
+# SCAN CHAINS
+# Once the tree is built, the links of each clk chain are reordered so that the flops of one leaf
+# buffer follow each other, within 1.15 times the snake's scan wire.
+export POST_CTS_TCL         = $(FLOW_DIR)scan_leaf_repair.tcl
+export SCAN_LEAF_WIRE_BOUND = 1.15
