@@ -927,6 +927,11 @@ $(CELL_MODELS):
 # Every chain of the placed netlist is traced from scan_in to scan_out, then a pattern is
 # shifted through all chains in mode shift and must leave each one after exactly its length,
 # with its polarity.
+# Release 3.0 reorders its clk chains once the tree is built, so they are traced and shifted in
+# the routed netlist.
+ifeq ($(VARIANT),compact)
+SCAN_NETLIST ?= $(FINAL_V)
+endif
 SCAN_NETLIST ?= $(PLACED_V)
 SCAN_DIR     ?= $(BUILD)/scan
 SCAN_TRACE    = QT_QPA_PLATFORM=offscreen taskset -c $(CPUS) openroad -exit -no_init scripts/scan_shift.tcl
@@ -962,6 +967,10 @@ scan-shift-fails: $(CELL_MODELS)
 # put on the scan links of the routed netlist, and the share of links whose two flops hang on one
 # leaf buffer of the tree. Hold slack at FF comes from a sign-off
 # report when SCAN_SIGNOFF_REPORT names one (build/signoff/NAME/report.json).
+# Release 3.0's chains are measured as the final layout has them, after the reorder by leaf.
+ifeq ($(VARIANT),compact)
+SCAN_MEASURE_DEF    ?= $(FINAL_DEF)
+endif
 SCAN_MEASURE_DEF    ?= $(PLACED_DEF)
 SCAN_MEASURE_V      ?= $(FINAL_V)
 SCAN_MEASURE_DIR    ?= $(BUILD)/scan_measure
