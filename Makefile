@@ -517,14 +517,17 @@ signoff-level: $(FINAL_GDS) $(PLACED_DEF) $(SIGNOFF_DESIGN)
 	echo "own checks of $(VARIANT): $$passed passed, $$failed failed"; [ $$verdict -eq 0 ] && [ $$failed -eq 0 ]
 
 # RELEASE
-# The release bars on release 2.2's configuration (release-2.1, release-2.0 and release-1.1: the
-# earlier releases'), and the DRC deck on three more draws of windows, each in its own folder. A run of the deck checks 48 of the die's
-# 238 windows; the windows of all four runs are counted at the end.
+# The release bars on release 3.0's configuration (release-2.2 to release-1.1: the earlier
+# releases'), and the DRC deck on three more draws of windows, each in its own folder. A run of
+# the deck checks 48 of the die's windows; the windows of all four runs are counted at the end.
 DRC_SEEDS := 2 3 4
 
-.PHONY: release release-2.1 release-2.0 release-1.1 release-level drc-seeds
+.PHONY: release release-2.2 release-2.1 release-2.0 release-1.1 release-level drc-seeds
 
 release:
+	$(MAKE) --no-print-directory VARIANT=compact release-level
+
+release-2.2:
 	$(MAKE) --no-print-directory VARIANT=rev2 release-level
 
 release-2.1:
@@ -1091,10 +1094,13 @@ TIMER = QT_QPA_PLATFORM=offscreen $(PIN) openroad -exit -no_init -threads $(THRE
 view_mode   = $(word 1,$(subst _, ,$*))
 view_corner = $(CORNER_$(word 2,$(subst _, ,$*)))
 
-.PHONY: views views-2.1 views-2.0 views-1.1 views-1.0 views-level views-fails
+.PHONY: views views-2.2 views-2.1 views-2.0 views-1.1 views-1.0 views-level views-fails
 
-# The hand-off is release 2.2; the views of the earlier releases stay buildable.
+# The hand-off is release 3.0; the views of the earlier releases stay buildable.
 views:
+	$(MAKE) --no-print-directory VARIANT=compact views-level
+
+views-2.2:
 	$(MAKE) --no-print-directory VARIANT=rev2 views-level
 
 views-2.1:
