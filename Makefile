@@ -1204,3 +1204,18 @@ abstract-check-fails: $(ABSTRACT_LEF)
 	grep -E "^FAULT obstructions on M4 cover [0-9.]+ um2 of the notch" $(ABSTRACT_BAD)/check/check.txt
 	grep -E "^FAULT (net rob_flush_valid |router violation .* net:rob_flush_valid$$)" $(ABSTRACT_BAD)/check/top.log
 	grep -E "^[1-9][0-9]* faults in the abstract$$" $(ABSTRACT_BAD)/check/check.txt
+
+# COMPACT DERIVATIVE ESTIMATES
+# Release 3.0's candidate outlines, half the bounding box in sites and rows, estimated from
+# release 2.2's placed and routed build and its sign-off: area, wire, routing at the elbow, setup
+# at SS and static drop.
+COMPACT_BASE     ?= build/rev2
+COMPACT_SIGNOFF  ?= build/signoff/prn_rev2
+COMPACT_OUTLINES ?= 1104x276 1134x269 1050x276
+
+.PHONY: compact-estimate
+
+compact-estimate:
+	python3 scripts/compact_estimate.py --build $(COMPACT_BASE) --signoff $(COMPACT_SIGNOFF) \
+	  --macro-lef $(KIT_LEF)/fakeregfile_128x64.lef --release1-pins flow/pins_release1.tcl \
+	  $(addprefix --outline ,$(COMPACT_OUTLINES))
