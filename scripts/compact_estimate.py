@@ -579,6 +579,8 @@ def main():
     add("Checkpoint row gap (um)", [f"{shape['gap']:.2f}" for name, shape in columns])
     add("Placed cell area (um2)", [f"{placed_area:,.0f}"] * len(columns))
     add("Placed utilization", [f"{100 * (placed_area + macro_area) / shape['core']:.1f}%" for name, shape in columns])
+    add("Cells over the core less macros", [f"{100 * placed_area / (shape['core'] - macro_area):.1f}%"
+                                            for name, shape in columns])
     factors = [math.sqrt(shape["core"] / base["core"]) for name, shape in columns]
     add("Linear factor", [f"{factor:.3f}" for factor in factors])
     add("Routed wire (um)", [f"{wire * factor:,.0f}" for factor in factors])
@@ -639,9 +641,11 @@ def main():
         old = [(pin["y"] if edge == "west" else pin["x"]) / scale for pin in final["pins"]
                if "x" in pin and edge_of({"x": pin["x"] / scale, "y": pin["y"] / scale}, die) == edge
                and pin["name"] != "clk"]
-        step = min(b - a for a, b in zip(positions, positions[1:]))
+        steps = [b - a for a, b in zip(positions, positions[1:])]
+        closest = sum(1 for step in steps if step < min(steps) + 1e-6)
         print(f"  {edge:<6} {len(positions):4d} pins, {positions[0]:7.3f} to {positions[-1]:7.3f} um, "
-              f"mean pitch {(positions[-1] - positions[0]) / (len(positions) - 1):.3f}, closest {step:.3f} "
+              f"mean pitch {(positions[-1] - positions[0]) / (len(positions) - 1):.3f}, "
+              f"{closest} steps of {min(steps):.3f} "
               f"(factor {factors[edge]:.4f}); 2.2: {len(old)} pins, {min(old):.3f} to {max(old):.3f} um, "
               f"mean pitch {(max(old) - min(old)) / (len(old) - 1):.3f}")
 
