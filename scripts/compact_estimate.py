@@ -521,7 +521,7 @@ def main():
 
     # UNITS AT THE ELBOW
     print(f"Release 2.2 ({half_sites} x {half_rows}), registers by unit in the placed DEF (um):")
-    for unit in ("u_map", "u_scoreboard", "u_free_list", "u_checkpoint", "u_history"):
+    for unit in ("u_map", "u_scoreboard", "u_free_list", "u_checkpoint", "u_history", "u_regs"):
         points = [(x / scale, y / scale) for name, master, x, y in placed["components"] if name.startswith(unit + ".")
                   and master != macro_master]
         if not points:
@@ -577,14 +577,14 @@ def main():
     add("Utilization at the floorplan", [f"{100 * (scan_area + macro_area) / shape['core']:.1f}%"
                                          for name, shape in columns])
     add("Checkpoint row gap (um)", [f"{shape['gap']:.2f}" for name, shape in columns])
-    add("Placed cell area (um2)", [f"{placed_area:,.0f}"] * len(columns))
-    add("Placed utilization", [f"{100 * (placed_area + macro_area) / shape['core']:.1f}%" for name, shape in columns])
+    add("Cell area after routing (um2)", [f"{placed_area:,.0f}"] * len(columns))
+    add("Utilization after routing", [f"{100 * (placed_area + macro_area) / shape['core']:.1f}%" for name, shape in columns])
     add("Cells over the core less macros", [f"{100 * placed_area / (shape['core'] - macro_area):.1f}%"
                                             for name, shape in columns])
     factors = [math.sqrt(shape["core"] / base["core"]) for name, shape in columns]
     add("Linear factor", [f"{factor:.3f}" for factor in factors])
     add("Routed wire (um)", [f"{wire * factor:,.0f}" for factor in factors])
-    for region, label in (("core_boxes", "whole core"), ("elbow", "elbow quadrant"), ("crossing", "crossing")):
+    for region, label in (("core_boxes", "whole core"), ("elbow", "elbow quadrant"), ("crossing", "band")):
         measured = base_routing[region]
         for layer in SIGNAL_LAYERS + ["all"]:
             if layer == "all":
@@ -596,7 +596,7 @@ def main():
             for (name, shape), factor in zip(columns, factors):
                 values.append(f"{100 * demand / supply / factor:.1f}%")
             if layer == "all" or region == "crossing":
-                add(f"Wire / tracks, {label}, {layer}", values)
+                add(f"Wire over tracks, {label}, {layer}", values)
     add("Setup WNS at SS (ps)", [f"{setup + wire_delay * (1 - factor):+.1f}" for factor in factors])
     for net in ("VDD", "VSS"):
         (worst, where), logic = drops[net]
