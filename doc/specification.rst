@@ -881,3 +881,259 @@ The pick's clock gate                              +252.8 ps          one OR    
 Hold needs no budget of its own. Every new path passes the first stage's count or the tree behind ``pick_hold``
 before it reaches a register, while hold in 2.x is set by scan hops. The re-stitched chains change those hops, so hold
 at FF is judged on 2.2's own sign-off.
+
+Compact derivative
+------------------
+
+Release 3.0 is release 2.2's function, RTL and bench, laid out afresh at 1.000 ns on a smaller L. Its bounding box
+must be at most 17,800 um², against the 1 GHz line's 22,241 um². The outline, the pin positions and the abstract are
+new, so the core's top takes a new floorplan, but each interface keeps its edge and its pin order. The floorplan below
+is derived from 2.2's synthesized netlist and from the placed and routed figures of 2.2's closing run signoff-9. Two
+probe runs of the compact variant, compact-1 (placement density 0.70) and compact-2 (0.64), check it. Since the
+logic is wire-bound, the work is mostly about congestion where the legs meet.
+
+The L
+~~~~~
+
+As in every release, half the bounding box is a whole number of sites (0.054 um) and rows (0.27 um), so the notch
+corner lies at the middle of the box. Release 3.0 takes 1104 sites by 276 rows (``L_HALF_SITES`` and
+``L_HALF_ROWS``):
+
+=================================  =====================  =====================
+Figure                             2.2                    3.0
+=================================  =====================  =====================
+Bounding box                       136.836 x 162.540 um   119.232 x 149.040 um
+Bounding box area                  22,241 um²             17,770 um²
+Height over width                  1.19                   1.25
+Notch (north-east quarter)         68.418 x 81.270 um     59.616 x 74.520 um
+Core of the L, 1.08 um inside      16,039 um²             12,753 um²
+Utilization at the floorplan       46.2%                  58.1%
+=================================  =====================  =====================
+
+The utilization counts the synthesized cells with every flop at its scan size (5,439.4 um²) and the seven macros
+(1,966.3 um²) over the L's core. A core at 46% would need 2.2's outline, so at 17,800 um² the die goal sets the
+utilization, and the placement density and the elbow plan below keep the logic routable.
+
+The height is set by the checkpoint store. ``flow/macro_place.tcl`` puts every macro on a grid of 2.16 um in y, the
+least common multiple of the row and the M4 track pitches. The lower row of checkpoint macros starts on the first
+grid point above the notch's inner corner, and the upper row ends on the last one inside the core. The gap between the
+rows must hold the 16 flush pins at 0.288 um, 4.32 um from the first to the last. At 2.2's aspect and the same area
+(1134 x 269, 122.472 x 145.260 um) the rows would leave 3.12 um, and at 276 rows they leave 5.28 um (107.04 to
+112.32 um), with the pins centred at 109.68 um. A narrower box of 1050 x 276 (16,901 um²) keeps that gap, but it
+puts the cells at 61% of the core outside the macros, where the placement density of the elbow would have no
+whitespace to spread into (see the estimates).
+
+Macros
+~~~~~~
+
+The arrangement of 2.2 stays:
+
+* The four checkpoint macros stand in two columns of two against the notch's vertical inner edge, where the flush
+  enters. That edge is 74.52 um long, and the two rows with their gap take 72.48 um of it, from y = 73.44 to 145.92 um.
+* The three history macros stand in a row under the notch's horizontal inner edge (59.616 um), next to the elbow,
+  where retire enters. With their channels they take 35 um of it.
+* Every macro is placed R0 with its M4 pin edge facing west, on the grid of the macro placement.
+
+A row of four checkpoint macros across the west leg, with their channels, would leave about 10 um of the leg's
+57.5 um for the free list and the register port, so the columns are kept although the gap between the rows shrinks
+from 11.76 to 5.28 um.
+
+The channel in front of each pin edge holds the hold buffers of the macro's inputs at the fast corner. The macro
+placement counts the inputs that logic drives (82) and sizes the channel for five buffers each at the placement
+density, plus the 2 um halo, rounded up to a site:
+
+==================  ================  ======================
+Placement density   Channel           Run
+==================  ================  ======================
+0.60                3.51 um           2.2 (signoff-9)
+0.70                3.29 um           compact-1
+0.64                3.40 um           compact-2, by the rule
+==================  ================  ======================
+
+Hold repair put 1,655 buffers in the whole block after the clock tree in probe compact-1, against 1,730 in 2.2.
+
+The restore path runs from the checkpoint macros across the west leg into the map and the free vector. Its cycle
+count is fixed by the RTL (the bench's worst restore in 2.2's sign-off is 3 cycles, within the bound of four), and
+the layout only has to time each of its stages at 1.000 ns. In the 1.1 layout at 1.000 ns its data stage kept
++546.9 ps over 62 um, and the compact L shortens that distance.
+
+Pins
+~~~~
+
+``flow/pins.tcl`` places the clock, the flush and the retire pins by rule against the new notch, and
+``flow/pins_compact.tcl`` places every other pin where the pin placer put it for release 1.0, scaled along its edge.
+The west edge scales by the heights (0.9169), the south edge by the widths (0.8713) and the north edge by the stretch
+west of the clock (0.8590). Each position is then set on the 0.048 um track and at least two tracks from the pin
+before it, in the same order.
+
+=============================  ================  ====  ====================  ==========  ====================  ==========
+Interface                      Edge              Pins  3.0 span              Mean pitch  2.2 span              Mean pitch
+=============================  ================  ====  ====================  ==========  ====================  ==========
+``dec_*``                      west, M4          202   6.97 to 51.32 um      0.221 um    7.60 to 55.98 um      0.241 um
+``iq_*``, ``wk_*``             south, M5         449   14.46 to 109.50 um    0.212 um    16.62 to 125.58 um    0.243 um
+``cfg_*``, ``scan_*``, resets  north, M5         90    0.68 to 53.63 um      0.595 um    0.78 to 62.41 um      0.692 um
+``clk``                        north, M5         1     55.60 um                          64.43 um
+``rob_flush_*``                notch vertical,   16    107.53 to 111.85 um   0.288 um    118.67 to 122.99 um   0.288 um
+                               M4
+``rob_retire_*``               notch             9     60.11 to 62.41 um     0.288 um    68.94 to 71.24 um     0.288 um
+                               horizontal, M5
+=============================  ================  ====  ====================  ==========  ====================  ==========
+
+The south edge takes the same 449 pins over 95.0 um instead of 109.0 um. Release 1.0's placer set them in groups at
+the two-track minimum (0.096 um, every second M5 track), and the scaling closes the gaps between the groups, so 378 of
+the 448 steps are at that minimum against 352 in 2.2. Inside a group the density on M5 is therefore unchanged, with a
+free track between neighbours. The output and wakeup registers stand along the south edge as before, now 17.6 um
+shorter.
+
+The register port's 90 pins span 53 um of the north edge. In 2.2 its registers lay at x 24 to 39 um and y 127 to
+157 um, under the middle of its pins, and the scaled pins keep that order along the edge.
+
+The elbow
+~~~~~~~~~
+
+Only the registers keep a unit's name after flattening, so we locate the units by their registers in 2.2's placed
+design (``make compact-estimate``, from run signoff-9's ``3_place.def``). The figures give the middle 80% of each
+unit's registers and the notch corner lies at (68.4, 81.3) um:
+
+================  =========  ==================  ==================  ================
+Unit              Registers  x                   y                   Median
+================  =========  ==================  ==================  ================
+Map table         609        44.2 to 85.4 um     14.3 to 68.0 um     (59.7, 44.0) um
+Free list         1,522      2.8 to 36.0 um      52.6 to 119.3 um    (14.4, 78.0) um
+Scoreboard        336        112.9 to 129.8 um   4.3 to 37.0 um      (119.8, 30.2) um
+Checkpoint store  301        39.3 to 57.7 um     71.3 to 122.6 um    (44.3, 79.1) um
+================  =========  ==================  ==================  ================
+
+The map sits south-west of the notch corner, east of the dependence logic and north of the output registers. The
+free list runs up the west edge across the corner's height, west of the checkpoint macros that restore it. The
+scoreboard sits at the east end of the south leg, beside the wakeup pins and the output registers that its 32 reads
+feed. The placer chose these places by timing, and we keep them, so no region or fence is set for a unit.
+
+We measure the load at the elbow as routed wire against the tracks that a region offers, per layer, less the macros'
+obstructions on M2 to M4 and the tracks under the supply straps. On 2.2's routed design the south-west quadrant up to
+10.8 um above the corner is no busier than the whole core (21.2% on each). The busiest part is the band from 10.8 um
+below to 10.8 um above the corner's height across the west leg (26.9%, with M3 at 32.1% and M5 at 32.8%), where the
+free list, the checkpoint store's registers and the north end of the map meet. Probe compact-1 found its tightest
+area there, at (23.9, 74.1) to (26.2, 76.4) um with 107% of what detailed routing can fill. The four gcell edges
+that kept one track of overflow after repair lay in the south leg instead (x 69 to 105 um, y 26 to 44 um), between
+the places that 2.2 gives the map and the scoreboard.
+
+The plan for the elbow:
+
+* Signals route on M2 to M7 as in 2.2, with cell pins on M1 and the grid on M8 and M9. No layer is added.
+* The placement density is planned at 0.64 instead of 0.70. The cells fill 57.4% of the core outside the macros after
+  routing, and a lower target makes the placer spread them over the core, so the whitespace that 0.70 gathered at the
+  die's corners and east of the history macros moves into the band and the south leg. Probe compact-2 places at 0.64.
+* A routing blockage or a partial placement blockage (density screen) is used only where a probe shows overflow that
+  the density does not remove.
+
+.. admonition:: Set from probe compact-2
+
+   The placement density of release 3.0, and any density screen or routing blockage at the elbow with its region, is
+   set here from probe compact-2's global route.
+
+The power grid
+~~~~~~~~~~~~~~
+
+The grid stays as in 2.2 (``flow/pdn.tcl``): rails on M1 and M2, a mesh of 0.12 um M5 and 0.288 um M6 straps at
+5.4 um, M7 straps of 0.544 um at 10.8 um that carry the vias up, and the main straps of 1.6 um on M8 and M9 at
+10.8 um for each net, with the supply pins on M9. Its pitch does not depend on the outline, so the same straps cross
+each macro as in 2.2.
+
+The worst static drop in 2.2's sign-off (``ir`` check, run at 0.7 V) is 15.06 mV on VSS at checkpoint bank 3 and
+13.67 mV on VDD at history bank 1. At cells more than 10.8 um from any macro the 99th percentile of the drop is
+1.56 mV on each rail, so nearly all of the worst drop is the macros' own current through the straps over them. That
+part depends on the macro power and the grid, and neither changes. The cells keep their power and lose a fifth of their
+area, so the logic part grows with the power density, by 16,039 / 12,753 = 1.26. The estimate for 3.0 is 15.46 mV on
+VSS and 14.07 mV on VDD, 2.45% and 2.23% of 0.63 V, under 18.9 mV, which is 3% of 0.63 V.
+
+Note that the estimate keeps each macro's part as it was, while the checkpoint rows are 5.28 um apart instead of
+11.76 um, so the straps that cross the gap carry current from both rows. Sign-off's ``ir`` check on the routed 3.0
+layout decides. If it finds more than 18.9 mV, the grid is made denser over the checkpoint columns, where the drop
+is worst.
+
+Spares
+~~~~~~
+
+The spare clusters keep 2.2's mix (18 cells, 2.27 um², two rows 4.3 um wide) and its pattern, a square grid offset
+half a pitch from the core's corner with a second set staggered by half a pitch in the quadrant south-west of the
+notch corner. The pitch is 2.2's 16.2 um scaled by the square root of the core ratio, 14.4 um (``SPARE_PITCH``). On open
+ground no point is then more than 10.2 um from a cluster (11.5 um in 2.2), and in the elbow no more than 7.2 um
+(8.1 um).
+
+===========================  ========================  ========================
+Figure                       2.2 (signoff-9)           3.0 (compact-1)
+===========================  ========================  ========================
+Grid points, grid + elbow    60 + 16                   60 + 20
+Clusters placed              69                        72
+Points on a macro            7                         8
+Spare cells                  1,246 with 4 cfg_clk      1,300 with 4 cfg_clk
+                             flops                     flops
+Cell area of the clusters    156.9 um², 2.5% of the    163.7 um², 2.6% of the
+                             placed cell area          placed cell area
+===========================  ========================  ========================
+
+At 2.2's 47,580 placed cells the 1,300 spares would be 2.7% of them. The four ``SDFHx1`` on ``cfg_clk`` stand, as in
+2.2, beside the four clusters nearest the centre of the register port's logic and pins. In probe compact-1 these were
+r19c05, r19c03, r17c05 and r19c01, 7.4 to 23.6 um from that centre. The largest distance from a ``cfg_clk`` register
+to one of them (9.3 um in 2.2) is measured on 3.0's final placement.
+
+Estimates
+~~~~~~~~~
+
+``make compact-estimate`` (``scripts/compact_estimate.py``) prints the estimates below from 2.2's build and sign-off
+of run signoff-9: the placed and routed DEF, the floorplan log, the sign-off report, its SS path report and
+parasitics, and its IR maps.
+
+* Cell area after routing is 2.2's 6,190.8 um² in every case, since the netlist is the same and hold buffers, tree
+  and spares change little.
+* Routed wire is 2.2's 375,458 um scaled by the linear factor, the square root of the core ratio.
+* Routing at the elbow is 2.2's routed wire against tracks in the band across the west leg at the corner's height.
+  The wire density scales with the linear factor over the core ratio, so each figure grows by one over the linear
+  factor.
+* Setup at SS starts from 2.2's worst path, ``r1_valid`` to ``u_free_list.free[87]`` with +45.6 ps. Of its 880.2 ps
+  of data path, 13.9 ps is wire, by the Elmore delay of each net on sign-off's SS parasitics. The wire delay scales
+  with the linear factor, and the cell delays are kept, although wire is 22% of the load on the path, so the figure
+  is on the safe side for this path.
+* The static drop is estimated as in the power grid section above.
+
+================================  =================  =================  =================  =================
+Figure                            2.2 (signoff-9)    1104 x 276         1134 x 269         1050 x 276
+================================  =================  =================  =================  =================
+Bounding box                      136.836 x 162.540  119.232 x 149.040  122.472 x 145.260  113.400 x 149.040
+Bounding box area                 22,241 um²         17,770 um²         17,790 um²         16,901 um²
+Core of the L                     16,039 um²         12,753 um²         12,769 um²         12,114 um²
+Utilization at the floorplan      46.2%              58.1%              58.0%              61.1%
+Checkpoint row gap                11.76 um           5.28 um            3.12 um            5.28 um
+Utilization after routing         50.9%              64.0%              63.9%              67.3%
+Cells over the core less macros   44.0%              57.4%              57.3%              61.0%
+Linear factor                     1.000              0.892              0.892              0.869
+Routed wire                       375,458 um         334,794 um         335,006 um         326,295 um
+Wire over tracks, whole core      21.2%              23.8%              23.8%              24.4%
+Wire over tracks, band, M3        32.1%              36.0%              36.0%              37.0%
+Wire over tracks, band, M4        28.9%              32.4%              32.4%              33.3%
+Wire over tracks, band, M5        32.8%              36.8%              36.8%              37.8%
+Wire over tracks, band, all       26.9%              30.1%              30.1%              30.9%
+Setup WNS at SS                   +45.6 ps           +47.1 ps           +47.1 ps           +47.4 ps
+Static drop, VSS and VDD          15.06, 13.67 mV    15.46, 14.07 mV    15.46, 14.07 mV    15.57, 14.17 mV
+South pins, span and mean pitch   109.0 um, 0.243    95.0 um, 0.212     97.6 um, 0.218     90.4 um, 0.202
+================================  =================  =================  =================  =================
+
+The candidate at 2.2's aspect fails on the row gap, and the narrow one leaves the least whitespace and routing at the
+elbow, so 1104 x 276 is the outline. The probe shows where the estimate is short:
+
+==================================  =================  =========================  ==================
+Figure                              2.2 (signoff-9)    3.0, estimate              3.0 (compact-1)
+==================================  =================  =========================  ==================
+Wire, against 2.2                   1                  0.892 (routed)             0.956 (global route)
+Global route usage, all layers      29.4%              32.9% (29.4% / 0.892)      35.8%
+Setup at SS, placement              +40.6 ps                                      +40.5 ps
+Setup at SS, after global route     +26.8 ps                                      +25.5 ps
+Setup at SS, sign-off               +45.6 ps           +47.1 ps
+Gcell edges over capacity           0                                             4, one track each
+==================================  =================  =========================  ==================
+
+The wire shrinks by 4.4% and not by the 10.8% of the linear factor, so the routing demand rises by 22% where the
+estimate gives 12%, and the band's 30.1% is a floor rather than a forecast. Setup moves by about a picosecond at
+each stage. The worst path runs from R1's valid into the free vector and carries little wire, so the smaller L
+neither helps nor hurts it.
