@@ -1021,16 +1021,16 @@ the places that 2.2 gives the map and the scoreboard.
 The plan for the elbow:
 
 * Signals route on M2 to M7 as in 2.2, with cell pins on M1 and the grid on M8 and M9. No layer is added.
-* The placement density is planned at 0.64 instead of 0.70. The cells fill 57.4% of the core outside the macros after
-  routing, and a lower target makes the placer spread them over the core, so the whitespace that 0.70 gathered at the
-  die's corners and east of the history macros moves into the band and the south leg. Probe compact-2 places at 0.64.
-* A routing blockage or a partial placement blockage (density screen) is used only where a probe shows overflow that
-  the density does not remove.
-
-.. admonition:: Set from probe compact-2
-
-   The placement density of release 3.0, and any density screen or routing blockage at the elbow with its region, is
-   set here from probe compact-2's global route.
+* The placement density stays at 0.70. The probes placed at 0.70 (compact-1) and at 0.64 (compact-2). At 0.64 the
+  placer spread the cells into the corners that 0.70 had left empty, but the tightest area only moved along the free
+  list in the west leg (from (23.9, 74.1) to (25.1, 119.7) um, 107% and 109%), the gcell edges left over the adjusted
+  capacity after repair went from four to three, and setup at placement fell from +40.5 to +23.3 ps. The lower
+  density buys no routing and costs a fifth of the setup margin.
+* No density screen or routing blockage is set. In every probe the edges left over the adjusted capacity after repair
+  had free tracks (no edge was short of tracks), and they were not at one place: two lay in the band at the corner's
+  height, the others in the channels between the history macros and in the south leg. Probe compact-3, the flow of
+  release 3.0 at 0.70, left one such edge after repair, in the channel in front of history bank 1, and detailed
+  routing ended with no violation.
 
 The power grid
 ~~~~~~~~~~~~~~
