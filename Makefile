@@ -510,7 +510,8 @@ signoff: $(FINAL_GDS)
 
 signoff-level: $(FINAL_GDS) $(PLACED_DEF) $(SIGNOFF_DESIGN)
 	passed=0; failed=0; for check in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory -j 4 $$check SCAN_NETLIST=$(FINAL_V) KNOWN_NETLIST=$(FINAL_V); then \
+	  if $(MAKE) --no-print-directory -j 4 $$check SCAN_NETLIST=$(FINAL_V) KNOWN_NETLIST=$(FINAL_V) \
+	    $(if $(filter compact,$(VARIANT)),EQ_STAGE=routed); then \
 	    passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "own check $$check failed"; fi; \
 	done; echo "own checks: $$passed passed, $$failed failed"; \
 	taskset -c $(CPUS) signoff run $(SIGNOFF_CONFIG) -j 4; verdict=$$?; \
@@ -560,28 +561,38 @@ drc-seeds: $(FINAL_GDS)
 signoff-slack: $(FINAL_GDS)
 	taskset -c $(CPUS) signoff run $(SIGNOFF_CONFIG) -j 4 --only slack,electrical,clocks --out build/signoff-slack-$(VARIANT)
 
-# EQUIVALENCE OF THE PLACED NETLIST
+# EQUIVALENCE OF THE PLACED OR ROUTED NETLIST
 # Two proofs in a row: the RTL against the synthesized netlist, guided by the synthesis
 # stages, then that netlist against the placed one, register by register with scan held off.
-EQ_DIR := $(BUILD)/equivalence
-EQ_PLACED_V := $(PLACED_V)
+# EQ_STAGE=routed proves the routed netlist instead, as release 3.0's own check does.
+EQ_DIR   := $(BUILD)/equivalence
+EQ_STAGE ?= placed
+ifeq ($(EQ_STAGE),routed)
+EQ_SOURCE_V   := $(FINAL_V)
+EQ_SOURCE_DEF := $(FINAL_DEF)
+else
+EQ_SOURCE_V   := $(PLACED_V)
+EQ_SOURCE_DEF := $(PLACED_DEF)
+endif
+EQ_PLACED_V := $(EQ_SOURCE_V)
+EQ_STAMP    := $(EQ_DIR)/$(EQ_STAGE)_passed
 
-equivalence: $(EQ_DIR)/passed
+equivalence: $(EQ_STAMP)
 
 # The spare cells drive nothing, but their flops are registers that the synthesized netlist lacks,
-# which leaves the proof without an answer. The proof therefore takes a copy of the placed netlist
+# which leaves the proof without an answer. The proof therefore takes a copy of the netlist
 # without the unused spares, with each spare flop's chain link joined past it. The spares report
 # holds every spare to its ties, clock and chain. After the ECO, the spare flop that holds a
 # register of the patched RTL takes that register's name in the copy, from the ECO's list.
-ifneq ($(filter spares metal_eco rev2,$(VARIANT)),)
-EQ_PLACED_V := $(EQ_DIR)/placed_without_spares.v
+ifneq ($(filter spares metal_eco rev2 compact,$(VARIANT)),)
+EQ_PLACED_V := $(EQ_DIR)/$(EQ_STAGE)_without_spares.v
 EQ_REGISTERS := $(if $(filter metal_eco,$(VARIANT)),$(ECO_WORK)/registers.txt)
 
-$(EQ_PLACED_V): $(PLACED_DEF) scripts/spares_strip.py
+$(EQ_PLACED_V): $(EQ_SOURCE_DEF) scripts/spares_strip.py
 	mkdir -p $(EQ_DIR)
-	python3 scripts/spares_strip.py $(PLACED_V) $@ $(EQ_REGISTERS)
+	python3 scripts/spares_strip.py $(EQ_SOURCE_V) $@ $(EQ_REGISTERS)
 
-$(EQ_DIR)/passed: $(EQ_PLACED_V)
+$(EQ_STAMP): $(EQ_PLACED_V)
 endif
 
 $(EQ_DIR)/reference.v: $(RTL_FILES) $(shell cat $(RTL_FILES) 2>/dev/null)
@@ -589,15 +600,15 @@ $(EQ_DIR)/reference.v: $(RTL_FILES) $(shell cat $(RTL_FILES) 2>/dev/null)
 	$(call REFERENCE,$@,$(RTL_FILES),$(PARAMETERS)) > $(EQ_DIR)/reference.log 2>&1 \
 	  || { tail -20 $(EQ_DIR)/reference.log; exit 1; }
 
-$(EQ_DIR)/passed: $(EQ_DIR)/reference.v $(NETLIST) $(PLACED_DEF)
+$(EQ_STAMP): $(EQ_DIR)/reference.v $(NETLIST) $(EQ_SOURCE_DEF)
 	rm -f $@
-	mkdir -p $(EQ_DIR)/rtl $(EQ_DIR)/placed
+	mkdir -p $(EQ_DIR)/rtl $(EQ_DIR)/$(EQ_STAGE)
 	$(call EQUIVALENCE,$(EQ_DIR)/rtl,rtl $(EQ_DIR)/reference.v $(NETLIST) $(SYNTH_DIR)/stages) \
 	  > $(EQ_DIR)/rtl.out 2>&1 || { tail -30 $(EQ_DIR)/rtl.out; exit 1; }
 	grep -E "$(EQUIVALENCE_SUMMARY)" $(EQ_DIR)/rtl.out
-	$(call EQUIVALENCE,$(EQ_DIR)/placed,paired $(NETLIST) $(EQ_PLACED_V)) \
-	  > $(EQ_DIR)/placed.out 2>&1 || { tail -30 $(EQ_DIR)/placed.out; exit 1; }
-	grep -E "$(EQUIVALENCE_SUMMARY)" $(EQ_DIR)/placed.out
+	$(call EQUIVALENCE,$(EQ_DIR)/$(EQ_STAGE),paired $(NETLIST) $(EQ_PLACED_V)) \
+	  > $(EQ_DIR)/$(EQ_STAGE).out 2>&1 || { tail -30 $(EQ_DIR)/$(EQ_STAGE).out; exit 1; }
+	grep -E "$(EQUIVALENCE_SUMMARY)" $(EQ_DIR)/$(EQ_STAGE).out
 	touch $@
 
 # EARLY SIGN-OFF ON THE PLACED DESIGN

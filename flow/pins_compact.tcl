@@ -67,6 +67,26 @@ foreach line [split [read $source] \n] {
 }
 close $source
 
+# SLOT WALLS OVER THE SOUTH EDGE
+# The abstract cuts a slot from each retire pin to the notch edge, 0.096 um wider than the pin on
+# each side. The top's router carries the slot walls down the south-east leg and flags a south pin
+# whose side lies 0.024 or 0.048 um beside such a line, so those pins move east by a track until
+# they clear it.
+set slot_margin 0.096
+set walls {}
+foreach port [port_names rob_retire_*] {
+  set retire_x [lindex [[[[$block findBTerm $port] getBPins] 0] getBoxes] 0]
+  set retire_x [expr {([$retire_x xMin] + [$retire_x xMax]) / 2.0 / $dbu}]
+  lappend walls [expr {$retire_x - 0.012 - $slot_margin}] [expr {$retire_x + 0.012 + $slot_margin}]
+}
+proc beside_wall {position walls} {
+  foreach wall $walls {
+    set gap [expr {max($wall - ($position + 0.012), ($position - 0.012) - $wall)}]
+    if {$gap > 0.001 && $gap < 0.071} { return 1 }
+  }
+  return 0
+}
+
 set min_step [expr {2 * $track_x}]
 dict for {edge pins} $edges {
   set factor [dict get $scale $edge]
@@ -76,6 +96,9 @@ dict for {edge pins} $edges {
     lassign $pin name layer position size_x size_y
     set position [expr {$track_offset + $track_x * round(($position * $factor - $track_offset) / $track_x)}]
     if {$position < $last + $min_step - 1e-6} { set position [expr {$last + $min_step}] }
+    if {$edge eq "south"} {
+      while {[beside_wall $position $walls]} { set position [expr {$position + $track_x}] }
+    }
     set last $position
     switch $edge {
       west  { set location [list [expr {$size_x / 2}] $position] }

@@ -37,7 +37,10 @@ lassign $missing missing_x missing_y
 set notch [list [expr {double(min($inner_x, $missing_x)) / $dbu}] [expr {double(min($inner_y, $missing_y)) / $dbu}] \
   [expr {double(max($inner_x, $missing_x)) / $dbu}] [expr {double(max($inner_y, $missing_y)) / $dbu}]]
 
-# The parts of a rectangle outside another one.
+# The parts of a rectangle outside another one, as full-width bands below and above the hole and
+# pieces beside it. The top's router reads the seams between obstruction rectangles as edges, and
+# a seam that runs down a leg to the south edge flags the south pins 0.024 or 0.048 um beside it.
+# Cut this way, the vertical seams stay within the hole's height.
 proc cut_rect {rect hole} {
   lassign $rect x1 y1 x2 y2
   lassign $hole hx1 hy1 hx2 hy2
@@ -45,12 +48,12 @@ proc cut_rect {rect hole} {
     return [list $rect]
   }
   set pieces {}
-  if {$x1 < $hx1} { lappend pieces [list $x1 $y1 $hx1 $y2] }
-  if {$x2 > $hx2} { lappend pieces [list $hx2 $y1 $x2 $y2] }
-  set left [expr {max($x1, $hx1)}]
-  set right [expr {min($x2, $hx2)}]
-  if {$y1 < $hy1} { lappend pieces [list $left $y1 $right $hy1] }
-  if {$y2 > $hy2} { lappend pieces [list $left $hy2 $right $y2] }
+  if {$y1 < $hy1} { lappend pieces [list $x1 $y1 $x2 $hy1] }
+  if {$y2 > $hy2} { lappend pieces [list $x1 $hy2 $x2 $y2] }
+  set bottom [expr {max($y1, $hy1)}]
+  set top [expr {min($y2, $hy2)}]
+  if {$x1 < $hx1} { lappend pieces [list $x1 $bottom $hx1 $top] }
+  if {$x2 > $hx2} { lappend pieces [list $hx2 $bottom $x2 $top] }
   return $pieces
 }
 
@@ -92,8 +95,6 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
 # cover the last stretch of each pin's approach. A slot is cut from every such pin to the edge,
 # on the pin's layer. The router takes the slot walls as wide metal, which must stand 0.072 um
 # from the top's wire on the pin, and the margin is two track pitches, 0.024 um more than that.
-# Wider slots failed in the test top: the router carried each slot side down across the leg and
-# flagged south pins that lay 0.024 or 0.048 um beside that line.
 set slot_margin 0.096
 set slots 0
 lassign $notch notch_x1 notch_y1 notch_x2 notch_y2
