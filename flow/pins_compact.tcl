@@ -75,8 +75,8 @@ close $source
 set slot_margin 0.096
 set walls {}
 foreach port [port_names rob_retire_*] {
-  set retire_x [lindex [[[[$block findBTerm $port] getBPins] 0] getBoxes] 0]
-  set retire_x [expr {([$retire_x xMin] + [$retire_x xMax]) / 2.0 / $dbu}]
+  set pin_box [lindex [[lindex [[$block findBTerm $port] getBPins] 0] getBoxes] 0]
+  set retire_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
   lappend walls [expr {$retire_x - 0.012 - $slot_margin}] [expr {$retire_x + 0.012 + $slot_margin}]
 }
 proc beside_wall {position walls} {
@@ -92,11 +92,13 @@ dict for {edge pins} $edges {
   set factor [dict get $scale $edge]
   set last -1.0
   set placed 0
+  set moved 0
   foreach pin [lsort -real -index 2 $pins] {
     lassign $pin name layer position size_x size_y
     set position [expr {$track_offset + $track_x * round(($position * $factor - $track_offset) / $track_x)}]
     if {$position < $last + $min_step - 1e-6} { set position [expr {$last + $min_step}] }
     if {$edge eq "south"} {
+      if {[beside_wall $position $walls]} { incr moved }
       while {[beside_wall $position $walls]} { set position [expr {$position + $track_x}] }
     }
     set last $position
@@ -108,5 +110,6 @@ dict for {edge pins} $edges {
     place_pin -pin_name $name -layer $layer -location $location -pin_size [list $size_x $size_y]
     incr placed
   }
-  puts [format "Pins on the %s edge: %d, scaled by %.4f, last at %.3f um" $edge $placed $factor $last]
+  puts [format "Pins on the %s edge: %d, scaled by %.4f, last at %.3f um, %d moved off slot walls" \
+    $edge $placed $factor $last $moved]
 }
