@@ -1,10 +1,12 @@
 # PIN PLACEMENT OF THE COMPACT DERIVATIVE
 # Each interface keeps its edge and its pin order. pins.tcl places the clock, the flush and the
 # retire pins by rule against the new notch. Every other pin takes the place that the pin placer
-# chose for release 1.0 (flow/pins_release1.tcl), scaled along its edge to the new L: the west
-# edge by the heights, the south edge by the widths, and the north edge by the stretch west of
-# the clock that pins.tcl gives the register port, then set on its layer's track and at least
-# two tracks from its neighbour, in the same order.
+# chose for release 1.0 (flow/pins_release1.tcl), moved along its edge to the new L, then set on
+# its layer's track and at least two tracks from its neighbour, in the same order. The west edge
+# scales by the heights and the north edge by the stretch west of the clock that pins.tcl gives
+# the register port. The south edge keeps release 1.0's steps between pins, so that its groups at
+# the two-track minimum grow no longer, and the row moves west as a whole to where scaling by the
+# widths would centre it.
 set flow_dir [file dirname [info script]]
 source $flow_dir/pins.tcl
 
@@ -34,6 +36,11 @@ set high_y [expr {floor(($height - $margin - $macro_height) / $y_grid + 1e-6) * 
 set gap_middle [expr {($low_y + $macro_height + $high_y) / 2}]
 puts [format "Checkpoint rows: gap %.3f to %.3f um, flush pins centred at %.3f um" \
   [expr {$low_y + $macro_height}] $high_y $gap_middle]
+set flush_need [expr {$pitch * ([llength $flush] + 1)}]
+if {$high_y - $low_y - $macro_height < $flush_need} {
+  error [format "the gap between the checkpoint rows is %.3f um, short of the %.3f um that the flush pins need" \
+    [expr {$high_y - $low_y - $macro_height}] $flush_need]
+}
 set first [expr {$gap_middle - $pitch * ([llength $flush] - 1) / 2}]
 foreach port $flush {
   set y [expr {$track_offset + $track_x * round(($first - $track_offset) / $track_x)}]
@@ -45,8 +52,9 @@ foreach port $flush {
 # Release 1.0's pins, by edge
 set scale [dict create \
   west [expr {$height / $release1_height}] \
-  south [expr {$width / $release1_width}] \
+  south 1.0 \
   north [expr {($notch_x - 6) / $release1_north_end}]]
+set shift [dict create west 0.0 south 0.0 north 0.0]
 set edges [dict create west {} south {} north {}]
 set source [open $flow_dir/pins_release1.tcl]
 foreach line [split [read $source] \n] {
@@ -87,15 +95,20 @@ proc beside_wall {position walls} {
   return 0
 }
 
+set south_x [lmap pin [dict get $edges south] { lindex $pin 2 }]
+set south_middle [expr {([tcl::mathfunc::min {*}$south_x] + [tcl::mathfunc::max {*}$south_x]) / 2}]
+dict set shift south [expr {-$track_x * round((1 - $width / $release1_width) * $south_middle / $track_x)}]
+
 set min_step [expr {2 * $track_x}]
 dict for {edge pins} $edges {
   set factor [dict get $scale $edge]
+  set offset [dict get $shift $edge]
   set last -1.0
   set placed 0
   set moved 0
   foreach pin [lsort -real -index 2 $pins] {
     lassign $pin name layer position size_x size_y
-    set position [expr {$track_offset + $track_x * round(($position * $factor - $track_offset) / $track_x)}]
+    set position [expr {$track_offset + $track_x * round(($position * $factor + $offset - $track_offset) / $track_x)}]
     if {$position < $last + $min_step - 1e-6} { set position [expr {$last + $min_step}] }
     if {$edge eq "south"} {
       if {[beside_wall $position $walls]} { incr moved }
@@ -110,6 +123,6 @@ dict for {edge pins} $edges {
     place_pin -pin_name $name -layer $layer -location $location -pin_size [list $size_x $size_y]
     incr placed
   }
-  puts [format "Pins on the %s edge: %d, scaled by %.4f, last at %.3f um, %d moved off slot walls" \
-    $edge $placed $factor $last $moved]
+  puts [format "Pins on the %s edge: %d, scaled by %.4f, moved by %.3f um, last at %.3f um, %d moved off slot walls" \
+    $edge $placed $factor $offset $last $moved]
 }
