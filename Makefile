@@ -1253,3 +1253,10 @@ compact-estimate:
 	python3 scripts/compact_estimate.py --build $(COMPACT_BASE) --signoff $(COMPACT_SIGNOFF) \
 	  --macro-lef $(KIT_LEF)/fakeregfile_128x64.lef --release1-pins flow/pins_release1.tcl \
 	  $(addprefix --outline ,$(COMPACT_OUTLINES))
+
+# SUPPLY STRAPS OVER THE MACROS
+# Width of each net's upright M7 and M9 straps over each register file, from the routed DEF.
+.PHONY: macro-straps
+
+macro-straps: $(FINAL_DEF)
+	python3 scripts/macro_straps.py $(FINAL_DEF)

@@ -77,11 +77,11 @@ close $source
 
 # SLOT WALLS OVER THE SOUTH EDGE
 # The abstract cuts a slot from each retire pin to the notch edge, 0.096 um wider than the pin on
-# each side. The top's router carries the slot walls down the south-east leg and flags a south pin
-# whose side lies 0.024 or 0.048 um beside such a line, so those pins move east by a track until
-# they clear it.
+# each side. The top's router carries the slot walls, and the notch's vertical edge, down the
+# south-east leg and flags a south pin whose side lies 0.024 or 0.048 um beside such a line, so
+# those pins move east by a track until they clear it.
 set slot_margin 0.096
-set walls {}
+set walls [list $notch_x]
 foreach port [port_names rob_retire_*] {
   set pin_box [lindex [[lindex [[$block findBTerm $port] getBPins] 0] getBoxes] 0]
   set retire_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
