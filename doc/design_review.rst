@@ -31,6 +31,14 @@ the merge that the section now gives, R39 to R48. The bench's directed cases for
 without destinations renamed back to back, which the merge now covers too (the limits run's
 ``burst_after_plain_groups``).
 
+The specification's section on the compact derivative (release 3.0) was reviewed by a reviewer who had no part in it
+and saw only the requirements, the section and release 2.2's layout and sign-off records. It was read after the
+layout runs compact-1 to compact-3 and before the layout of record. The reviewer worked through global-route
+overflow where the legs meet, the south edge's pin density and escape, the restore path, hold buffers in the macro
+channels at FF, the static drop at the macros and the register port's wires, measuring each case on 2.2's routed
+design. Five findings were raised as serious. Two changed the layout (the south pins, and a guard on the checkpoint
+rows), and three were answered by figures of 3.0's own layout and statements in the section, R49 to R58.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 32 25
@@ -417,4 +425,78 @@ without destinations renamed back to back, which the merge now covers too (the l
      - minor
      - The note and the section give the merge in the same words, the section names the record by its title, and
        the section and the integration notes say that the top times the block against 2.2's own views.
+     - Review of the documents.
+   * - R49
+     - The section measured congestion in a band of the west leg, while the busiest place in 2.2 was a cut under the
+       history row. There the wires between the map and the scoreboard cross 44.3 um of leg (37.8 um in 3.0), with
+       M4 at 44.7% and M6 at 44.3% in 2.2. Scaled to 3.0, M4 and M6 would reach about 68% and 71% against the
+       router's 75%, and probe compact-1's four edges over capacity lay there.
+     - serious
+     - The section adds the cut, measured on 3.0's routed layout. The history macros block M1 to M4 only, so M6
+       also crosses over the row, where it carries 108 to 206 wires of about 456 tracks. Under the row the
+       crossing wires take up to 65% of the M4 and M6 tracks and 42% of M2. No density screen or blockage is set.
+     - Global route and detailed route of runs compact-5 and compact-6 (record 014): two edges over the adjusted
+       capacity by one track under history bank 1 in compact-5, and two at x 82 and 87 um just above the south pins
+       in compact-6, all with free tracks, and no router violation; the closing run's ``routing`` check.
+   * - R50
+     - The south pins were scaled by the widths, which closed the gaps between release 1.0's groups: 378 of 448 steps
+       at the two-track minimum, the longest group 97 pins against 62, and the 368 issue-queue pins in 44.3 um
+       against 50.7 um, right under the spot where 2.2's global route was tightest.
+     - serious
+     - The south edge keeps release 1.0's steps and moves west as a row by 9.168 um (``flow/pins_compact.tcl``), so
+       the escape into the output registers is as dense as in 2.2.
+     - Global route of run compact-4 (scaled pins: five edges over capacity above the issue-queue pins) against
+       compact-5 (none) and compact-6 (two, by one track, with free tracks); the abstract check's test top.
+   * - R51
+     - The restore path cited a release 1.1 figure.
+     - minor
+     - The section cites each stage's slack in a re-timing of 2.2 (+572, +626, +535 and +787 ps at SS).
+     - Sign-off ``slack`` of 3.0 at every corner; the bench's worst restore, 3 cycles against the bound of four.
+   * - R52
+     - The channel table gave 2.2's rule and not its layout: history bank 1's channel was 3.30 um, the 82 inputs
+       count the clock pins, and the hold buffers after global route were left out.
+     - minor
+     - The section gives the channels as laid out, the total of 2,336 hold buffers in 2.2 and the fullest channel
+       (checkpoint bank 0, 24.1 um² of 117.9 um²), which the same load would fill to 22% at 3.29 um.
+     - Floorplan check (pin channel of each macro, no cell in a halo); sign-off hold at FF.
+   * - R53
+     - The grid estimate assumed that the same straps cross each macro. In 2.2 the worst drops sat at macros with
+       no strap of the net over them (checkpoint banks 2 and 3 had no VSS strap on M7 or M9), and the 3.0 macros move
+       by about 8.8 um against a 10.8 um strap pitch, so the macro part of the drop could not be carried over. The
+       section also left out that sign-off runs ``ir`` at 0.7 V with the macros' full-rate power.
+     - serious
+     - The section gives the straps over each macro on 3.0's layout (``make macro-straps``: every macro has an
+       upright M7 or M9 strap of each net) and sign-off's drop, with its basis, against 3% of 0.63 V. The grid is
+       kept.
+     - Sign-off ``ir`` of 3.0 (closing run); ``make macro-straps`` on the routed DEF.
+   * - R54
+     - The register port's wires to the north edge.
+     - none
+     - The case holds: short pin nets, more than 4.8 ns of setup at ``cfg_clk``, and 2.04 um left between the upper
+       checkpoint row and the core's top edge, against 0.42 um in 2.2. The section gives these figures.
+     - Sign-off ``slack`` and ``electrical``; the floorplan check's pin edges.
+   * - R55
+     - The section put the lower checkpoint row on the first grid point above the notch's corner, which at 276 rows
+       is 75.60 um and leaves a gap of 3.12 um, short of the 4.32 um of the flush pins. The flow counts from the
+       core's corner, 1.08 um lower, and only this outline tells the two apart.
+     - serious
+     - The section states the rule against the core's corner, and ``flow/pins_compact.tcl`` stops the floorplan when
+       the gap is shorter than 17 flush pitches (4.90 um).
+     - The guard stopped the floorplan at 2.2's aspect (1134 x 269, gap 3.12 um); every 3.0 run has 5.28 um.
+   * - R56
+     - The requirements set a starting utilization of 46%, and the section takes 58.1%.
+     - serious as raised
+     - The 46% belongs to the line's outline, fixed at RTL freeze. The derivative's die goal of 17,800 um² cannot be
+       met at 46%, and the section says that the goal sets 58.1%. The floorplan check holds 3.0 to 58% at the start
+       and 58 to 68% placed, and the README lists the difference.
+     - Floorplan check of release 3.0 (CI and the closing run).
+   * - R57
+     - The setup estimate scales one path with 13.9 ps of wire, while the paths into the macros carry more.
+     - minor
+     - The section takes the runs' own setup as the evidence and keeps the estimate as a check on the outline.
+     - Sign-off ``slack`` of 3.0.
+   * - R58
+     - The section's tables left out the one run of the real flow, compact-3.
+     - minor
+     - The tables give compact-3 and the layout of record, compact-6.
      - Review of the documents.

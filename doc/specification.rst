@@ -888,9 +888,9 @@ Compact derivative
 Release 3.0 is release 2.2's function, RTL and bench, laid out afresh at 1.000 ns on a smaller L. Its bounding box
 must be at most 17,800 um², against the 1 GHz line's 22,241 um². The outline, the pin positions and the abstract are
 new, so the core's top takes a new floorplan, but each interface keeps its edge and its pin order. The floorplan below
-is derived from 2.2's synthesized netlist and from the placed and routed figures of 2.2's closing run signoff-9. Two
-probe runs of the compact variant, compact-1 (placement density 0.70) and compact-2 (0.64), check it. Since the
-logic is wire-bound, the work is mostly about congestion where the legs meet.
+is derived from 2.2's synthesized netlist and from the placed and routed figures of 2.2's closing run signoff-9. The
+layout runs compact-1 to compact-6 (record 014) check it, and the section was reviewed after compact-3 (rows R49 to
+R58 of the design review). Since the logic is wire-bound, the work is mostly about congestion where the legs meet.
 
 The L
 ~~~~~
@@ -911,13 +911,16 @@ Utilization at the floorplan       46.2%                  58.1%
 =================================  =====================  =====================
 
 The utilization counts the synthesized cells with every flop at its scan size (5,439.4 um²) and the seven macros
-(1,966.3 um²) over the L's core. A core at 46% would need 2.2's outline, so at 17,800 um² the die goal sets the
-utilization, and the placement density and the elbow plan below keep the logic routable.
+(1,966.3 um²) over the L's core. The requirements' 46% is the starting utilization of the line's own outline, fixed at
+RTL freeze, and a core at 46% would need 2.2's outline. The derivative's die goal of 17,800 um² therefore sets its
+utilization at 58.1%, and the placement density and the elbow plan below keep the logic routable. The floorplan check
+holds release 3.0 to 58% at the start and to 58 to 68% once placed.
 
 The height is set by the checkpoint store. ``flow/macro_place.tcl`` puts every macro on a grid of 2.16 um in y, the
 least common multiple of the row and the M4 track pitches. The lower row of checkpoint macros starts on the first
-grid point above the notch's inner corner, and the upper row ends on the last one inside the core. The gap between the
-rows must hold the 16 flush pins at 0.288 um, 4.32 um from the first to the last. At 2.2's aspect and the same area
+grid point at or above the core's inner corner (1.08 um below the notch's), and the upper row ends on the last one
+inside the core. The gap between the rows must hold the 16 flush pins at 0.288 um, 4.32 um from the first to the
+last, and ``flow/pins_compact.tcl`` stops the floorplan when the gap is shorter than 17 pitches (4.90 um). At 2.2's aspect and the same area
 (1134 x 269, 122.472 x 145.260 um) the rows would leave 3.12 um, and at 276 rows they leave 5.28 um (107.04 to
 112.32 um), with the pins centred at 109.68 um. A narrower box of 1050 x 276 (16,901 um²) keeps that gap, but it
 puts the cells at 61% of the core outside the macros, where the placement density of the elbow would have no
@@ -939,38 +942,45 @@ A row of four checkpoint macros across the west leg, with their channels, would 
 from 11.76 to 5.28 um.
 
 The channel in front of each pin edge holds the hold buffers of the macro's inputs at the fast corner. The macro
-placement counts the inputs that logic drives (82) and sizes the channel for five buffers each at the placement
-density, plus the 2 um halo, rounded up to a site:
+placement counts the input pins that logic drives (82, the write and read clocks among them) and sizes the channel
+for five buffers each at the placement density, plus the 2 um halo, rounded up to a site:
 
 ==================  ================  ======================
 Placement density   Channel           Run
 ==================  ================  ======================
 0.60                3.51 um           2.2 (signoff-9)
-0.70                3.29 um           compact-1
-0.64                3.40 um           compact-2, by the rule
+0.70                3.29 um           3.0 (compact-1, -3 to -6)
+0.64                3.40 um           compact-2
 ==================  ================  ======================
 
-Hold repair put 1,655 buffers in the whole block after the clock tree in probe compact-1, against 1,730 in 2.2.
+In 2.2 the channel in front of history bank 1 was 3.30 um wide, since history bank 0's own blockage reached into it.
+Hold repair put 2,336 buffers into 2.2 (1,730 after the clock tree and 606 after global route). The fullest channel
+was the one in front of checkpoint bank 0, with 304 cells (24.1 um²) in its 117.9 um², 178 of them hold buffers on
+that bank's inputs and at most five on one input. At 3.29 um the channel holds 110.5 um², so the same load would
+fill 22% of it. Release 3.0 takes 1,296 hold buffers in the whole block (1,047 and 249, run compact-6), since the
+leaf order of the chains below removes most of those on scan links.
 
 The restore path runs from the checkpoint macros across the west leg into the map and the free vector. Its cycle
 count is fixed by the RTL (the bench's worst restore in 2.2's sign-off is 3 cycles, within the bound of four), and
-the layout only has to time each of its stages at 1.000 ns. In the 1.1 layout at 1.000 ns its data stage kept
-+546.9 ps over 62 um, and the compact L shortens that distance.
+the layout only has to time each of its stages at 1.000 ns. In a re-timing of 2.2's routed placement at SS with
+estimated parasitics, made for the review, the flush input reached its port register
+with +572 ps, the macro read reached ``restore_data`` with +626 ps, ``restore_data`` crossed about 60 um to the map's
+speculative entries with +535 ps, and reached the free vector with +787 ps. The compact L shortens each distance.
 
 Pins
 ~~~~
 
 ``flow/pins.tcl`` places the clock, the flush and the retire pins by rule against the new notch, and
-``flow/pins_compact.tcl`` places every other pin where the pin placer put it for release 1.0, scaled along its edge.
-The west edge scales by the heights (0.9169), the south edge by the widths (0.8713) and the north edge by the stretch
-west of the clock (0.8590). Each position is then set on the 0.048 um track and at least two tracks from the pin
-before it, in the same order.
+``flow/pins_compact.tcl`` places every other pin from where the pin placer put it for release 1.0, in the same order.
+The west edge scales by the heights (0.9169) and the north edge by the stretch west of the clock (0.8590). The south
+edge keeps release 1.0's steps between pins and moves west as a row by 9.168 um, to where scaling by the widths would
+centre it. Each position is then set on the 0.048 um track and at least two tracks from the pin before it.
 
 =============================  ================  ====  ====================  ==========  ====================  ==========
 Interface                      Edge              Pins  3.0 span              Mean pitch  2.2 span              Mean pitch
 =============================  ================  ====  ====================  ==========  ====================  ==========
 ``dec_*``                      west, M4          202   6.97 to 51.32 um      0.221 um    7.60 to 55.98 um      0.241 um
-``iq_*``, ``wk_*``             south, M5         449   14.46 to 109.50 um    0.212 um    16.62 to 125.58 um    0.243 um
+``iq_*``, ``wk_*``             south, M5         449   7.45 to 116.41 um     0.243 um    16.62 to 125.58 um    0.243 um
 ``cfg_*``, ``scan_*``, resets  north, M5         90    0.68 to 53.63 um      0.595 um    0.78 to 62.41 um      0.692 um
 ``clk``                        north, M5         1     55.60 um                          64.43 um
 ``rob_flush_*``                notch vertical,   16    107.53 to 111.85 um   0.288 um    118.67 to 122.99 um   0.288 um
@@ -979,14 +989,23 @@ Interface                      Edge              Pins  3.0 span              Mea
                                horizontal, M5
 =============================  ================  ====  ====================  ==========  ====================  ==========
 
-The south edge takes the same 449 pins over 95.0 um instead of 109.0 um. Release 1.0's placer set them in groups at
-the two-track minimum (0.096 um, every second M5 track), and the scaling closes the gaps between the groups, so 378 of
-the 448 steps are at that minimum against 352 in 2.2. Inside a group the density on M5 is therefore unchanged, with a
-free track between neighbours. The output and wakeup registers stand along the south edge as before, now 17.6 um
-shorter.
+Release 1.0's placer set the south pins in groups at the two-track minimum (0.096 um, every second M5 track). In
+2.2, 352 of the 448 steps are at that minimum, and the longest group holds 62 pins (5.9 um). 2.2's own global route
+found its tightest area, 106% of what detailed routing can fill, just above the issue-queue pins. Scaled by the
+widths, as in runs compact-1 to compact-4, the gaps between the groups closed, 378 steps were at the minimum, the
+longest group grew to 97 pins and the 368 issue-queue pins shrank from 50.7 to 44.3 um. Run compact-4 then left
+five gcell edges over capacity just above them. With 2.2's steps the escape into the output registers is as dense as
+in 2.2, and run compact-5 left none there.
 
-The register port's 90 pins span 53 um of the north edge. In 2.2 its registers lay at x 24 to 39 um and y 127 to
-157 um, under the middle of its pins, and the scaled pins keep that order along the edge.
+The abstract cuts a slot through its obstructions from each retire pin to the notch edge. The top's router carries
+the walls of those slots, and the line of the notch's vertical edge, down the south-east leg, and flags a south pin
+whose side lies 0.024 or 0.048 um beside such a line (the test top of run compact-3 found four, that of compact-5
+one). Such a pin moves east by a track until it clears the line, which moves eight pins of release 3.0 by 0.048 um.
+
+The register port's 90 pins span 53 um of the north edge. In 2.2 its registers lay at x 22 to 40 um and y 115 to
+161 um, under the middle of its pins, the median pin net ran 1.2 um to its port buffer, and ``cfg_clk`` kept more than
+4.8 ns of setup slack. Twelve north pins lie over the checkpoint columns in both releases, and 3.0 leaves 2.04 um
+between the upper macro row and the core's top edge for their wires, against 0.42 um in 2.2.
 
 The elbow
 ~~~~~~~~~
@@ -1018,6 +1037,14 @@ area there, at (23.9, 74.1) to (26.2, 76.4) um with 107% of what detailed routin
 that kept one track of overflow after repair lay in the south leg instead (x 69 to 105 um, y 26 to 44 um), between
 the places that 2.2 gives the map and the scoreboard.
 
+That part of the south leg is a cut rather than a dense region. The history macros block M1 to M4, so the wires
+between the map and the scoreboard cross under the history row on M2 and M4, or over it on M6. In 2.2, 44.3 um of the
+leg lay under the row, and in 3.0 it is 37.8 um (y 1.08 to 38.88 um). Counted on the routed layout of run
+compact-6, the horizontal wires that cross a line under the row take up to 510 of its 787 M4 tracks (65%), 332 of its
+513 M6 tracks and 351 of its 840 M2 tracks, at x 74 to 90 um. Over the row, M6 carries 108 to 206 wires of about 456
+tracks. The router's adjusted capacity allows 75% on each layer, so the cut holds with about a tenth of it to
+spare, and the leg needs no other route.
+
 The plan for the elbow:
 
 * Signals route on M2 to M7 as in 2.2, with cell pins on M1 and the grid on M8 and M9. No layer is added.
@@ -1026,11 +1053,12 @@ The plan for the elbow:
   list in the west leg (from (23.9, 74.1) to (25.1, 119.7) um, 107% and 109%), the gcell edges left over the adjusted
   capacity after repair went from four to three, and setup at placement fell from +40.5 to +23.3 ps. The lower
   density buys no routing and costs a fifth of the setup margin.
-* No density screen or routing blockage is set. In every probe the edges left over the adjusted capacity after repair
-  had free tracks (no edge was short of tracks), and they were not at one place: two lay in the band at the corner's
-  height, the others in the channels between the history macros and in the south leg. Probe compact-3, the flow of
-  release 3.0 at 0.70, left one such edge after repair, in the channel in front of history bank 1, and detailed
-  routing ended with no violation.
+* No density screen or routing blockage is set. In every run the edges left over the adjusted capacity after repair
+  had free tracks (no edge was short of tracks), and they were not at one place: in the band at the corner's height,
+  in the channels between the history macros, under the history row and, with the scaled south pins, above the
+  issue-queue pins. Run compact-6, the layout of release 3.0, left five such edges by one track each (two above the
+  south pins at x 82 and 87 um, two at the scoreboard's end, one in the band), and detailed routing ended with no
+  violation. Their places change from run to run with small changes to the input, so a screen would only move them.
 
 The power grid
 ~~~~~~~~~~~~~~

@@ -82,9 +82,31 @@ foreach inst $macros {
   set macro_area [expr {$macro_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
 }
 set target [dict get $settings CORE_UTILIZATION]
-set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+
+# The start is the synthesized netlist with every flop at the size of its scan twin, as the
+# floorplan counts it.
+set netlist [expr {[info exists ::env(SYNTH_NETLIST)] ? $::env(SYNTH_NETLIST) : ""}]
+if {[file isfile $netlist]} {
+  set start_area 0.0
+  set file [open $netlist]
+  foreach line [split [read $file] \n] {
+    if {![regexp {^\s*([A-Za-z][A-Za-z0-9_]*)\s+\S+\s*\($} $line -> cell]} continue
+    set cell [regsub {^DFFHQN(x[0-9])} $cell {SDFH\1}]
+    set master [[ord::get_db] findMaster $cell]
+    if {$master eq "NULL"} continue
+    set start_area [expr {$start_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  close $file
+  set start [expr {100.0 * $start_area / $core_area}]
+  figure "utilization on the L at the start" [format "%.1f %%" $start] "$target +- 0.5 %" \
+    [expr {abs($start - $target) <= 0.5}]
+} else {
+  figure "utilization on the L at the start" "no synthesized netlist" "$target +- 0.5 %" 0
+}
+
 # Taps, port buffers and repair add up to ten points to the starting figure.
-figure "utilization on the L" [format "%.1f %%" $utilization] "$target to [expr {$target + 10}] %" \
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+figure "utilization on the L, placed" [format "%.1f %%" $utilization] "$target to [expr {$target + 10}] %" \
   [expr {$utilization >= $target - 0.5 && $utilization <= $target + 10}]
 figure "core area of the L" [format "%.0f um2" $core_area] "" 1
 

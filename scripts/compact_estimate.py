@@ -271,14 +271,20 @@ def edge_of(pin, die):
     return "notch"
 
 
-def scaled_positions(positions, factor, track, offset):
+def scaled_positions(positions, factor, track, offset, shift=0.0):
     placed = []
     for position in sorted(positions):
-        position = offset + track * round((position * factor - offset) / track)
+        position = offset + track * round((position * factor + shift - offset) / track)
         if placed and position < placed[-1] + 2 * track - 1e-6:
             position = placed[-1] + 2 * track
         placed.append(position)
     return placed
+
+
+def south_shift(positions, width_ratio, track):
+    """The south row keeps its steps and moves west to where scaling by the widths centres it."""
+    middle = (min(positions) + max(positions)) / 2
+    return -track * round((1 - width_ratio) * middle / track)
 
 
 def release1_pins(path):
@@ -613,7 +619,8 @@ def main():
     spans = [f"{min(south):.1f} to {max(south):.1f}"]
     pitches = [f"{(max(south) - min(south)) / (len(south) - 1):.3f}"]
     for shape in candidates:
-        positions = scaled_positions(release1["south"], shape["width"] / die[2], 0.048, 0.012)
+        positions = scaled_positions(release1["south"], 1.0, 0.048, 0.012,
+                                     south_shift(release1["south"], shape["width"] / die[2], 0.048))
         spans.append(f"{positions[0]:.1f} to {positions[-1]:.1f}")
         pitches.append(f"{(positions[-1] - positions[0]) / (len(positions) - 1):.3f}")
     add(f"South pins ({len(south)}), span (um)", spans)
@@ -632,12 +639,13 @@ def main():
 
     # PINS OF THE FIRST CANDIDATE
     shape = candidates[0]
-    factors = {"west": shape["height"] / die[3], "south": shape["width"] / die[2],
+    factors = {"west": shape["height"] / die[3], "south": 1.0,
                "north": (shape["half_width"] - 6) / (die[2] / 2 - 6)}
+    shifts = {"west": 0.0, "south": south_shift(release1["south"], shape["width"] / die[2], 0.048), "north": 0.0}
     print()
-    print(f"Pins of {shape['sites']} x {shape['rows']} scaled from release 1.0's, with release 2.2's:")
+    print(f"Pins of {shape['sites']} x {shape['rows']} moved from release 1.0's, with release 2.2's:")
     for edge in ("west", "south", "north"):
-        positions = scaled_positions(release1[edge], factors[edge], 0.048, 0.012)
+        positions = scaled_positions(release1[edge], factors[edge], 0.048, 0.012, shifts[edge])
         old = [(pin["y"] if edge == "west" else pin["x"]) / scale for pin in final["pins"]
                if "x" in pin and edge_of({"x": pin["x"] / scale, "y": pin["y"] / scale}, die) == edge
                and pin["name"] != "clk"]
@@ -646,7 +654,7 @@ def main():
         print(f"  {edge:<6} {len(positions):4d} pins, {positions[0]:7.3f} to {positions[-1]:7.3f} um, "
               f"mean pitch {(positions[-1] - positions[0]) / (len(positions) - 1):.3f}, "
               f"{closest} steps of {min(steps):.3f} "
-              f"(factor {factors[edge]:.4f}); 2.2: {len(old)} pins, {min(old):.3f} to {max(old):.3f} um, "
+              f"(factor {factors[edge]:.4f}, shift {shifts[edge]:+.3f} um); 2.2: {len(old)} pins, {min(old):.3f} to {max(old):.3f} um, "
               f"mean pitch {(max(old) - min(old)) / (len(old) - 1):.3f}")
 
 
