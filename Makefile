@@ -886,9 +886,12 @@ CI_LANE_2 := eco-function metal-eco-function rev2-function known-misses
 CI_LANE_3 := grade-flow spares-flow rev2-flow
 CI_THREADS := 5
 
+# Each step prints its wall time, so that the lanes can be balanced.
 ci-lane:
 	for step in $(LANE); do \
-	  if $(MAKE) --no-print-directory $$step; then echo "ci step $$step passed"; else echo "ci step $$step failed"; fi; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then verdict=passed; else verdict=failed; fi; \
+	  echo "ci step $$step $$verdict in $$(($$(date +%s) - start)) s"; \
 	done
 
 ci: $(ECO_FILES) $(METAL_FILES) $(REV2_FILES)
@@ -900,9 +903,9 @@ ci: $(ECO_FILES) $(METAL_FILES) $(REV2_FILES)
 	$(MAKE) --no-print-directory CPUS=$(BASE_CPUS) THREADS=$(CI_THREADS) LANE="$(CI_LANE_1)" ci-lane > build/ci-lane-1.log 2>&1; \
 	wait $$second; wait $$third; \
 	cat build/ci-lane-1.log build/ci-lane-2.log build/ci-lane-3.log; \
-	passed=$$(cat build/ci-lane-*.log | grep -c "^ci step .* passed$$"); \
-	failed=$$(cat build/ci-lane-*.log | grep -c "^ci step .* failed$$"); \
-	grep "^ci step .* failed$$" build/ci-lane-*.log; \
+	passed=$$(cat build/ci-lane-*.log | grep -c -E "^ci step [^ ]+ passed in [0-9]+ s$$"); \
+	failed=$$(cat build/ci-lane-*.log | grep -c -E "^ci step [^ ]+ failed in [0-9]+ s$$"); \
+	grep -E "^ci step [^ ]+ (passed|failed) in [0-9]+ s$$" build/ci-lane-*.log; \
 	echo "ci: $$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -eq $(words $(CI_STEPS)) ]
 
 # CELL MODELS FOR NETLIST SIMULATION
