@@ -567,7 +567,7 @@ equivalence: $(EQ_DIR)/passed
 # without the unused spares, with each spare flop's chain link joined past it. The spares report
 # holds every spare to its ties, clock and chain. After the ECO, the spare flop that holds a
 # register of the patched RTL takes that register's name in the copy, from the ECO's list.
-ifneq ($(filter spares metal_eco rev2,$(VARIANT)),)
+ifneq ($(filter spares metal_eco rev2 compact,$(VARIANT)),)
 EQ_PLACED_V := $(EQ_DIR)/placed_without_spares.v
 EQ_REGISTERS := $(if $(filter metal_eco,$(VARIANT)),$(ECO_WORK)/registers.txt)
 
