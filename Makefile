@@ -615,10 +615,11 @@ check-floorplan-fails:
 	grep -E "^[1-9][0-9]* figures miss their targets" $(BUILD)/check_floorplan_bad.txt
 
 # Where the chains are stitched by location, the check must also fail on chains that ignore the
-# placement: release 2.2's placed design with every clk chain restitched in instance-list order.
+# placement: release 2.2's or 3.0's placed design with every clk chain restitched in instance-list
+# order.
 CHAINS_BAD := $(BUILD)/chains_bad
 
-ifeq ($(VARIANT),rev2)
+ifneq ($(filter rev2 compact,$(VARIANT)),)
 check-floorplan-fails: check-floorplan-chains-fails
 
 check-floorplan-chains-fails: $(PLACED_DEF)
@@ -840,11 +841,12 @@ bench-fails:
 # The locked limits, the design description, every bench run on the RTL, coverage and mutants, of
 # release 1.0 and of the three patched copies, the known misses, the testbench in the simulator and
 # its overlap run on broken copies, and the flows through global placement of release 1.0, the
-# speed grade, the 2.1 base and release 2.2. Each step counts once.
+# speed grade, the 2.1 base, release 2.2 and release 3.0. Each step counts once.
 CI_STEPS := signoff-function eco-function metal-eco-function rev2-function known-misses bench-sim bench-fails ci-flow \
-  grade-flow spares-flow rev2-flow
+  grade-flow spares-flow rev2-flow compact-flow
 
-.PHONY: ci ci-lane signoff-function eco-function metal-eco-function rev2-function grade-flow spares-flow rev2-flow
+.PHONY: ci ci-lane signoff-function eco-function metal-eco-function rev2-function grade-flow spares-flow rev2-flow \
+  compact-flow
 
 signoff-function: $(RTL_FILES) $(SIGNOFF_DESIGN)
 	taskset -c $(CPUS) signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants \
@@ -873,17 +875,23 @@ spares-flow:
 	$(MAKE) --no-print-directory VARIANT=spares ci-flow
 
 # Release 2.2's function checks run in rev2-function, so its flow step checks the lock, the design
-# description and the flow through global placement.
+# description and the flow through global placement. Release 3.0 has 2.2's sources, so its step
+# is the same on its own layout.
 rev2-flow:
 	$(MAKE) --no-print-directory VARIANT=rev2 $(REV2_SRC)/design.json
 	taskset -c $(CPUS) signoff run signoff/prn_rev2.toml -j $(THREADS) --only lock,design --out build/signoff-lock-rev2
 	$(MAKE) --no-print-directory VARIANT=rev2 ci-flow
 
+compact-flow:
+	$(MAKE) --no-print-directory VARIANT=compact build/compact/design.json
+	taskset -c $(CPUS) signoff run signoff/prn_compact.toml -j $(THREADS) --only lock,design --out build/signoff-lock-compact
+	$(MAKE) --no-print-directory VARIANT=compact ci-flow
+
 # Three lanes run side by side, each on cores of its own, once the patched copies that several
 # steps read are made.
 CI_LANE_1 := signoff-function bench-sim bench-fails ci-flow
 CI_LANE_2 := eco-function metal-eco-function rev2-function known-misses
-CI_LANE_3 := grade-flow spares-flow rev2-flow
+CI_LANE_3 := grade-flow spares-flow rev2-flow compact-flow
 CI_THREADS := 5
 
 # Each step prints its wall time, so that the lanes can be balanced.
