@@ -471,39 +471,57 @@ ifneq ($(filter spares metal_eco rev2 compact,$(VARIANT)),)
 OWN_CHECKS += spares-report
 endif
 
-.PHONY: signoff-level
+.PHONY: signoff-level signoff-lane
 
-# The six configurations are judged in three lanes once their databases stand, each lane on
-# cores of its own and each configuration with its own log: 1.0 then the 2.1 base, 1.1 then the
-# 2.1 ECO, and 2.0 then 2.2. Results repeat at the pinned thread count on any set of cores.
-BASE_CPUS  ?= 0-4
-ECO_CPUS   ?= 5-9
-GRADE_CPUS ?= 10-14
+# The five layouts that start from a netlist are built at once, each on cores of its own, and each
+# ECO follows its base on the same cores. Every layout keeps eight threads, which gives the same
+# database on any set of cores. The patched copies are made first, since several layouts read them.
+LAYOUT_THREADS    := 8
+LAYOUT_TARGETS    := eco metal-eco grade rev2 compact
+LAYOUT_CPUS_eco       ?= 0-2
+LAYOUT_CPUS_metal-eco ?= 3-5
+LAYOUT_CPUS_grade     ?= 6-8
+LAYOUT_CPUS_rev2      ?= 9-11
+LAYOUT_CPUS_compact   ?= 12-14
 
-signoff: $(FINAL_GDS)
-	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory grade
-	$(MAKE) --no-print-directory metal-eco
-	$(MAKE) --no-print-directory rev2
+# The seven configurations are judged in four lanes once every database stands, each lane on
+# cores of its own and each configuration with its own log. Release 3.0 has the smallest lane to
+# itself, and each other lane takes a long configuration, then a short one.
+SIGNOFF_LANES  := 1 2 3 4
+SIGNOFF_LANE_1 := rev2:2.2 spares:2.1-base
+SIGNOFF_LANE_2 := metal_eco:2.1 base:1.0
+SIGNOFF_LANE_3 := 1ghz:2.0 eco:1.1
+SIGNOFF_LANE_4 := compact:3.0
+SIGNOFF_CPUS_1 ?= 0-3
+SIGNOFF_CPUS_2 ?= 4-7
+SIGNOFF_CPUS_3 ?= 8-11
+SIGNOFF_CPUS_4 ?= 12-14
+SIGNOFF_RELEASES := $(sort $(foreach lane,$(SIGNOFF_LANES),$(foreach pair,$(SIGNOFF_LANE_$(lane)),$(lastword $(subst :, ,$(pair))))))
+
+signoff: $(ECO_FILES) $(METAL_FILES) $(REV2_FILES)
 	mkdir -p build
-	{ $(MAKE) --no-print-directory CPUS=$(BASE_CPUS) signoff-level > build/signoff-1.0.log 2>&1; \
-	  echo $$? > build/signoff-1.0.status; \
-	  $(MAKE) --no-print-directory VARIANT=spares CPUS=$(BASE_CPUS) signoff-level > build/signoff-2.1-base.log 2>&1; \
-	  echo $$? > build/signoff-2.1-base.status; } & first=$$!; \
-	{ $(MAKE) --no-print-directory VARIANT=eco CPUS=$(ECO_CPUS) signoff-level > build/signoff-1.1.log 2>&1; \
-	  echo $$? > build/signoff-1.1.status; \
-	  $(MAKE) --no-print-directory VARIANT=metal_eco CPUS=$(ECO_CPUS) signoff-level > build/signoff-2.1.log 2>&1; \
-	  echo $$? > build/signoff-2.1.status; } & second=$$!; \
-	$(MAKE) --no-print-directory VARIANT=1ghz CPUS=$(GRADE_CPUS) signoff-level > build/signoff-2.0.log 2>&1; \
-	echo $$? > build/signoff-2.0.status; \
-	$(MAKE) --no-print-directory VARIANT=rev2 CPUS=$(GRADE_CPUS) signoff-level > build/signoff-2.2.log 2>&1; \
-	echo $$? > build/signoff-2.2.status; \
-	wait $$first; wait $$second; failed=0; \
-	for release in 1.0 1.1 2.0 2.1-base 2.1 2.2; do cat build/signoff-$$release.log; done; \
-	for release in 1.0 1.1 2.0 2.1-base 2.1 2.2; do \
+	rm -f build/layout-*.status build/signoff-*.status
+	$(foreach target,$(LAYOUT_TARGETS),{ $(MAKE) --no-print-directory CPUS=$(LAYOUT_CPUS_$(target)) \
+	  THREADS=$(LAYOUT_THREADS) $(target) > build/layout-$(target).log 2>&1; echo $$? > build/layout-$(target).status; } & ) wait
+	failed=0; for target in $(LAYOUT_TARGETS); do \
+	  if [ "$$(cat build/layout-$$target.status)" = 0 ]; then echo "layout $$target: built"; \
+	  else echo "layout $$target: failed"; tail -20 build/layout-$$target.log; failed=1; fi; \
+	done; [ $$failed -eq 0 ]
+	$(foreach lane,$(SIGNOFF_LANES),$(MAKE) --no-print-directory CPUS=$(SIGNOFF_CPUS_$(lane)) \
+	  LANE="$(SIGNOFF_LANE_$(lane))" signoff-lane & ) wait
+	failed=0; for release in $(SIGNOFF_RELEASES); do cat build/signoff-$$release.log; done; \
+	for release in $(SIGNOFF_RELEASES); do \
 	  if [ "$$(cat build/signoff-$$release.status)" = 0 ]; then echo "release $$release: passed"; \
 	  else echo "release $$release: failed"; failed=1; fi; \
 	done; [ $$failed -eq 0 ]
+
+# One lane of configurations, each given as VARIANT:release
+signoff-lane:
+	for pair in $(LANE); do \
+	  release=$${pair#*:}; \
+	  $(MAKE) --no-print-directory VARIANT=$${pair%%:*} signoff-level > build/signoff-$$release.log 2>&1; \
+	  echo $$? > build/signoff-$$release.status; \
+	done
 
 signoff-level: $(FINAL_GDS) $(PLACED_DEF) $(SIGNOFF_DESIGN)
 	passed=0; failed=0; for check in $(OWN_CHECKS); do \
@@ -893,6 +911,9 @@ CI_LANE_1 := signoff-function bench-sim bench-fails ci-flow
 CI_LANE_2 := eco-function metal-eco-function rev2-function known-misses
 CI_LANE_3 := grade-flow spares-flow rev2-flow compact-flow
 CI_THREADS := 5
+CI_CPUS_1  := 0-4
+CI_CPUS_2  := 5-9
+CI_CPUS_3  := 10-14
 
 # Each step prints its wall time, so that the lanes can be balanced.
 ci-lane:
@@ -904,11 +925,11 @@ ci-lane:
 
 ci: $(ECO_FILES) $(METAL_FILES) $(REV2_FILES)
 	mkdir -p build
-	$(MAKE) --no-print-directory CPUS=$(GRADE_CPUS) THREADS=$(CI_THREADS) LANE="$(CI_LANE_3)" ci-lane > build/ci-lane-3.log 2>&1 & \
+	$(MAKE) --no-print-directory CPUS=$(CI_CPUS_3) THREADS=$(CI_THREADS) LANE="$(CI_LANE_3)" ci-lane > build/ci-lane-3.log 2>&1 & \
 	third=$$!; \
-	$(MAKE) --no-print-directory CPUS=$(ECO_CPUS) THREADS=$(CI_THREADS) LANE="$(CI_LANE_2)" ci-lane > build/ci-lane-2.log 2>&1 & \
+	$(MAKE) --no-print-directory CPUS=$(CI_CPUS_2) THREADS=$(CI_THREADS) LANE="$(CI_LANE_2)" ci-lane > build/ci-lane-2.log 2>&1 & \
 	second=$$!; \
-	$(MAKE) --no-print-directory CPUS=$(BASE_CPUS) THREADS=$(CI_THREADS) LANE="$(CI_LANE_1)" ci-lane > build/ci-lane-1.log 2>&1; \
+	$(MAKE) --no-print-directory CPUS=$(CI_CPUS_1) THREADS=$(CI_THREADS) LANE="$(CI_LANE_1)" ci-lane > build/ci-lane-1.log 2>&1; \
 	wait $$second; wait $$third; \
 	cat build/ci-lane-1.log build/ci-lane-2.log build/ci-lane-3.log; \
 	passed=$$(cat build/ci-lane-*.log | grep -c -E "^ci step [^ ]+ passed in [0-9]+ s$$"); \
