@@ -905,15 +905,23 @@ compact-flow:
 	taskset -c $(CPUS) signoff run signoff/prn_compact.toml -j $(THREADS) --only lock,design --out build/signoff-lock-compact
 	$(MAKE) --no-print-directory VARIANT=compact ci-flow
 
-# Three lanes run side by side, each on cores of its own, once the patched copies that several
-# steps read are made.
-CI_LANE_1 := signoff-function bench-sim bench-fails ci-flow
-CI_LANE_2 := eco-function metal-eco-function rev2-function known-misses
-CI_LANE_3 := grade-flow spares-flow rev2-flow compact-flow
-CI_THREADS := 5
-CI_CPUS_1  := 0-4
-CI_CPUS_2  := 5-9
-CI_CPUS_3  := 10-14
+# Five lanes of three cores run side by side, once the patched copies that several steps read are
+# made. A flow step spends most of its time in early sign-off on one core, so three lanes pair a
+# function step with a flow step, one takes two flow steps, and 2.2's function step, the longest,
+# takes the short steps.
+CI_LANES   := 1 2 3 4 5
+CI_LANE_1  := rev2-function known-misses bench-sim bench-fails
+CI_LANE_2  := metal-eco-function rev2-flow
+CI_LANE_3  := signoff-function compact-flow
+CI_LANE_4  := eco-function spares-flow
+CI_LANE_5  := ci-flow grade-flow
+CI_CPUS_1  := 0-2
+CI_CPUS_2  := 3-5
+CI_CPUS_3  := 6-8
+CI_CPUS_4  := 9-11
+CI_CPUS_5  := 12-14
+CI_THREADS := 3
+CI_LANE_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 
 # Each step prints its wall time, so that the lanes can be balanced.
 ci-lane:
@@ -923,18 +931,18 @@ ci-lane:
 	  echo "ci step $$step $$verdict in $$(($$(date +%s) - start)) s"; \
 	done
 
+# The lanes must hold every step exactly once.
 ci: $(ECO_FILES) $(METAL_FILES) $(REV2_FILES)
+	test "$(sort $(CI_LANE_STEPS)) $(words $(CI_LANE_STEPS))" = "$(sort $(CI_STEPS)) $(words $(CI_STEPS))" \
+	  || { echo "Error: the lanes hold $(CI_LANE_STEPS), not each of $(CI_STEPS) once"; exit 1; }
 	mkdir -p build
-	$(MAKE) --no-print-directory CPUS=$(CI_CPUS_3) THREADS=$(CI_THREADS) LANE="$(CI_LANE_3)" ci-lane > build/ci-lane-3.log 2>&1 & \
-	third=$$!; \
-	$(MAKE) --no-print-directory CPUS=$(CI_CPUS_2) THREADS=$(CI_THREADS) LANE="$(CI_LANE_2)" ci-lane > build/ci-lane-2.log 2>&1 & \
-	second=$$!; \
-	$(MAKE) --no-print-directory CPUS=$(CI_CPUS_1) THREADS=$(CI_THREADS) LANE="$(CI_LANE_1)" ci-lane > build/ci-lane-1.log 2>&1; \
-	wait $$second; wait $$third; \
-	cat build/ci-lane-1.log build/ci-lane-2.log build/ci-lane-3.log; \
-	passed=$$(cat build/ci-lane-*.log | grep -c -E "^ci step [^ ]+ passed in [0-9]+ s$$"); \
-	failed=$$(cat build/ci-lane-*.log | grep -c -E "^ci step [^ ]+ failed in [0-9]+ s$$"); \
-	grep -E "^ci step [^ ]+ (passed|failed) in [0-9]+ s$$" build/ci-lane-*.log; \
+	rm -f build/ci-lane-*.log
+	$(foreach lane,$(CI_LANES),$(MAKE) --no-print-directory CPUS=$(CI_CPUS_$(lane)) THREADS=$(CI_THREADS) \
+	  LANE="$(CI_LANE_$(lane))" ci-lane > build/ci-lane-$(lane).log 2>&1 & ) wait
+	cat $(CI_LANES:%=build/ci-lane-%.log); \
+	passed=$$(cat $(CI_LANES:%=build/ci-lane-%.log) | grep -c -E "^ci step [^ ]+ passed in [0-9]+ s$$"); \
+	failed=$$(cat $(CI_LANES:%=build/ci-lane-%.log) | grep -c -E "^ci step [^ ]+ failed in [0-9]+ s$$"); \
+	grep -E "^ci step [^ ]+ (passed|failed) in [0-9]+ s$$" $(CI_LANES:%=build/ci-lane-%.log); \
 	echo "ci: $$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -eq $(words $(CI_STEPS)) ]
 
 # CELL MODELS FOR NETLIST SIMULATION
