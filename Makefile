@@ -474,39 +474,57 @@ ifneq ($(filter spares metal_eco rev2 compact,$(VARIANT)),)
 OWN_CHECKS += spares-report
 endif
 
-.PHONY: signoff-level
+.PHONY: signoff-level signoff-lane
 
-# The six configurations are judged in three lanes once their databases stand, each lane on
-# cores of its own and each configuration with its own log: 1.0 then the 2.1 base, 1.1 then the
-# 2.1 ECO, and 2.0 then 2.2. Results repeat at the pinned thread count on any set of cores.
-BASE_CPUS  ?= 0-4
-ECO_CPUS   ?= 5-9
-GRADE_CPUS ?= 10-14
+# The five layouts that start from a netlist are built at once, each on cores of its own, and each
+# ECO follows its base on the same cores. Every layout keeps eight threads, which gives the same
+# database on any set of cores. The patched copies are made first, since several layouts read them.
+LAYOUT_THREADS    := 8
+LAYOUT_TARGETS    := eco metal-eco grade rev2 compact
+LAYOUT_CPUS_eco       ?= 0-2
+LAYOUT_CPUS_metal-eco ?= 3-5
+LAYOUT_CPUS_grade     ?= 6-8
+LAYOUT_CPUS_rev2      ?= 9-11
+LAYOUT_CPUS_compact   ?= 12-14
 
-signoff: $(FINAL_GDS)
-	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory grade
-	$(MAKE) --no-print-directory metal-eco
-	$(MAKE) --no-print-directory rev2
+# The seven configurations are judged in four lanes once every database stands, each lane on
+# cores of its own and each configuration with its own log. Release 3.0 has the smallest lane to
+# itself, and each other lane takes a long configuration, then a short one.
+SIGNOFF_LANES  := 1 2 3 4
+SIGNOFF_LANE_1 := rev2:2.2 spares:2.1-base
+SIGNOFF_LANE_2 := metal_eco:2.1 base:1.0
+SIGNOFF_LANE_3 := 1ghz:2.0 eco:1.1
+SIGNOFF_LANE_4 := compact:3.0
+SIGNOFF_CPUS_1 ?= 0-3
+SIGNOFF_CPUS_2 ?= 4-7
+SIGNOFF_CPUS_3 ?= 8-11
+SIGNOFF_CPUS_4 ?= 12-14
+SIGNOFF_RELEASES := $(sort $(foreach lane,$(SIGNOFF_LANES),$(foreach pair,$(SIGNOFF_LANE_$(lane)),$(lastword $(subst :, ,$(pair))))))
+
+signoff: $(ECO_FILES) $(METAL_FILES) $(REV2_FILES)
 	mkdir -p build
-	{ $(MAKE) --no-print-directory CPUS=$(BASE_CPUS) signoff-level > build/signoff-1.0.log 2>&1; \
-	  echo $$? > build/signoff-1.0.status; \
-	  $(MAKE) --no-print-directory VARIANT=spares CPUS=$(BASE_CPUS) signoff-level > build/signoff-2.1-base.log 2>&1; \
-	  echo $$? > build/signoff-2.1-base.status; } & first=$$!; \
-	{ $(MAKE) --no-print-directory VARIANT=eco CPUS=$(ECO_CPUS) signoff-level > build/signoff-1.1.log 2>&1; \
-	  echo $$? > build/signoff-1.1.status; \
-	  $(MAKE) --no-print-directory VARIANT=metal_eco CPUS=$(ECO_CPUS) signoff-level > build/signoff-2.1.log 2>&1; \
-	  echo $$? > build/signoff-2.1.status; } & second=$$!; \
-	$(MAKE) --no-print-directory VARIANT=1ghz CPUS=$(GRADE_CPUS) signoff-level > build/signoff-2.0.log 2>&1; \
-	echo $$? > build/signoff-2.0.status; \
-	$(MAKE) --no-print-directory VARIANT=rev2 CPUS=$(GRADE_CPUS) signoff-level > build/signoff-2.2.log 2>&1; \
-	echo $$? > build/signoff-2.2.status; \
-	wait $$first; wait $$second; failed=0; \
-	for release in 1.0 1.1 2.0 2.1-base 2.1 2.2; do cat build/signoff-$$release.log; done; \
-	for release in 1.0 1.1 2.0 2.1-base 2.1 2.2; do \
+	rm -f build/layout-*.status build/signoff-*.status
+	$(foreach target,$(LAYOUT_TARGETS),{ $(MAKE) --no-print-directory CPUS=$(LAYOUT_CPUS_$(target)) \
+	  THREADS=$(LAYOUT_THREADS) $(target) > build/layout-$(target).log 2>&1; echo $$? > build/layout-$(target).status; } & ) wait
+	failed=0; for target in $(LAYOUT_TARGETS); do \
+	  if [ "$$(cat build/layout-$$target.status)" = 0 ]; then echo "layout $$target: built"; \
+	  else echo "layout $$target: failed"; tail -20 build/layout-$$target.log; failed=1; fi; \
+	done; [ $$failed -eq 0 ]
+	$(foreach lane,$(SIGNOFF_LANES),$(MAKE) --no-print-directory CPUS=$(SIGNOFF_CPUS_$(lane)) \
+	  LANE="$(SIGNOFF_LANE_$(lane))" signoff-lane & ) wait
+	failed=0; for release in $(SIGNOFF_RELEASES); do cat build/signoff-$$release.log; done; \
+	for release in $(SIGNOFF_RELEASES); do \
 	  if [ "$$(cat build/signoff-$$release.status)" = 0 ]; then echo "release $$release: passed"; \
 	  else echo "release $$release: failed"; failed=1; fi; \
 	done; [ $$failed -eq 0 ]
+
+# One lane of configurations, each given as VARIANT:release
+signoff-lane:
+	for pair in $(LANE); do \
+	  release=$${pair#*:}; \
+	  $(MAKE) --no-print-directory VARIANT=$${pair%%:*} signoff-level > build/signoff-$$release.log 2>&1; \
+	  echo $$? > build/signoff-$$release.status; \
+	done
 
 signoff-level: $(FINAL_GDS) $(PLACED_DEF) $(SIGNOFF_DESIGN)
 	passed=0; failed=0; for check in $(OWN_CHECKS); do \
@@ -618,13 +636,15 @@ early: $(PLACED_DEF)
 # FLOORPLAN AND SCAN TARGETS
 FLOORPLAN_CHECK = QT_QPA_PLATFORM=offscreen taskset -c $(CPUS) openroad -exit -no_init scripts/check_floorplan.tcl
 
-check-floorplan: $(PLACED_DEF)
+check-floorplan: $(PLACED_DEF) $(NETLIST)
 	mkdir -p $(BUILD)/placed
-	DEF=$(PLACED_DEF) CONFIG="$(FLOW_CONFIGS)" $(FLOORPLAN_CHECK) > $(BUILD)/placed/check_floorplan.txt 2>&1 \
+	DEF=$(PLACED_DEF) SYNTH_NETLIST=$(NETLIST) CONFIG="$(FLOW_CONFIGS)" $(FLOORPLAN_CHECK) \
+	  > $(BUILD)/placed/check_floorplan.txt 2>&1 \
 	  || { grep -v "^\[INFO" $(BUILD)/placed/check_floorplan.txt; exit 1; }
 	grep -v "^\[INFO" $(BUILD)/placed/check_floorplan.txt | tail -n +5
 
-# The check must fail on a floorplan that breaks its targets, and say so rather than crash.
+# The check must fail on a floorplan that breaks its targets, and say so rather than crash. The
+# bad case has no synthesized netlist, so its starting utilization misses too.
 check-floorplan-fails:
 	mkdir -p $(BUILD)
 	! DEF=tests/cases/floorplan_bad.def CONFIG=tests/cases/floorplan_bad.mk $(FLOORPLAN_CHECK) \
@@ -632,17 +652,19 @@ check-floorplan-fails:
 	grep -E "^[1-9][0-9]* figures miss their targets" $(BUILD)/check_floorplan_bad.txt
 
 # Where the chains are stitched by location, the check must also fail on chains that ignore the
-# placement: release 2.2's placed design with every clk chain restitched in instance-list order.
+# placement: release 2.2's or 3.0's placed design with every clk chain restitched in instance-list
+# order.
 CHAINS_BAD := $(BUILD)/chains_bad
 
-ifeq ($(VARIANT),rev2)
+ifneq ($(filter rev2 compact,$(VARIANT)),)
 check-floorplan-fails: check-floorplan-chains-fails
 
 check-floorplan-chains-fails: $(PLACED_DEF)
 	mkdir -p $(CHAINS_BAD)
 	DEF=$(PLACED_DEF) COPY=$(CHAINS_BAD)/prn_top.def $(call ROUTER,tests/cases/scan_reorder.tcl) \
 	  > $(CHAINS_BAD)/reorder.log 2>&1 || { tail -5 $(CHAINS_BAD)/reorder.log; exit 1; }
-	! DEF=$(CHAINS_BAD)/prn_top.def CONFIG="$(FLOW_CONFIGS)" $(FLOORPLAN_CHECK) > $(CHAINS_BAD)/check_floorplan.txt 2>&1
+	! DEF=$(CHAINS_BAD)/prn_top.def SYNTH_NETLIST=$(NETLIST) CONFIG="$(FLOW_CONFIGS)" $(FLOORPLAN_CHECK) \
+	  > $(CHAINS_BAD)/check_floorplan.txt 2>&1
 	grep -E "^FAULT" $(CHAINS_BAD)/check_floorplan.txt
 	grep -q -E "^FAULT scan chains of clk: scan wire [0-9]+ um is [0-9.]+ x the snake's [0-9]+ um, over 1.25$$" \
 	  $(CHAINS_BAD)/check_floorplan.txt
@@ -857,11 +879,12 @@ bench-fails:
 # The locked limits, the design description, every bench run on the RTL, coverage and mutants, of
 # release 1.0 and of the three patched copies, the known misses, the testbench in the simulator and
 # its overlap run on broken copies, and the flows through global placement of release 1.0, the
-# speed grade, the 2.1 base and release 2.2. Each step counts once.
+# speed grade, the 2.1 base, release 2.2 and release 3.0. Each step counts once.
 CI_STEPS := signoff-function eco-function metal-eco-function rev2-function known-misses bench-sim bench-fails ci-flow \
-  grade-flow spares-flow rev2-flow
+  grade-flow spares-flow rev2-flow compact-flow
 
-.PHONY: ci ci-lane signoff-function eco-function metal-eco-function rev2-function grade-flow spares-flow rev2-flow
+.PHONY: ci ci-lane signoff-function eco-function metal-eco-function rev2-function grade-flow spares-flow rev2-flow \
+  compact-flow
 
 signoff-function: $(RTL_FILES) $(SIGNOFF_DESIGN)
 	taskset -c $(CPUS) signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants \
@@ -890,36 +913,56 @@ spares-flow:
 	$(MAKE) --no-print-directory VARIANT=spares ci-flow
 
 # Release 2.2's function checks run in rev2-function, so its flow step checks the lock, the design
-# description and the flow through global placement.
+# description and the flow through global placement. Release 3.0 has 2.2's sources, so its step
+# is the same on its own layout.
 rev2-flow:
 	$(MAKE) --no-print-directory VARIANT=rev2 $(REV2_SRC)/design.json
 	taskset -c $(CPUS) signoff run signoff/prn_rev2.toml -j $(THREADS) --only lock,design --out build/signoff-lock-rev2
 	$(MAKE) --no-print-directory VARIANT=rev2 ci-flow
 
-# Three lanes run side by side, each on cores of its own, once the patched copies that several
-# steps read are made.
-CI_LANE_1 := signoff-function bench-sim bench-fails ci-flow
-CI_LANE_2 := eco-function metal-eco-function rev2-function known-misses
-CI_LANE_3 := grade-flow spares-flow rev2-flow
-CI_THREADS := 5
+compact-flow:
+	$(MAKE) --no-print-directory VARIANT=compact build/compact/design.json
+	taskset -c $(CPUS) signoff run signoff/prn_compact.toml -j $(THREADS) --only lock,design --out build/signoff-lock-compact
+	$(MAKE) --no-print-directory VARIANT=compact ci-flow
 
+# Five lanes of three cores run side by side, once the patched copies that several steps read are
+# made. A flow step spends most of its time in early sign-off on one core, so three lanes pair a
+# function step with a flow step, one takes two flow steps, and 2.2's function step, the longest,
+# takes the short steps.
+CI_LANES   := 1 2 3 4 5
+CI_LANE_1  := rev2-function known-misses bench-sim bench-fails
+CI_LANE_2  := metal-eco-function rev2-flow
+CI_LANE_3  := signoff-function compact-flow
+CI_LANE_4  := eco-function spares-flow
+CI_LANE_5  := ci-flow grade-flow
+CI_CPUS_1  := 0-2
+CI_CPUS_2  := 3-5
+CI_CPUS_3  := 6-8
+CI_CPUS_4  := 9-11
+CI_CPUS_5  := 12-14
+CI_THREADS := 3
+CI_LANE_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
+
+# Each step prints its wall time, so that the lanes can be balanced.
 ci-lane:
 	for step in $(LANE); do \
-	  if $(MAKE) --no-print-directory $$step; then echo "ci step $$step passed"; else echo "ci step $$step failed"; fi; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then verdict=passed; else verdict=failed; fi; \
+	  echo "ci step $$step $$verdict in $$(($$(date +%s) - start)) s"; \
 	done
 
+# The lanes must hold every step exactly once.
 ci: $(ECO_FILES) $(METAL_FILES) $(REV2_FILES)
+	test "$(sort $(CI_LANE_STEPS)) $(words $(CI_LANE_STEPS))" = "$(sort $(CI_STEPS)) $(words $(CI_STEPS))" \
+	  || { echo "Error: the lanes hold $(CI_LANE_STEPS), not each of $(CI_STEPS) once"; exit 1; }
 	mkdir -p build
-	$(MAKE) --no-print-directory CPUS=$(GRADE_CPUS) THREADS=$(CI_THREADS) LANE="$(CI_LANE_3)" ci-lane > build/ci-lane-3.log 2>&1 & \
-	third=$$!; \
-	$(MAKE) --no-print-directory CPUS=$(ECO_CPUS) THREADS=$(CI_THREADS) LANE="$(CI_LANE_2)" ci-lane > build/ci-lane-2.log 2>&1 & \
-	second=$$!; \
-	$(MAKE) --no-print-directory CPUS=$(BASE_CPUS) THREADS=$(CI_THREADS) LANE="$(CI_LANE_1)" ci-lane > build/ci-lane-1.log 2>&1; \
-	wait $$second; wait $$third; \
-	cat build/ci-lane-1.log build/ci-lane-2.log build/ci-lane-3.log; \
-	passed=$$(cat build/ci-lane-*.log | grep -c "^ci step .* passed$$"); \
-	failed=$$(cat build/ci-lane-*.log | grep -c "^ci step .* failed$$"); \
-	grep "^ci step .* failed$$" build/ci-lane-*.log; \
+	rm -f build/ci-lane-*.log
+	$(foreach lane,$(CI_LANES),$(MAKE) --no-print-directory CPUS=$(CI_CPUS_$(lane)) THREADS=$(CI_THREADS) \
+	  LANE="$(CI_LANE_$(lane))" ci-lane > build/ci-lane-$(lane).log 2>&1 & ) wait
+	cat $(CI_LANES:%=build/ci-lane-%.log); \
+	passed=$$(cat $(CI_LANES:%=build/ci-lane-%.log) | grep -c -E "^ci step [^ ]+ passed in [0-9]+ s$$"); \
+	failed=$$(cat $(CI_LANES:%=build/ci-lane-%.log) | grep -c -E "^ci step [^ ]+ failed in [0-9]+ s$$"); \
+	grep -E "^ci step [^ ]+ (passed|failed) in [0-9]+ s$$" $(CI_LANES:%=build/ci-lane-%.log); \
 	echo "ci: $$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -eq $(words $(CI_STEPS)) ]
 
 # CELL MODELS FOR NETLIST SIMULATION
