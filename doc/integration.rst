@@ -211,10 +211,67 @@ The chains of 2.2 are stitched by location, and chain 7 holds four spare flops o
 2.1 does not fit 2.2: the chains must be traced again from the 2.2 netlist. A later metal-only fix on 2.2 takes its
 1,173 spare gates and flops on ``clk`` and its four on ``cfg_clk``.
 
+Release 3.0
+-----------
+
+Release 3.0 is release 2.2's function on a smaller L, for the next core's floorplan. The ports, the function, the
+interface note and ``ID[19:16]`` ``REVISION`` (2) are 2.2's, and the netlist is 2.2's synthesis byte for byte. It is
+not a drop-in: the outline, the pin positions and the abstract are new, so the core's top takes a new floorplan for
+the block, and times it against 3.0's own views.
+
+=====================================  ==========================  ==========================
+Figure                                 2.2                         3.0
+=====================================  ==========================  ==========================
+Bounding box                           136.836 x 162.540 um        119.232 x 149.040 um
+Bounding box area                      22,241 um²                  17,770 um²
+Notch (block coordinates)              x 68.418 to 136.836,        x 59.616 to 119.232,
+                                       y 81.270 to 162.540 um      y 74.520 to 149.040 um
+=====================================  ==========================  ==========================
+
+Each interface keeps its edge and its pin order. The pins of the west, north and notch edges keep their layers and
+sizes, and the south pins keep release 1.0's steps between them:
+
+=============================  ==========================  ====  =====================
+Interface                      Edge, layer                 Pins  3.0 span
+=============================  ==========================  ====  =====================
+``dec_*``                      west, M4                    202   y 6.97 to 51.32 um
+``iq_*``, ``wk_*``             south, M5                   449   x 7.45 to 116.41 um
+``cfg_*``, ``scan_*``, resets  north, M5                   90    x 0.68 to 53.63 um
+``clk``                        north, M5                   1     x 55.60 um
+``rob_flush_*``                notch vertical edge, M4     16    y 107.53 to 111.85 um
+``rob_retire_*``               notch horizontal edge, M5   9     x 60.11 to 62.41 um
+=============================  ==========================  ====  =====================
+
+The abstract follows the rules under Abstract below with the new notch. The strips that the neighbour leaves free lie
+at x 59.616 to 62.496 um, y 107.53 to 111.85 um in front of the flush pins, and at x 60.11 to 62.41 um, y 74.520 to
+77.400 um in front of the retire pins. The supply pins are 11 M9 straps of each net. ``make abstract-check`` (release
+3.0's views) routes the abstract in the test top with the notch blocked, with no violation. ``make views`` builds
+3.0's hand-off, and ``make views-2.2`` and the older targets build the earlier releases'.
+
+Figures from sign-off of each database (3.0: run compact-6, which the closing run repeats byte for byte):
+
+==============================================  ===============  ===============
+Figure                                          2.2              3.0
+==============================================  ===============  ===============
+Setup WNS at SS, TT, FF                         +45.6, +172.8,   +39.2, +167.5,
+                                                +241.3 ps        +229.3 ps
+Hold WNS at SS, TT, FF                          +33.0, +21.9,    +27.5, +22.4,
+                                                +12.8 ps         +13.9 ps
+``clk`` insertion at SS, skew, port registers   244.3, 23.3,     243.9, 39.1,
+                                                15.8 ps          18.0 ps
+Power at TT, full-rate stretch                  65.4 mW          65.1 mW
+Static drop, worst rail (0.70 V)                15.1 mV (2.15%)  12.5 mV (1.78%)
+Scan chains 0 to 5, 6, 7                        651, 649, 29     652, 646, 29
+==============================================  ===============  ===============
+
+The chains of 3.0 are reordered by leaf after the clock tree, so a pattern set must be traced from 3.0's own routed
+netlist. A later metal-only fix on 3.0 takes its spare cells, 72 clusters as in 2.2's pattern and four flops on
+``cfg_clk`` beside the register port.
+
 Views
 -----
 
-``make views`` (release 2.2) and ``make views-2.1``, ``views-2.0``, ``views-1.1`` and ``views-1.0`` write a release's
+``make views`` (release 3.0) and ``make views-2.2``, ``views-2.1``, ``views-2.0``, ``views-1.1`` and ``views-1.0`` write a release's
 views into ``views`` under its build folder, or into ``VIEWS``, once sign-off has run on the routed database. It reads
 the database and sign-off's own parasitics, and stops with an error when sign-off's report lists the final DEF or GDS
 with another checksum, so the views always describe the layout that sign-off judged.

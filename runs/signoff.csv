@@ -39,6 +39,29 @@ prn_1ghz,setup_slack_ns,0.02941
 prn_1ghz,synth_cells,38669
 prn_1ghz,timed_endpoints,20246
 prn_1ghz,wire_length_um,374206
+prn_compact,bench_cycles,8605
+prn_compact,bench_full_rate_end_ns,2253.1
+prn_compact,bench_ops_per_cycle,8
+prn_compact,bench_recovery_cycles_max,7
+prn_compact,bench_restore_cycles_max,3
+prn_compact,bench_throttle_gap0_ops_per_cycle,4
+prn_compact,bench_throttle_gap1_ops_per_cycle,2.667
+prn_compact,bench_throttle_gap2_ops_per_cycle,2
+prn_compact,bench_throttle_gap3_ops_per_cycle,1.6
+prn_compact,bench_throttle_off_gap3_ops_per_cycle,8
+prn_compact,cell_area_um2,6099
+prn_compact,core_area_um2,17195.5
+prn_compact,die_area_um2,17770.3
+prn_compact,excepted_endpoints,174
+prn_compact,exceptions,12
+prn_compact,hold_slack_ns,0.013867
+prn_compact,max_delays_ns,30
+prn_compact,period_ns,1
+prn_compact,power_mw,65.1113
+prn_compact,setup_slack_ns,0.039202
+prn_compact,synth_cells,39442
+prn_compact,timed_endpoints,20404
+prn_compact,wire_length_um,357231
 prn_eco,bench_cycles,8496
 prn_eco,bench_full_rate_end_ns,2571.9
 prn_eco,bench_ops_per_cycle,8
@@ -85,29 +108,6 @@ prn_metal_eco,setup_slack_ns,0.042968
 prn_metal_eco,synth_cells,39731
 prn_metal_eco,timed_endpoints,20388
 prn_metal_eco,wire_length_um,382627
-prn_spares,bench_cycles,8605
-prn_spares,bench_full_rate_end_ns,2253.1
-prn_spares,bench_ops_per_cycle,8
-prn_spares,bench_recovery_cycles_max,7
-prn_spares,bench_restore_cycles_max,3
-prn_spares,bench_throttle_gap0_ops_per_cycle,4
-prn_spares,bench_throttle_gap1_ops_per_cycle,2.667
-prn_spares,bench_throttle_gap2_ops_per_cycle,2
-prn_spares,bench_throttle_gap3_ops_per_cycle,1.6
-prn_spares,bench_throttle_off_gap3_ops_per_cycle,8
-prn_spares,cell_area_um2,6074.9
-prn_spares,core_area_um2,21599.3
-prn_spares,die_area_um2,22241.3
-prn_spares,excepted_endpoints,170
-prn_spares,exceptions,12
-prn_spares,hold_slack_ns,0.013828
-prn_spares,max_delays_ns,30
-prn_spares,period_ns,1
-prn_spares,power_mw,65.3778
-prn_spares,setup_slack_ns,0.042967
-prn_spares,synth_cells,38669
-prn_spares,timed_endpoints,20384
-prn_spares,wire_length_um,382286
 prn_rev2,bench_cycles,8605
 prn_rev2,bench_full_rate_end_ns,2253.1
 prn_rev2,bench_ops_per_cycle,8
@@ -131,3 +131,26 @@ prn_rev2,setup_slack_ns,0.045629
 prn_rev2,synth_cells,39442
 prn_rev2,timed_endpoints,20398
 prn_rev2,wire_length_um,375458
+prn_spares,bench_cycles,8605
+prn_spares,bench_full_rate_end_ns,2253.1
+prn_spares,bench_ops_per_cycle,8
+prn_spares,bench_recovery_cycles_max,7
+prn_spares,bench_restore_cycles_max,3
+prn_spares,bench_throttle_gap0_ops_per_cycle,4
+prn_spares,bench_throttle_gap1_ops_per_cycle,2.667
+prn_spares,bench_throttle_gap2_ops_per_cycle,2
+prn_spares,bench_throttle_gap3_ops_per_cycle,1.6
+prn_spares,bench_throttle_off_gap3_ops_per_cycle,8
+prn_spares,cell_area_um2,6074.9
+prn_spares,core_area_um2,21599.3
+prn_spares,die_area_um2,22241.3
+prn_spares,excepted_endpoints,170
+prn_spares,exceptions,12
+prn_spares,hold_slack_ns,0.013828
+prn_spares,max_delays_ns,30
+prn_spares,period_ns,1
+prn_spares,power_mw,65.3778
+prn_spares,setup_slack_ns,0.042967
+prn_spares,synth_cells,38669
+prn_spares,timed_endpoints,20384
+prn_spares,wire_length_um,382286
