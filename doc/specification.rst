@@ -1065,8 +1065,8 @@ The power grid
 
 The grid stays as in 2.2 (``flow/pdn.tcl``): rails on M1 and M2, a mesh of 0.12 um M5 and 0.288 um M6 straps at
 5.4 um, M7 straps of 0.544 um at 10.8 um that carry the vias up, and the main straps of 1.6 um on M8 and M9 at
-10.8 um for each net, with the supply pins on M9. Its pitch does not depend on the outline, so the same straps cross
-each macro as in 2.2.
+10.8 um for each net, with the supply pins on M9. Its pitch does not depend on the outline, but the macros move
+against it, so the straps over each macro differ from 2.2's.
 
 The worst static drop in 2.2's sign-off (``ir`` check, run at 0.7 V) is 15.06 mV on VSS at checkpoint bank 3 and
 13.67 mV on VDD at history bank 1. At cells more than 10.8 um from any macro the 99th percentile of the drop is
@@ -1075,10 +1075,25 @@ part depends on the macro power and the grid, and neither changes. The cells kee
 area, so the logic part grows with the power density, by 16,039 / 12,753 = 1.26. The estimate for 3.0 is 15.46 mV on
 VSS and 14.07 mV on VDD, 2.45% and 2.23% of 0.63 V, under 18.9 mV, which is 3% of 0.63 V.
 
-Note that the estimate keeps each macro's part as it was, while the checkpoint rows are 5.28 um apart instead of
-11.76 um, so the straps that cross the gap carry current from both rows. Sign-off's ``ir`` check on the routed 3.0
-layout decides. If it finds more than 18.9 mV, the grid is made denser over the checkpoint columns, where the drop
-is worst.
+That estimate keeps each macro's part as it was, which the review showed to be unfounded (R53). In 2.2 the worst
+drops sat at the macros with no strap of the net over them: checkpoint banks 2 and 3 had no VSS strap on M7 or M9.
+``make macro-straps`` gives the width of each net's upright straps over each macro on the routed layout. In 3.0
+every macro has at least one upright M7 or M9 strap of each net over it:
+
+============================  =========================  =========================
+Macro                         2.2: VDD, VSS (M7 + M9)    3.0: VDD, VSS (M7 + M9)
+============================  =========================  =========================
+Checkpoint banks 0 and 1      2.144, 1.288 um            1.600, 0.412 um
+Checkpoint banks 2 and 3      1.772, 0 um                1.084, 1.820 um
+History bank 0                1.516, 1.160 um            0.544, 2.144 um
+History bank 1                0.744, 2.144 um            0.780, 2.144 um
+History bank 2                0.544, 2.144 um            1.644, 2.144 um
+============================  =========================  =========================
+
+Sign-off's ``ir`` check runs at the typical 0.7 V, with the macros' power that their typical views give over the
+workload (51.0 mW for the seven, 7.3 mW a macro on average) where the requirements take 1.5 mW a macro at 875 MHz
+(1.72 mW at 1 GHz), so its figure is an estimate on the safe side. On 3.0's layout (run compact-6) it found 12.48 mV on the worst rail, 1.78% of 0.7 V and
+1.98% of 0.63 V, against 15.06 mV in 2.2, within 3% of 0.63 V (18.9 mV). The grid is kept.
 
 Spares
 ~~~~~~
@@ -1090,21 +1105,23 @@ ground no point is then more than 10.2 um from a cluster (11.5 um in 2.2), and i
 (8.1 um).
 
 ===========================  ========================  ========================
-Figure                       2.2 (signoff-9)           3.0 (compact-1)
+Figure                       2.2 (signoff-9)           3.0 (compact-6)
 ===========================  ========================  ========================
 Grid points, grid + elbow    60 + 16                   60 + 20
 Clusters placed              69                        72
 Points on a macro            7                         8
 Spare cells                  1,246 with 4 cfg_clk      1,300 with 4 cfg_clk
                              flops                     flops
-Cell area of the clusters    156.9 um², 2.5% of the    163.7 um², 2.6% of the
-                             placed cell area          placed cell area
+Share of placed cells        2.62% of 47,580           2.80% of 46,437
+Share of cell area           2.5%                      2.71% (165.2 of
+                                                       6,099.0 um²)
 ===========================  ========================  ========================
 
-At 2.2's 47,580 placed cells the 1,300 spares would be 2.7% of them. The four ``SDFHx1`` on ``cfg_clk`` stand, as in
-2.2, beside the four clusters nearest the centre of the register port's logic and pins. In probe compact-1 these were
-r19c05, r19c03, r17c05 and r19c01, 7.4 to 23.6 um from that centre. The largest distance from a ``cfg_clk`` register
-to one of them (9.3 um in 2.2) is measured on 3.0's final placement.
+The share is 0.18 points above 2.2's: the smaller pitch gives the elbow's staggered set four more points, three
+more clusters find room, and 3.0 places 1,143 fewer cells, most of them hold buffers on scan links that the leaf
+order removed. The four ``SDFHx1`` on ``cfg_clk`` stand, as in 2.2, beside the four clusters nearest the centre of
+the register port's logic and pins. In run compact-6 these are r19c05, r19c03, r17c05 and r19c01, 7.7 to 24.0 um
+from that centre.
 
 Estimates
 ~~~~~~~~~
@@ -1150,18 +1167,20 @@ South pins, span and mean pitch   109.0 um, 0.243    95.0 um, 0.212     97.6 um,
 The candidate at 2.2's aspect fails on the row gap, and the narrow one leaves the least whitespace and routing at the
 elbow, so 1104 x 276 is the outline. The probe shows where the estimate is short:
 
-==================================  =================  =========================  ==================
-Figure                              2.2 (signoff-9)    3.0, estimate              3.0 (compact-1)
-==================================  =================  =========================  ==================
-Wire, against 2.2                   1                  0.892 (routed)             0.956 (global route)
-Global route usage, all layers      29.4%              32.9% (29.4% / 0.892)      35.8%
-Setup at SS, placement              +40.6 ps                                      +40.5 ps
-Setup at SS, after global route     +26.8 ps                                      +25.5 ps
-Setup at SS, sign-off               +45.6 ps           +47.1 ps
-Gcell edges over capacity           0                                             4, one track each
-==================================  =================  =========================  ==================
+==================================  =================  =========================  ==================  ==================
+Figure                              2.2 (signoff-9)    3.0, estimate              3.0 (compact-1)     3.0 (compact-6)
+==================================  =================  =========================  ==================  ==================
+Wire at global route, against 2.2   1                  0.892 (routed)             0.956               0.962
+Global route usage, all layers      29.4%              32.9% (29.4% / 0.892)      35.8%               36.0%
+Setup at SS, placement              +40.6 ps                                      +40.5 ps            +16.5 ps
+Setup at SS, after global route     +26.8 ps                                      +25.5 ps            +24.5 ps
+Setup at SS, sign-off               +45.6 ps           +47.1 ps                                       +39.2 ps
+Routed wire                         375,458 um         334,794 um                                     357,231 um
+Gcell edges over capacity           0                                             4, one track each   5, one track each
+Static drop, worst rail             15.06 mV           15.46 mV                                       12.48 mV
+==================================  =================  =========================  ==================  ==================
 
-The wire shrinks by 4.4% and not by the 10.8% of the linear factor, so the routing demand rises by 22% where the
-estimate gives 12%, and the band's 30.1% is a floor rather than a forecast. Setup moves by about a picosecond at
-each stage. The worst path runs from R1's valid into the free vector and carries little wire, so the smaller L
-neither helps nor hurts it.
+The wire shrinks by 4 to 5% and not by the 10.8% of the linear factor, so the routing demand rises by about 22%
+where the estimate gives 12%, and the band's 30.1% is a floor rather than a forecast. Setup at sign-off came out
+8 ps under the estimate. Its worst path on 3.0 runs from ``rst_n`` into the free vector (``u_free_list.free[106]``),
+and on 2.2 from R1's valid into it, both with little wire, so the smaller L neither helps nor hurts them much.

@@ -8,8 +8,8 @@ in the working build on cores 0 to 7 at eight threads, each judged at placement 
 change. The specification's section "Compact derivative" gives the floorplan and its estimates.
 
 =======  =====================================================  ==========  ====================  =============  ==========
-Run      Change                                                 Setup,      Edges over adjusted   Setup after    Routed
-                                                                placement   capacity after repair global route
+Run      Change                                                 Setup,      Edges over capacity   Setup after    Routed
+                                                                placement   after repair          global route
 =======  =====================================================  ==========  ====================  =============  ==========
 1        new L, pins scaled by edge, density 0.70               +40.5 ps    4                     +25.5 ps       not run
 2        density 0.64                                           +23.3 ps    3                     +24.0 ps       not run

@@ -434,3 +434,65 @@ A dash means the stage did not produce the figure.
      - 0, router count 0
      - 6,191 cells + 1,966 macros (2.2)
      - 013
+   * - compact-1
+     - bb1402b, working build
+     - 3.0's L, pins scaled by edge, density 0.70, to global route
+     - +40.5 placed, +25.5 after global route
+     - 0
+     - —
+     - 4 gcell edges by one track, free tracks left
+     - —
+     - 5,439 cells + 1,966 macros (synthesized)
+     - 014
+   * - compact-2
+     - bb1402b with density 0.64, working build
+     - to global route
+     - +23.3 placed, +24.0 after global route
+     - 0
+     - —
+     - 3 gcell edges by one track
+     - —
+     - as compact-1
+     - 014
+   * - compact-3
+     - c13334d, working build
+     - density 0.70, clk chains in leaf order after the tree, to GDS; sign-off of timing, layout, power and drop:
+       PASS; abstract's test top: 4 violations
+     - +37.3 (SS)
+     - 0
+     - +11.4 (FF)
+     - 1 gcell edge by one track
+     - 0, router count 0
+     - 6,178 cells + 1,966 macros
+     - 014
+   * - compact-4
+     - e7876e3, working build
+     - south pins off the retire slots' walls, to global route
+     - -62.1 placed (one path), +30.2 after global route
+     - -62.1 placed
+     - —
+     - 8 gcell edges by one track
+     - —
+     - as compact-1
+     - 014
+   * - compact-5
+     - 697bb13, working build
+     - south pins at release 1.0's steps, to GDS; own checks 8 of 9 (abstract's test top: 1 violation)
+     - +20.2 placed, +25.1 after global route
+     - 0
+     - —
+     - 3 gcell edges by one track
+     - 0, router count 0
+     - as compact-1
+     - 014
+   * - compact-6
+     - d95ed9b, working build
+     - south pins also off the notch edge's line, to GDS; own checks 9 of 9; whole sign-off with its figures
+       recorded: PASS
+     - +39.2 (SS)
+     - 0
+     - +13.9 (FF)
+     - 5 gcell edges by one track, free tracks left
+     - 0, router count 0
+     - 6,099 cells + 1,966 macros
+     - 014
