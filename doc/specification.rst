@@ -1123,6 +1123,34 @@ order removed. The four ``SDFHx1`` on ``cfg_clk`` stand, as in 2.2, beside the f
 the register port's logic and pins. In run compact-6 these are r19c05, r19c03, r17c05 and r19c01, 7.7 to 24.0 um
 from that centre.
 
+Scan chains
+~~~~~~~~~~~
+
+The chains are stitched by location after the timing-driven global placement, as in 2.2: seven chains of ``clk``
+flops and one of ``cfg_clk`` flops, with the spare flops in them. In 2.2 a chain by location ran along its band
+across the leaves of the clock tree, and only 42.4% of the ``clk`` links joined two flops on one leaf buffer (1,929 of
+4,548, on 2.2's final layout). Hold repair put a buffer on most of the others: 580 of the 582 hold buffers on scan
+links sat on ``clk`` chains, and only 7 of them on links within one leaf.
+
+Release 3.0 reorders each ``clk`` chain once the tree is built, ahead of the repair after it
+(``flow/scan_leaf_order.tcl``). The leaves are taken in the order of their flops' mean place along the stitched chain,
+and the flops of each leaf by nearest neighbour. A chain keeps its flops, its ports and its last flop, so it still
+ends on no synchronizer's first stage, and each link keeps the net and cells of its source flop, so the inversions of
+the ``SDFHx1`` chain stay. The step stops the flow if the ``clk`` scan wire would exceed 1.15 times the snake.
+``make scan-measure`` gives the share of links on one leaf and the hold buffers on the links of the routed design:
+
+======================================  =========================  =========================
+Figure                                  2.2 (signoff-9)            3.0 (compact-6)
+======================================  =========================  =========================
+``clk`` links on one leaf buffer        1,929 of 4,548 (42.4%)     4,133 of 4,551 (90.8%)
+Hold buffers on scan links, area        582, 43.7 um²              93, 7.1 um²
+``clk`` scan wire, against the snake    1.068 x (placed)           0.836 x (routed)
+Chain lengths                           651 x 6, 649, 29           652 x 6, 646, 29
+======================================  =========================  =========================
+
+The floorplan check still judges the chains as stitched, on the placed design, and fails on chains restitched in
+netlist order (``make VARIANT=compact check-floorplan-fails``).
+
 Estimates
 ~~~~~~~~~
 
