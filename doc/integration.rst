@@ -248,7 +248,7 @@ at x 59.616 to 62.496 um, y 107.53 to 111.85 um in front of the flush pins, and 
 3.0's views) routes the abstract in the test top with the notch blocked, with no violation. ``make views`` builds
 3.0's hand-off, and ``make views-2.2`` and the older targets build the earlier releases'.
 
-Figures from sign-off of each database (3.0: run compact-6, which the closing run repeats byte for byte):
+Figures from sign-off of each database (3.0: run signoff-10, whose figures equal those of layout run compact-6):
 
 ==============================================  ===============  ===============
 Figure                                          2.2              3.0

@@ -496,3 +496,14 @@ A dash means the stage did not produce the figure.
      - 0, router count 0
      - 6,099 cells + 1,966 macros
      - 014
+   * - signoff-10
+     - d762f3a, clean checkout
+     - all seven configurations routed, whole sign-off of each, views; release run of 3.0 and three more DRC draws
+       in the same clone
+     - +39.2 (SS, 3.0)
+     - 0
+     - +13.9 (FF, 3.0)
+     - 5 gcell edges by one track, free tracks left (3.0)
+     - 0, router count 0
+     - 6,099 cells + 1,966 macros (3.0)
+     - 015
