@@ -61,6 +61,30 @@ took 1 h 31 min 18 s and passed (``"release": true`` in its report)::
 The smaller die has 180 windows, against 2.2's 238, and the deck samples 36 of them a run. The four draws checked 78
 of the 180 and found no violation; 102 windows were never checked.
 
+CI alone
+--------
+
+``.ci/run`` ran alone on the machine's 15 cores, on a clean clone with an empty HOME, once on commit d762f3a after the
+release run and once on commit 9683fc4, which adds only records. Both passed all twelve steps, in five lanes of
+three cores:
+
+==========================================================  ==========  ==========
+Lane and steps                                              d762f3a     9683fc4
+==========================================================  ==========  ==========
+1: rev2-function, known-misses, bench-sim, bench-fails      1,288 s     1,294 s
+2: metal-eco-function, rev2-flow                            1,606 s     1,598 s
+3: signoff-function, compact-flow                           1,400 s     1,318 s
+4: eco-function, spares-flow                                1,484 s     1,473 s
+5: ci-flow, grade-flow                                      1,401 s     1,401 s
+``.ci/run``, wall                                           26 min 45 s 26 min 38 s
+==========================================================  ==========  ==========
+
+The run of commit a262f6e in the layout work (record 014's flow, with the same steps and lanes) took 10 min 34 s on
+this kind of machine before a restart. Its log was not kept, and nothing that CI builds or checks changed between
+a262f6e and d762f3a, so the difference lies in the host, which was not measured then. Today's two runs agree within
+7 s. The lanes end within 5 min 20 s of each other, and 2.2's function checks with their mutants take 21 minutes
+alone, so no arrangement of these lanes brings CI under the 20 minutes it aims at on this host. That stays open.
+
 3.0 against 2.2
 ---------------
 
@@ -111,6 +135,7 @@ What was not checked
 * 102 of the die's 180 DRC windows, and antenna rules, which the kit does not have.
 * The register-file macros have a typical view only, so the macro paths, the power and the drop are estimates, as in
   every release.
+* CI misses its aim of about 20 minutes on today's host (26 min 38 s alone).
 * The abstract was routed only in the test top, with the notch blocked. No core top has been built against it.
 * The floorplan check judges the chains as stitched, on the placed design; the chains as reordered after the tree are
   measured by ``make scan-measure`` and bounded by the flow's own step, not by the floorplan check.
