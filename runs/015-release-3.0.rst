@@ -65,19 +65,19 @@ CI alone
 --------
 
 ``.ci/run`` ran alone on the machine's 15 cores, on a clean clone with an empty HOME, once on commit d762f3a after the
-release run and once on commit 9683fc4, which adds only records. Both passed all twelve steps, in five lanes of
-three cores:
+release run and once on commit 9683fc4, which changes only documents and records. Both passed all twelve steps, in
+five lanes of three cores:
 
-==========================================================  ==========  ==========
-Lane and steps                                              d762f3a     9683fc4
-==========================================================  ==========  ==========
-1: rev2-function, known-misses, bench-sim, bench-fails      1,288 s     1,294 s
-2: metal-eco-function, rev2-flow                            1,606 s     1,598 s
-3: signoff-function, compact-flow                           1,400 s     1,318 s
-4: eco-function, spares-flow                                1,484 s     1,473 s
-5: ci-flow, grade-flow                                      1,401 s     1,401 s
-``.ci/run``, wall                                           26 min 45 s 26 min 38 s
-==========================================================  ==========  ==========
+==========================================================  ===========  ===========
+Lane and steps                                              d762f3a      9683fc4
+==========================================================  ===========  ===========
+1: rev2-function, known-misses, bench-sim, bench-fails      1,288 s      1,294 s
+2: metal-eco-function, rev2-flow                            1,606 s      1,598 s
+3: signoff-function, compact-flow                           1,400 s      1,318 s
+4: eco-function, spares-flow                                1,484 s      1,473 s
+5: ci-flow, grade-flow                                      1,401 s      1,401 s
+``.ci/run``, wall                                           26 min 45 s  26 min 38 s
+==========================================================  ===========  ===========
 
 The run of commit a262f6e in the layout work (record 014's flow, with the same steps and lanes) took 10 min 34 s on
 this kind of machine before a restart. Its log was not kept, and nothing that CI builds or checks changed between
