@@ -31,8 +31,8 @@ that the file holds (setup +39.202 ps at SS, 46,437 placed cells, 357,231 um of 
 command's record check passed 25 of 25 on them.
 
 ``make signoff`` took 3 h 18 min 47 s and passed every configuration with every own check. 3.0's lane ended after
-1 h 43 min; the second run of each of the other lanes took longer, since ``make release`` ran beside them from then
-on::
+1 h 43 min and the other three after 3 h 7 min to 3 h 13 min; from the end of 3.0's lane on, ``make release`` ran
+beside them on cores 8 to 14, which it shared with the lane on cores 8 to 11::
 
     SIGNOFF PASS prn: 30 passed; not applicable: frozen, antenna, rebuilt, levels
     SIGNOFF PASS prn_eco: 31 passed; not applicable: antenna, rebuilt, levels
