@@ -306,7 +306,8 @@ Signals route on M2 to M7 (cell pins on M1). The grid has rails on M1 and M2, a 
 M7 straps that carry the vias up, and its main straps on M8 and M9 at a 10.8 um pitch for each net. At 21.6 um the
 register files by the notch drew their current 17 um along M6 and dropped 6%. The block's supply pins are its M9
 straps. The macros' M4 supply bars join the M5 mesh that crosses them. Static IR drop is at most 3% on each
-rail with each macro taken at 1.5 mW.
+rail at the slow corner's 0.63 V, which is 18.9 mV, with each macro taken at 1.5 mW. Sign-off judges the drop as a share
+of the typical 0.7 V, so its bar is 2.7%.
 
 Cell count
 ----------

@@ -3,7 +3,8 @@ kit = "asap7"
 cells = 80000
 
 [limits]
-ir_drop_pct = 3
+# 3% of the slow corner's 0.63 V (18.9 mV), as a share of the 0.7 V at which the drop is judged
+ir_drop_pct = 2.7
 
 [routing]
 top_layer = "M7"
