@@ -1,6 +1,7 @@
 include = [
   "signoff/prn.limits.toml", "signoff/prn_common.toml", "signoff/prn_875mhz.toml",
   "signoff/prn_revision_0.toml",
+  "signoff/prn_config_reset_pin.toml",
 ]
 design = "design.json"
 
