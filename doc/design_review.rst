@@ -113,10 +113,12 @@ rows), and three were answered by figures of 3.0's own layout and statements in 
      - Floorplan check ``scripts/check_floorplan.tcl`` on the placed DEF (runs place-128 and signoff-2 in ``runs/``): bounding box 136.8 x 162.5 um, an 81.3 um vertical notch edge, two columns of two checkpoint macros against it.
    * - R10
      - 3% of 0.63 V is 18.9 mV, and the core's top adds its own drop above the block.
-     - rejected
-     - The requirements give 3% to this block and ``prn`` is one level, so nothing inside the project shares it. The
-       core's top budgets its own drop above the block's M9 pins.
-     - Sign-off's ``ir`` check in the whole run: 1.88% (13.2 mV) with each macro at 1.5 mW, runs signoff-1 and signoff-2.
+     - minor
+     - The requirements share the 3% between the levels, since their drops add. Sign-off's bar is 18.9 mV (2.7% of
+       0.7 V), and the integration notes leave the top 3% of 0.63 V less the block's drop: 5.7 mV in 1.x, 3.8 mV in
+       2.x and 6.4 mV in 3.0.
+     - Sign-off's ``ir`` check with each macro at 1.5 mW: 13.2 mV in runs signoff-1 and signoff-2, 15.07 mV in
+       signoff-7 and 12.48 mV in signoff-10.
    * - R11
      - The reorder buffer flushes in cycle *f*. At the edge that samples it, younger group X moves from R2 to the output
        register and is on ``iq_*`` in *f* + 1. An issue queue that cleared itself in *f* takes X as new work, and X's

@@ -136,12 +136,12 @@ Register files, view plus 1.5 or 1.72 mW each    44.6 mW          51.0 mW
 Standard cells, clock tree included              12.5 mW          14.1 mW
 Leakage                                          0.92 mW (1.6%)   0.93 mW (1.4%)
 Block's static drop, worst rail (0.70 V)         13.2 mV (1.88%)  15.1 mV (2.15%)
-Left for the top above the M9 straps             7.8 mV (1.12%)   5.9 mV (0.85%)
+Left for the top above the M9 straps             5.7 mV           3.8 mV
 ===============================================  ===============  ===============
 
 The register files carry 78% of the power, through their typical-only view and the figure added for each, so every
-figure that holds them is an estimate. The drop is the block's own, with every M9 strap as a source, and the top's
-drop adds to it within the specification's 3%.
+figure that holds them is an estimate. The drop is the block's own, with every M9 strap as a source. The top's drop
+adds to it, so the top is left 3% of 0.63 V less the block's drop, as under Power below.
 
 Everything else in these notes is measured on release 1.0. The abstract's rules, the pin map, the supply straps, the
 resets, the register port and the restore behaviour hold for 2.0 as well. Its scan chains are stitched afresh and hold
@@ -261,6 +261,7 @@ Hold WNS at SS, TT, FF                          +33.0, +21.9,    +27.5, +22.4,
                                                 15.8 ps          18.0 ps
 Power at TT, full-rate stretch                  65.4 mW          65.1 mW
 Static drop, worst rail (0.70 V)                15.1 mV (2.15%)  12.5 mV (1.78%)
+Left for the top above the M9 straps            3.8 mV           6.4 mV
 Scan chains 0 to 5, 6, 7                        651, 649, 29     652, 646, 29
 ==============================================  ===============  ===============
 
@@ -567,15 +568,16 @@ Below M9 the grid has M8 straps at the same pitch, M7 straps, a mesh on M5 and M
 The top must feed every M9 strap. The straps stop 1.07 um inside the die edge, so the top joins them from above
 through V9. The abstract leaves the Pad layer open over the L for this, and on M9 the gaps between strap pairs.
 
-The specification gives the block 3% static drop on each rail. Sign-off measures the block's own drop with every M9
+The requirements allow 3% static drop on each rail at the slow corner's 0.63 V, which is 18.9 mV, and share it
+between the block and the core's top, since their drops add. Sign-off measures the block's own drop with every M9
 strap as a source, at the power below:
 
-=============================================  ==================  =================================
+=============================================  ==================  ==================================
 Figure                                         Value               Source
-=============================================  ==================  =================================
+=============================================  ==================  ==================================
 Block's static drop per rail, at TT (0.70 V)   13.2 mV (1.88%)     ``ir_drop_mv``, ``ir_drop_pct``
-Left for the top above the M9 straps           7.8 mV (1.12%)      3% less the block's drop
-=============================================  ==================  =================================
+Left for the top above the M9 straps           5.7 mV              3% of 0.63 V less the block's drop
+=============================================  ==================  ==================================
 
 The power at the workload, at TT with the activity of the bench's workload run:
 

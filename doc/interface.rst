@@ -64,6 +64,9 @@ dec_first_fault   in   8      op *i* is a fault-only-first load; its FFR destina
 dec_branch        in   8      op *i* is a branch; the group takes a snapshot
 ================  ===  =====  ======================================================================
 
+The block takes a group as it is offered in the cycle of the transfer. Decode may change or withdraw a group that has
+not been taken.
+
 Fields of an op whose ``dec_op_valid`` bit is 0 are ignored. ``dec_first_fault`` counts only with ``dec_dst_valid``
 and ``dec_dst_ffr`` both set.
 
@@ -148,6 +151,8 @@ presented every cycle, dependent ones included.
   group holds. Tags at or above the pool limit are not taken (see `Pool limit`_).
 * Every group takes the next group number, one more than the last modulo 128.
 * A group with ``dec_branch`` set on any present op takes a snapshot in the next slot, one more than the last modulo 128.
+  A group squashed before it reaches ``iq_*`` gives its slot back, and a flush to slot *c* makes *c* the next slot,
+  also when its restore fails parity or is dropped.
   Chicken bit ``SNAPSHOT_ALL`` makes every group take one.
 
 Ready bits and wakeups
@@ -172,9 +177,9 @@ Credits
 ~~~~~~~
 
 The block starts with ``IQ_CREDITS`` credits, spends one for every group that it presents on ``iq_*``, and regains one
-for every cycle with ``iq_credit_return`` set. The issue queue returns one credit for every group that it receives,
-whether it keeps the group or drops it after a flush. A group that is squashed before it reaches ``iq_*`` spends no
-credit.
+for every cycle with ``iq_credit_return`` set. A credit returned in cycle *c* can be spent by a group presented from
+cycle *c* + 5. The issue queue returns one credit for every group that it receives, whether it keeps the group or drops
+it after a flush. A group that is squashed before it reaches ``iq_*`` spends no credit.
 
 Throttle
 ~~~~~~~~
@@ -266,8 +271,9 @@ Pool limit
 ~~~~~~~~~~
 
 Register ``POOL_LIMIT`` caps the tags that can be taken: no tag at or above it is taken. Tags above the limit that are
-in use are freed as usual and are then not taken again. After the write of a lower limit is acknowledged, at most 16
-further destinations can still take tags at or above it (those already staged), and none after that.
+in use are freed as usual and are then not taken again. After the write of a lower limit is acknowledged, only the
+first 16 destinations presented after the acknowledge can take tags at or above it (those already staged), and none
+after them. After the write of a higher limit is acknowledged, the tags below it are to spare.
 
 Errors and recovery
 ~~~~~~~~~~~~~~~~~~~
@@ -399,12 +405,14 @@ Resets
     follows, so a group presented in that first cycle is taken.
 
 ``cfg_rst_n`` alone (configuration reset)
-    ``CONTROL``, ``POOL_LIMIT``, ``STATUS`` and ``INJECT`` return to their reset values in the ``clk`` domain within
+    ``CONTROL``, ``POOL_LIMIT``, ``INJECT`` and the sticky bits of ``STATUS`` are reset in the ``clk`` domain within
     four ``clk`` cycles of the first ``cfg_clk`` edge that samples it low. Every field changes at one ``clk`` edge, as
     for a write, so a pool limit that returns to ``NUM_PREGS`` under traffic loses no tag. ``cfg_ack`` is 0 and any access under way is
     dropped. Rename goes on. In the first ``cfg_clk`` cycle after the reset a request can be raised. Where the ``clk``
     side still holds an acknowledge from before the reset, the block waits for it to fall before it serves the new
     request, so the request is delayed and not lost.
+
+    The configuration reset does not end a parity recovery, and ``RECOVERY`` still shows a recovery under way.
 
 Both resets
     As each alone. At power-up both must be asserted, since the configuration registers take their reset values
