@@ -6,13 +6,16 @@ include tools/tools.mk
 # release 2.0 laid out again with clusters of spare cells, for fixes made in metal alone. Release
 # 2.1 is VARIANT metal_eco: that copy with a second patch, as a metal-only ECO on the base.
 # Release 2.2 is VARIANT rev2: release 2.1's copy with a third patch, laid out afresh at 1000 ps.
-# Release 3.0 is VARIANT compact: release 2.2's copy, laid out afresh at 1000 ps on a smaller L.
+# Release 3.0 is VARIANT compact: release 2.2's copy with two more patches, laid out afresh at
+# 1000 ps on a smaller L.
 ECO_SRC     := build/eco/src
 ECO_FILES   := $(ECO_SRC)/rtl/files.f
 METAL_SRC   := build/metal_eco/src
 METAL_FILES := $(METAL_SRC)/rtl/files.f
 REV2_SRC    := build/rev2/src
 REV2_FILES  := $(REV2_SRC)/rtl/files.f
+COMPACT_SRC   := build/compact/src
+COMPACT_FILES := $(COMPACT_SRC)/rtl/files.f
 ifeq ($(VARIANT),eco)
 BUILD          := build/eco
 RTL_FILES      := $(ECO_FILES)
@@ -55,8 +58,8 @@ BENCH_PERIOD   := 1.0
 export PRN_CLK_PERIOD := 1000
 else ifeq ($(VARIANT),compact)
 BUILD          := build/compact
-RTL_FILES      := $(REV2_FILES)
-TB_DIR         := $(REV2_SRC)/tb
+RTL_FILES      := $(COMPACT_FILES)
+TB_DIR         := $(COMPACT_SRC)/tb
 SIGNOFF_CONFIG := signoff/prn_compact.toml
 SIGNOFF_DESIGN := $(BUILD)/design.json
 SIGNOFF_OUT    := build/signoff-compact-views
@@ -347,7 +350,7 @@ $(METAL_FILES): $(METAL_PATCH) $(ECO_FILES) doc/interface.rst
 	mkdir -p $(METAL_SRC)/doc
 	cp -r $(addprefix $(ECO_SRC)/,$(ECO_SOURCES)) $(METAL_SRC)/
 	cp doc/interface.rst $(METAL_SRC)/doc/
-	patch -s -p1 -d $(METAL_SRC) < $(METAL_PATCH)
+	patch -s --no-backup-if-mismatch -p1 -d $(METAL_SRC) < $(METAL_PATCH)
 	sed -i 's#^$(ECO_SRC)/#$(METAL_SRC)/#' $(METAL_FILES)
 	sed -i 's#"$(ECO_SRC)/#"$(METAL_SRC)/#' $(METAL_SRC)/design.json
 
@@ -414,7 +417,7 @@ $(REV2_FILES): $(REV2_PATCH) $(METAL_FILES)
 	rm -rf $(REV2_SRC)
 	mkdir -p $(REV2_SRC)
 	cp -r $(addprefix $(METAL_SRC)/,$(ECO_SOURCES) doc) $(REV2_SRC)/
-	patch -s -p1 -d $(REV2_SRC) < $(REV2_PATCH)
+	patch -s --no-backup-if-mismatch -p1 -d $(REV2_SRC) < $(REV2_PATCH)
 	sed -i 's#^$(METAL_SRC)/#$(REV2_SRC)/#' $(REV2_FILES)
 	sed -i 's#"$(METAL_SRC)/#"$(REV2_SRC)/#' $(REV2_SRC)/design.json
 
@@ -430,14 +433,29 @@ rev2:
 endif
 
 # RELEASE 3.0
-# Release 2.2's copy of the sources, laid out afresh at 1000 ps on a smaller L, with new pin
-# positions and abstract. Its design description is 2.2's with the compact flow's settings.
+# Release 2.2's copy of the sources with two patches: the pick's reload keeps the tags that do not
+# land, and the clk side takes cfg_rst_n only as cfg_clk samples it. Each patch brings its tests
+# and its part of the interface note. The copy is laid out afresh at 1000 ps on a smaller L,
+# with new pin positions and abstract. Its design description is the copy's with the compact flow's
+# settings.
+COMPACT_PATCHES := eco/pick_reload.patch eco/config_reset.patch
+
+$(COMPACT_FILES): $(COMPACT_PATCHES) $(REV2_FILES)
+	rm -rf $(COMPACT_SRC)
+	mkdir -p $(COMPACT_SRC)
+	cp -r $(addprefix $(REV2_SRC)/,$(ECO_SOURCES) doc) $(COMPACT_SRC)/
+	for file in $(COMPACT_PATCHES); do patch -s --no-backup-if-mismatch -p1 -d $(COMPACT_SRC) < $$file || exit 1; done
+	sed -i 's#^$(REV2_SRC)/#$(COMPACT_SRC)/#' $(COMPACT_FILES)
+	sed -i 's#"$(REV2_SRC)/#"$(COMPACT_SRC)/#' $(COMPACT_SRC)/design.json
+
+$(COMPACT_SRC)/design.json: $(COMPACT_FILES)
+
 .PHONY: compact
 
 ifeq ($(VARIANT),compact)
-$(SIGNOFF_DESIGN): $(REV2_FILES)
+$(SIGNOFF_DESIGN): $(COMPACT_FILES)
 	mkdir -p $(BUILD)
-	sed 's#"flow/config_rev2.mk"#"flow/config_compact.mk"#' $(REV2_SRC)/design.json > $@
+	sed 's#"flow/config_rev2.mk"#"flow/config_compact.mk"#' $(COMPACT_SRC)/design.json > $@
 	grep -q '"flow/config_compact.mk"' $@
 
 compact: $(FINAL_GDS) $(SIGNOFF_DESIGN)
@@ -501,7 +519,7 @@ SIGNOFF_CPUS_3 ?= 8-11
 SIGNOFF_CPUS_4 ?= 12-14
 SIGNOFF_RELEASES := $(sort $(foreach lane,$(SIGNOFF_LANES),$(foreach pair,$(SIGNOFF_LANE_$(lane)),$(lastword $(subst :, ,$(pair))))))
 
-signoff: $(ECO_FILES) $(METAL_FILES) $(REV2_FILES)
+signoff: $(ECO_FILES) $(METAL_FILES) $(REV2_FILES) $(COMPACT_FILES)
 	mkdir -p build
 	rm -f build/layout-*.status build/signoff-*.status
 	$(foreach target,$(LAYOUT_TARGETS),{ $(MAKE) --no-print-directory CPUS=$(LAYOUT_CPUS_$(target)) \
@@ -735,6 +753,31 @@ known-misses:
 	$(MAKE) --no-print-directory VARIANT=metal_eco known-misses
 endif
 
+# FIXES OF RELEASE 3.0
+# The tests that release 3.0's bench adds for the two defects, run alone, each with a check that
+# must fail when the bench runs on release 2.2's RTL, at both clk periods. The same runs must pass
+# on 3.0's RTL. In the design description they close the limits, random and reset_cfg runs, since
+# sign-off takes at most twelve runs.
+COMPACT_FIXES  := pick_reload:pick_reload pick_random+seed=1:tags_to_spare cfg_pulse:cfg_pulse_ignored
+FIXES_DIR      := build/compact/bench/fixes
+FIXES_BENCH     = $(BENCH_MODELS) $(COMPACT_SRC)/tb/prn_model.sv $(COMPACT_SRC)/tb/prn_tb.sv
+
+.PHONY: compact-fixes
+
+compact-fixes: $(REV2_FILES) $(COMPACT_FILES)
+	mkdir -p $(FIXES_DIR)
+	failed=0; for pair in $(COMPACT_FIXES); do for period in 1.0 1.143; do \
+	  run=$${pair%%:*}; check=$${pair#*:}; args="+test=$$(echo $$run | sed 's/+/ +/g') +period_ns=$$period"; \
+	  log=$(FIXES_DIR)/$$run-$$period; \
+	  $(call SIMULATE,$(REV2_FILES),$(FIXES_BENCH),prn_tb,$(FIXES_DIR)/rev2_cache,$$args) > $$log.rev2.log 2>&1; \
+	  $(call SIMULATE,$(COMPACT_FILES),$(FIXES_BENCH),prn_tb,$(FIXES_DIR)/compact_cache,$$args) > $$log.compact.log 2>&1; \
+	  before=$$(grep -E '^BENCH (PASS|FAIL)' $$log.rev2.log | tail -1); after=$$(grep -E '^BENCH (PASS|FAIL)' $$log.compact.log | tail -1); \
+	  caught=$$(grep -c -E "^CHECK FAIL $$check " $$log.rev2.log); \
+	  echo "$$run at $$period ns: 2.2 gives $${before:-no verdict} with $$caught $$check failures, 3.0 gives $${after:-no verdict}"; \
+	  case "$$before" in "BENCH FAIL"*) [ $$caught -gt 0 ] || failed=1 ;; *) failed=1 ;; esac; \
+	  [ "$$after" = "BENCH PASS" ] || failed=1; \
+	done; done; exit $$failed
+
 # PICK TRACE
 # The pick-stall miss's run with the free list's pick and staging printed at each edge from
 # PICK_FROM to PICK_TO, on release 2.1's copy, or on 2.2's with VARIANT=rev2. The patches in
@@ -877,14 +920,15 @@ bench-fails:
 
 # CONTINUOUS INTEGRATION
 # The locked limits, the design description, every bench run on the RTL, coverage and mutants, of
-# release 1.0 and of the three patched copies, the known misses, the testbench in the simulator and
-# its overlap run on broken copies, and the flows through global placement of release 1.0, the
-# speed grade, the 2.1 base, release 2.2 and release 3.0. Each step counts once.
-CI_STEPS := signoff-function eco-function metal-eco-function rev2-function known-misses bench-sim bench-fails ci-flow \
-  grade-flow spares-flow rev2-flow compact-flow
+# release 1.0 and of the four patched copies, the known misses, 3.0's fixes on 2.2's RTL, the
+# testbench in the simulator and its overlap run on broken copies, and the flows through global
+# placement of release 1.0, the speed grade, the 2.1 base, release 2.2 and release 3.0. Each step
+# counts once.
+CI_STEPS := signoff-function eco-function metal-eco-function rev2-function compact-function known-misses compact-fixes \
+  bench-sim bench-fails ci-flow grade-flow spares-flow rev2-flow compact-flow
 
-.PHONY: ci ci-lane signoff-function eco-function metal-eco-function rev2-function grade-flow spares-flow rev2-flow \
-  compact-flow
+.PHONY: ci ci-lane signoff-function eco-function metal-eco-function rev2-function compact-function grade-flow \
+  spares-flow rev2-flow compact-flow
 
 signoff-function: $(RTL_FILES) $(SIGNOFF_DESIGN)
 	taskset -c $(CPUS) signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants \
@@ -899,6 +943,9 @@ metal-eco-function:
 rev2-function:
 	$(MAKE) --no-print-directory VARIANT=rev2 signoff-function
 
+compact-function:
+	$(MAKE) --no-print-directory VARIANT=compact signoff-function
+
 # The speed grade's and the 2.1 base's function checks are the ECO configuration's, on the same
 # sources, so only their lock, their design description and their flow through global placement
 # run here. Where the lock is not at hand, the design check keeps the run from judging nothing.
@@ -912,9 +959,8 @@ spares-flow:
 	taskset -c $(CPUS) signoff run signoff/prn_spares.toml -j $(THREADS) --only lock,design --out build/signoff-lock-spares
 	$(MAKE) --no-print-directory VARIANT=spares ci-flow
 
-# Release 2.2's function checks run in rev2-function, so its flow step checks the lock, the design
-# description and the flow through global placement. Release 3.0 has 2.2's sources, so its step
-# is the same on its own layout.
+# The function checks of 2.2 and 3.0 run in their own steps, so their flow steps check the lock,
+# the design description and the flow through global placement.
 rev2-flow:
 	$(MAKE) --no-print-directory VARIANT=rev2 $(REV2_SRC)/design.json
 	taskset -c $(CPUS) signoff run signoff/prn_rev2.toml -j $(THREADS) --only lock,design --out build/signoff-lock-rev2
@@ -926,15 +972,15 @@ compact-flow:
 	$(MAKE) --no-print-directory VARIANT=compact ci-flow
 
 # Five lanes of three cores run side by side, once the patched copies that several steps read are
-# made. A flow step spends most of its time in early sign-off on one core, so three lanes pair a
-# function step with a flow step, one takes two flow steps, and 2.2's function step, the longest,
-# takes the short steps.
+# made. A flow step spends most of its time in early sign-off on one core, so four lanes pair a
+# function step with a flow step, and 2.2's function step takes the short steps and release 1.0's
+# flow.
 CI_LANES   := 1 2 3 4 5
-CI_LANE_1  := rev2-function known-misses bench-sim bench-fails
+CI_LANE_1  := rev2-function known-misses compact-fixes bench-sim bench-fails ci-flow
 CI_LANE_2  := metal-eco-function rev2-flow
 CI_LANE_3  := signoff-function compact-flow
 CI_LANE_4  := eco-function spares-flow
-CI_LANE_5  := ci-flow grade-flow
+CI_LANE_5  := compact-function grade-flow
 CI_CPUS_1  := 0-2
 CI_CPUS_2  := 3-5
 CI_CPUS_3  := 6-8
@@ -952,7 +998,7 @@ ci-lane:
 	done
 
 # The lanes must hold every step exactly once.
-ci: $(ECO_FILES) $(METAL_FILES) $(REV2_FILES)
+ci: $(ECO_FILES) $(METAL_FILES) $(REV2_FILES) $(COMPACT_FILES)
 	test "$(sort $(CI_LANE_STEPS)) $(words $(CI_LANE_STEPS))" = "$(sort $(CI_STEPS)) $(words $(CI_STEPS))" \
 	  || { echo "Error: the lanes hold $(CI_LANE_STEPS), not each of $(CI_STEPS) once"; exit 1; }
 	mkdir -p build

@@ -230,7 +230,7 @@ The modes are ``func`` and ``shift``, each with its own SDC. Uncertainty is 35 p
 uses 5% OCV, and the macros, which have only a typical view, take 10%.
 
 Both resets are active low and synchronous to their own clocks. The registers of ``prn_regs`` live in the ``clk``
-domain and are reset by ``cfg_rst_n`` through a synchronizer, never by ``rst_n``, so a core reset alone keeps the
+domain and are reset by ``cfg_rst_n`` through a synchronizer (in 3.0 behind a ``cfg_clk`` flop), never by ``rst_n``, so a core reset alone keeps the
 configuration and the first group after it renames with the values in force. Because the registers and their reset
 are both in the ``clk`` domain, a configuration reset changes every field at one ``clk`` edge, and the free list sees
 a pool limit that returns to its reset value exactly as it sees a write. The ``cfg_clk`` side raises a request,
@@ -263,7 +263,8 @@ Interface                    Outside      Inside share of 1,143 ps, less 35 ps u
 
 The crossings between ``clk`` and ``cfg_clk`` go through two-flop synchronizers or carry data held stable by a
 synchronized request or acknowledge, so they are bounded by one ``clk`` period of wire and logic with no hold check.
-``cfg_rst_n`` enters the ``clk`` domain through its own synchronizer and has its 4 ns port budget on top.
+``cfg_rst_n`` enters the ``clk`` domain through its own synchronizer and has its 4 ns port budget on top. In 3.0 it
+is timed only into ``cfg_clk`` flops, and the synchronizer takes the sampled level.
 
 Floorplan
 ---------
@@ -886,15 +887,51 @@ at FF is judged on 2.2's own sign-off.
 Compact derivative
 ------------------
 
-Release 3.0 is release 2.2's function, RTL and bench, laid out afresh at 1.000 ns on a smaller L. Its bounding box
-must be at most 17,800 um², against the 1 GHz line's 22,241 um². The outline, the pin positions and the abstract are
-new, so the core's top takes a new floorplan, but each interface keeps its edge and its pin order. The floorplan below
-is derived from 2.2's synthesized netlist and from the placed and routed figures of 2.2's closing run signoff-9. The
+Release 3.0 is release 2.2's function with two mends in the RTL (see Pick reload and configuration reset below),
+laid out afresh at 1.000 ns on a smaller L. Its bounding box must be at most 17,800 um², against the 1 GHz line's
+22,241 um². The outline, the pin positions and the abstract are new, so the core's top takes a new floorplan, but
+each interface keeps its edge and its pin order. The floorplan below is derived from 2.2's synthesized netlist and
+from the placed and routed figures of 2.2's closing run signoff-9, and 3.0's own netlist is 1.4% larger in cells. The
 layout runs compact-1 to compact-6 (record 014) check it, and the section was reviewed after compact-3 (rows R49 to
 R58 of the design review). Since the logic is wire-bound, the work is mostly about congestion where the legs meet.
 
-The L
-~~~~~
+Pick reload and configuration reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two patches on 2.2's sources mend defects that releases 1.0 to 2.2 share. Each brings its tests and its part of the
+interface note.
+
+In 1.0 to 2.2 the first pick stage takes its candidates from the free vector, and in 2.2 also from the pick while
+staging stays full. At any other reload, the pick's tags that do not land in staging go back to the free vector and
+are not candidates at that edge. The pick then reloads short, and with few free tags below the limit a group waits a
+cycle with tags to spare. In 3.0 every pick tag that does not land at the edge is a candidate. A pick tag of rank *r*
+lands when *r* is below the room in staging, which is 8 less ``stage_count`` without a take and that plus
+``take_count`` with one. Both rooms come from registers, so the two compares run ahead of the take, which only
+selects between them in front of each tag's available bit, where 2.2 had ``pick_merge``. The path from
+``stage_count`` through this select and the first stage into the free vector keeps +49.9 ps at SS in 3.0's layout.
+Tags that the reload leaves out still go back to the free vector, so no tag is held twice or lost.
+
+In 1.0 to 2.2 ``cfg_rst_n`` goes straight into the ``clk`` domain's synchronizer, so ``clk`` samples the pin between
+``cfg_clk`` edges, and a low pulse within the port's 4 ns budget that no ``cfg_clk`` edge samples still resets the
+registers. In 3.0 a ``cfg_clk`` flop (``config_reset_sampled``) samples the pin and the synchronizer takes its output.
+The registers change at the third ``clk`` edge after the ``cfg_clk`` edge that samples the pin low, or the fourth when
+the synchronizer's first flop resolves late. The ``cfg_clk`` side's request and acknowledge flops are cleared at that
+same edge, so both sides act on one sample. The handshake holds because of the ratio of the clocks:
+
+* The ``clk`` side's reset, which also clears the request synchronizer, starts within four ``clk`` cycles (4.6 ns at
+  1.143 ns) of the sampling edge, and a new request rises at the next ``cfg_clk`` edge at the earliest, 10 ns later.
+  A new request is therefore never served and then dropped.
+* An acknowledge from before the reset falls within the same four cycles, because both the request and the
+  synchronizer clear. The acknowledge synchronizer either shows it still high at the first ``cfg_clk`` edge after the
+  reset, and the new request waits for it to fall, or shows it low.
+
+The bench of 3.0 checks both. Its model checks every group presented with tags to spare by the interface note's table
+of freed tags, and holds the configuration registers at their values up to the ``cfg_clk`` edge that samples the
+reset. The limits run ends with the reported case and two more of its kind, the random runs end with four phases at
+pool limits of 25 to 48, and the reset_cfg run ends with low pulses that start and end within 4 ns after a
+``cfg_clk`` edge, twelve of them under traffic with an access under way. ``make compact-fixes`` runs these tests
+alone on 2.2's RTL, where each fails, and on 3.0's, where each passes.
+
 
 As in every release, half the bounding box is a whole number of sites (0.054 um) and rows (0.27 um), so the notch
 corner lies at the middle of the box. Release 3.0 takes 1104 sites by 276 rows (``L_HALF_SITES`` and
@@ -908,14 +945,15 @@ Bounding box area                  22,241 um²             17,770 um²
 Height over width                  1.19                   1.25
 Notch (north-east quarter)         68.418 x 81.270 um     59.616 x 74.520 um
 Core of the L, 1.08 um inside      16,039 um²             12,753 um²
-Utilization at the floorplan       46.2%                  58.1%
+Utilization at the floorplan       46.2%                  58.7% (58.1% with 2.2's
+                                                          netlist)
 =================================  =====================  =====================
 
-The utilization counts the synthesized cells with every flop at its scan size (5,439.4 um²) and the seven macros
-(1,966.3 um²) over the L's core. The requirements' 46% is the starting utilization of the line's own outline, fixed at
-RTL freeze, and a core at 46% would need 2.2's outline. The derivative's die goal of 17,800 um² therefore sets its
-utilization at 58.1%, and the placement density and the elbow plan below keep the logic routable. The floorplan check
-holds release 3.0 to 58% at the start and to 58 to 68% once placed.
+The utilization counts the synthesized cells with every flop at its scan size (5,517.8 um² in 3.0, 5,439.4 um² in
+2.2) and the seven macros (1,966.3 um²) over the L's core. The requirements' 46% is the starting utilization of the
+line's own outline, fixed at RTL freeze, and a core at 46% would need 2.2's outline. The derivative's die goal of
+17,800 um² therefore sets its utilization at 58.7%, and the placement density and the elbow plan below keep the logic
+routable. The floorplan check holds release 3.0 to 59% at the start and to 58.5 to 69% once placed.
 
 The height is set by the checkpoint store. ``flow/macro_place.tcl`` puts every macro on a grid of 2.16 um in y, the
 least common multiple of the row and the M4 track pitches. The lower row of checkpoint macros starts on the first

@@ -6,7 +6,7 @@ include $(dir $(abspath $(lastword $(MAKEFILE_LIST))))config_rev2.mk
 # Half the bounding box in sites and rows: 119.232 x 149.040 um, 17,770.3 um2.
 export L_HALF_SITES     = 1104
 export L_HALF_ROWS      = 276
-export CORE_UTILIZATION = 58
+export CORE_UTILIZATION = 59
 
 # PINS
 export IO_CONSTRAINTS = $(FLOW_DIR)pins_compact.tcl
