@@ -67,6 +67,7 @@ FLOW_CONFIG    := flow/config_compact.mk
 FLOW_CONFIGS   := flow/config.mk flow/config_1ghz.mk flow/config_spares.mk flow/config_rev2.mk flow/config_compact.mk
 BENCH_PERIOD   := 1.0
 export PRN_CLK_PERIOD := 1000
+export PRN_CONFIG_RESET := sampled
 else ifeq ($(VARIANT),spares)
 BUILD          := build/spares
 RTL_FILES      := $(ECO_FILES)

@@ -85,9 +85,13 @@ set_output_delay {*}$at_cfg -min 0 [get_ports {scan_out[7]}]
 # delay to one clk period and leave hold to the handshake.
 set_max_delay -ignore_clock_latency $clk_period -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks cfg_clk]
-# cfg_rst_n also enters the clk domain's reset synchronizer. It reaches the pin up to 4 ns after
-# cfg_clk, and then has the same clk period inside as the other crossings.
-set_max_delay -ignore_clock_latency [expr {4000 + $clk_period}] -from [get_ports cfg_rst_n] -to [get_clocks clk]
+# Up to release 2.2, cfg_rst_n also enters the clk domain's reset synchronizer. It reaches the pin
+# up to 4 ns after cfg_clk, and then has the same clk period inside as the other crossings. Release
+# 3.0 samples it in a cfg_clk flop first and names that in the environment, so no path from the pin
+# reaches clk there.
+if {![info exists ::env(PRN_CONFIG_RESET)] || $::env(PRN_CONFIG_RESET) ne "sampled"} {
+  set_max_delay -ignore_clock_latency [expr {4000 + $clk_period}] -from [get_ports cfg_rst_n] -to [get_clocks clk]
+}
 # Hold between asynchronous clocks has no fixed edge relation to check.
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]

@@ -1,4 +1,4 @@
-# Release 3.0, the compact derivative: release 2.2's netlist and flow on a smaller L. The
+# Release 3.0, the compact derivative: its own netlist on 2.2's flow and a smaller L. The
 # specification's section "Compact derivative" derives each setting below.
 include $(dir $(abspath $(lastword $(MAKEFILE_LIST))))config_rev2.mk
 

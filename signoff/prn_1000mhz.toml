@@ -1,15 +1,3 @@
-# MODES
-# Release 1.1's constraints, with the grade's period, from which they derive the port budgets.
-[[mode]]
-name = "func"
-sdc = ["constraints/prn_func.sdc"]
-vars = { PRN_CLK_PERIOD = "1000" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/prn_shift.sdc"]
-vars = { PRN_CLK_PERIOD = "1000" }
-
 # Budgets that the specification leaves to the block: the reset and the scan ports take half
 # of their clock's period, in every mode.
 [[timing.port]]

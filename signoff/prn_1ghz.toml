@@ -1,7 +1,7 @@
 include = [
   "signoff/prn_1ghz.limits.toml", "signoff/prn_common.toml", "signoff/prn_1000mhz.toml",
   "signoff/prn_revision_0.toml",
-  "signoff/prn_config_reset_pin.toml",
+  "signoff/prn_config_reset_pin.toml", "signoff/prn_modes_1000mhz.toml",
 ]
 design = "build/1ghz/design.json"
 

@@ -1,7 +1,7 @@
 include = [
   "signoff/prn_compact.limits.toml", "signoff/prn_common.toml", "signoff/prn_1000mhz.toml",
   "signoff/prn_revision_2.toml",
-  "signoff/prn_config_reset_sampled.toml",
+  "signoff/prn_config_reset_sampled.toml", "signoff/prn_modes_compact.toml",
 ]
 design = "build/compact/design.json"
 
