@@ -89,7 +89,9 @@ set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_
 # up to 4 ns after cfg_clk, and then has the same clk period inside as the other crossings. Release
 # 3.0 samples it in a cfg_clk flop first and names that in the environment, so no path from the pin
 # reaches clk there.
-if {![info exists ::env(PRN_CONFIG_RESET)] || $::env(PRN_CONFIG_RESET) ne "sampled"} {
+set config_reset pin
+if {[info exists ::env(PRN_CONFIG_RESET)]} { set config_reset $::env(PRN_CONFIG_RESET) }
+if {$config_reset ne "sampled"} {
   set_max_delay -ignore_clock_latency [expr {4000 + $clk_period}] -from [get_ports cfg_rst_n] -to [get_clocks clk]
 }
 # Hold between asynchronous clocks has no fixed edge relation to check.
