@@ -973,14 +973,13 @@ compact-flow:
 	$(MAKE) --no-print-directory VARIANT=compact ci-flow
 
 # Five lanes of three cores run side by side, once the patched copies that several steps read are
-# made. A flow step spends most of its time in early sign-off on one core, so four lanes pair a
-# function step with a flow step, and 2.2's function step takes the short steps and release 1.0's
-# flow.
+# made. A flow step spends most of its time in early sign-off on one core, so every lane pairs a
+# function step with flow steps, and 2.2's function step, the longest, takes the short steps.
 CI_LANES   := 1 2 3 4 5
-CI_LANE_1  := rev2-function known-misses compact-fixes bench-sim bench-fails ci-flow
+CI_LANE_1  := rev2-function known-misses compact-fixes bench-sim bench-fails
 CI_LANE_2  := metal-eco-function rev2-flow
 CI_LANE_3  := signoff-function compact-flow
-CI_LANE_4  := eco-function spares-flow
+CI_LANE_4  := eco-function spares-flow ci-flow
 CI_LANE_5  := compact-function grade-flow
 CI_CPUS_1  := 0-2
 CI_CPUS_2  := 3-5
