@@ -214,10 +214,15 @@ The chains of 2.2 are stitched by location, and chain 7 holds four spare flops o
 Release 3.0
 -----------
 
-Release 3.0 is release 2.2's function on a smaller L, for the next core's floorplan. The ports, the function, the
-interface note and ``ID[19:16]`` ``REVISION`` (2) are 2.2's, and the netlist is 2.2's synthesis byte for byte. It is
-not a drop-in: the outline, the pin positions and the abstract are new, so the core's top takes a new floorplan for
+Release 3.0 is release 2.2's function on a smaller L, for the next core's floorplan, with two defects of 1.0 to 2.2
+mended (the interface note as 3.0 reads it gives both). The ports and ``ID[19:16]`` ``REVISION`` (2) are 2.2's. It
+is not a drop-in: the outline, the pin positions and the abstract are new, so the core's top takes a new floorplan for
 the block, and times it against 3.0's own views.
+
+3.0 samples ``cfg_rst_n`` in a ``cfg_clk`` flop ahead of the ``clk`` domain, so only a level that a ``cfg_clk`` edge
+samples resets the configuration registers, which change no earlier than that edge and within four ``clk`` cycles of
+it. The pin meets ``cfg_clk`` flops alone, within its 4 ns budget, and the hand-off SDC of 3.0 has no bound from it to
+``clk``.
 
 =====================================  ==========================  ==========================
 Figure                                 2.2                         3.0
@@ -248,21 +253,21 @@ at x 59.616 to 62.496 um, y 107.53 to 111.85 um in front of the flush pins, and 
 3.0's views) routes the abstract in the test top with the notch blocked, with no violation. ``make views`` builds
 3.0's hand-off, and ``make views-2.2`` and the older targets build the earlier releases'.
 
-Figures from sign-off of each database (3.0: run signoff-10, whose figures equal those of layout run compact-6):
+Figures from sign-off of each database (3.0: run signoff-13, whose database equals that of layout run compact-8):
 
 ==============================================  ===============  ===============
 Figure                                          2.2              3.0
 ==============================================  ===============  ===============
-Setup WNS at SS, TT, FF                         +45.6, +172.8,   +39.2, +167.5,
-                                                +241.3 ps        +229.3 ps
-Hold WNS at SS, TT, FF                          +33.0, +21.9,    +27.5, +22.4,
-                                                +12.8 ps         +13.9 ps
-``clk`` insertion at SS, skew, port registers   244.3, 23.3,     243.9, 39.1,
-                                                15.8 ps          18.0 ps
-Power at TT, full-rate stretch                  65.4 mW          65.1 mW
+Setup WNS at SS, TT, FF                         +45.6, +172.8,   +47.7, +174.2,
+                                                +241.3 ps        +239.0 ps
+Hold WNS at SS, TT, FF                          +33.0, +21.9,    +37.6, +23.5,
+                                                +12.8 ps         +12.2 ps
+``clk`` insertion at SS, skew, port registers   244.3, 23.3,     242.9, 17.3,
+                                                15.8 ps          10.0 ps
+Power at TT, full-rate stretch                  65.4 mW          65.9 mW
 Static drop, worst rail (0.70 V)                15.1 mV (2.15%)  12.5 mV (1.78%)
 Left for the top above the M9 straps            3.8 mV           6.4 mV
-Scan chains 0 to 5, 6, 7                        651, 649, 29     652, 646, 29
+Scan chains 0 to 5, 6, 7                        651, 649, 29     652, 646, 30
 ==============================================  ===============  ===============
 
 The chains of 3.0 are reordered by leaf after the clock tree, so a pattern set must be traced from 3.0's own routed

@@ -891,9 +891,10 @@ Release 3.0 is release 2.2's function with two mends in the RTL (see Pick reload
 laid out afresh at 1.000 ns on a smaller L. Its bounding box must be at most 17,800 um², against the 1 GHz line's
 22,241 um². The outline, the pin positions and the abstract are new, so the core's top takes a new floorplan, but
 each interface keeps its edge and its pin order. The floorplan below is derived from 2.2's synthesized netlist and
-from the placed and routed figures of 2.2's closing run signoff-9, and 3.0's own netlist is 1.4% larger in cells. The
-layout runs compact-1 to compact-6 (record 014) check it, and the section was reviewed after compact-3 (rows R49 to
-R58 of the design review). Since the logic is wire-bound, the work is mostly about congestion where the legs meet.
+from the placed and routed figures of 2.2's closing run signoff-9, and 3.0's own netlist has 1.4% more cell area.
+The layout runs compact-1 to compact-6 (record 014) check it, compact-7 and compact-8 (record 016) lay out 3.0's own
+netlist, and the section was reviewed after compact-3 (rows R49 to R58 of the design review). Since the logic is
+wire-bound, the work is mostly about congestion where the legs meet.
 
 Pick reload and configuration reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -908,7 +909,8 @@ cycle with tags to spare. In 3.0 every pick tag that does not land at the edge i
 lands when *r* is below the room in staging, which is 8 less ``stage_count`` without a take and that plus
 ``take_count`` with one. Both rooms come from registers, so the two compares run ahead of the take, which only
 selects between them in front of each tag's available bit, where 2.2 had ``pick_merge``. The path from
-``stage_count`` through this select and the first stage into the free vector keeps +49.9 ps at SS in 3.0's layout.
+``stage_count`` through this select and the first stage into the free vector keeps +49.9 ps at SS in 3.0's layout
+(run signoff-13).
 Tags that the reload leaves out still go back to the free vector, so no tag is held twice or lost.
 
 In 1.0 to 2.2 ``cfg_rst_n`` goes straight into the ``clk`` domain's synchronizer, so ``clk`` samples the pin between

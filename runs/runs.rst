@@ -507,3 +507,57 @@ A dash means the stage did not produce the figure.
      - 0, router count 0
      - 6,099 cells + 1,966 macros (3.0)
      - 015
+   * - compact-7
+     - working build, 3.0's patched copy before its bench was final (the RTL as in 262855f)
+     - 3.0's mended netlist to GDS; sign-off's timing, electrical and clock checks: PASS
+     - -32.5 placed, +47.7 (SS)
+     - 0
+     - +12.2 (FF)
+     - 1 gcell edge by one track, free tracks left
+     - 0, router count 0
+     - 6,375 cells + 1,966 macros
+     - 016
+   * - compact-8
+     - 262855f, clean checkout; constraints of 18e0ab2 after it
+     - to GDS, own checks 9 of 9, whole sign-off recording 3.0's figures: FAIL (exceptions only); the layout again
+       with 18e0ab2's constraints, byte for byte the same, and the exception figures recorded
+     - +47.7 (SS)
+     - 0
+     - +12.2 (FF)
+     - 1 gcell edge by one track, free tracks left
+     - 0, router count 0
+     - 6,375 cells + 1,966 macros
+     - 016
+   * - signoff-11
+     - 1f7a110, clean checkout
+     - the six older configurations against the new static drop bar; 2.0, 2.1 and 2.2 PASS, the other three stopped
+       before their verdicts for the closing run
+     - as signoff-10
+     - 0
+     - as signoff-10
+     - as signoff-10
+     - 0, router count 0
+     - as signoff-10
+     - 016
+   * - signoff-12
+     - 18e0ab2, clean checkout
+     - all seven layouts as before, byte for byte; the views of 2.0, 2.1, 2.2 and 3.0 stopped on the constraints'
+       environment setting; 2.0 SIGNOFF PASS with 7 of 8 own checks; stopped for signoff-13
+     - as signoff-13
+     - 0
+     - as signoff-13
+     - as signoff-13
+     - 0, router count 0
+     - as signoff-13
+     - 016
+   * - signoff-13
+     - ae1a7fc, clean checkout
+     - all seven configurations routed, whole sign-off of each with the static drop bar at 18.9 mV, views: PASS;
+       no release run
+     - +47.7 (SS, 3.0)
+     - 0
+     - +12.2 (FF, 3.0)
+     - 1 gcell edge by one track, free tracks left (3.0)
+     - 0, router count 0
+     - 6,375 cells + 1,966 macros (3.0)
+     - 016
