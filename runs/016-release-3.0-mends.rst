@@ -158,8 +158,19 @@ bench-fails, ci-flow (425 s)
 5: compact-function (979 s), grade-flow (334 s)                             1,313 s
 ==========================================================================  =======
 
-ci-flow then moved to lane 4, which would make the longest lane 1,313 s of these steps. The new arrangement was not
-timed, and neither was CI alone.
+ci-flow then moved to lane 4 (commit 10426d2). ``.ci/run`` then ran alone on a clean clone of e224206 with an empty
+HOME and passed all fourteen steps in 20 min 43 s:
+
+==========================================================================  =======
+Lane and steps                                                              Time
+==========================================================================  =======
+1: rev2-function (746 s), known-misses, compact-fixes, bench-sim,           774 s
+bench-fails
+2: metal-eco-function (494 s), rev2-flow (360 s)                            854 s
+3: signoff-function (430 s), compact-flow (347 s)                           777 s
+4: eco-function (435 s), spares-flow (366 s), ci-flow (317 s)               1,118 s
+5: compact-function (968 s), grade-flow (275 s)                             1,243 s
+==========================================================================  =======
 
 3.0 before and after
 --------------------
@@ -208,4 +219,4 @@ What was not checked
   covers it.
 * ``make release`` was not run on the mended layout: neither the ``--release`` bars nor the three more DRC draws.
   Sign-off's own draw checked 36 of the 180 windows.
-* CI alone, and ``make signoff`` alone, were not timed.
+* ``make signoff`` was not timed alone; CI alone took 20 min 43 s, just over its aim of about 20 minutes.
