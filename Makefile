@@ -1,3 +1,10 @@
+# The machine's flow scripts, process kits and Python, where the environment does not name them:
+# CI starts with an empty environment.
+FLOW_HOME  ?= /opt/orfs/flow
+PDK_ROOT   ?= /opt/pdk
+PYTHON_EXE ?= /opt/eda/bin/python3
+export FLOW_HOME PDK_ROOT PYTHON_EXE
+
 include tools/tools.mk
 
 # Release 1.0 is built from the sources as VARIANT base. Release 1.1 is VARIANT eco: a patched copy
