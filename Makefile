@@ -584,8 +584,10 @@ release-2.0:
 release-1.1:
 	$(MAKE) --no-print-directory VARIANT=eco release-level
 
-# The four runs go side by side on all the cores that are given; the deck takes most of each.
-release-level: $(FINAL_GDS)
+# The four runs go side by side on all the cores that are given; the deck takes most of each. They
+# read all that the whole sign-off reads: the design description, the placed layout, and the cell
+# models and hand-off views, which are added below where those are defined.
+release-level: $(FINAL_GDS) $(PLACED_DEF) $(SIGNOFF_DESIGN)
 	taskset -c $(CPUS) signoff run $(SIGNOFF_CONFIG) -j 4 --release --out build/signoff-release-$(VARIANT) \
 	  > build/signoff-release-$(VARIANT).log 2>&1 & release=$$!; \
 	$(MAKE) --no-print-directory drc-seeds; seeds=$$?; wait $$release; verdict=$$?; \
@@ -593,7 +595,7 @@ release-level: $(FINAL_GDS)
 	$(PYTHON_EXE) scripts/drc_windows.py build/signoff-release-$(VARIANT) $(DRC_SEEDS:%=build/signoff-drc-$(VARIANT)-%); \
 	[ $$verdict -eq 0 ] && [ $$seeds -eq 0 ]
 
-drc-seeds: $(FINAL_GDS)
+drc-seeds: $(FINAL_GDS) $(SIGNOFF_DESIGN)
 	pids=""; for seed in $(DRC_SEEDS); do \
 	  taskset -c $(CPUS) signoff run $(SIGNOFF_CONFIG) -j 3 --only drc --seed $$seed --out build/signoff-drc-$(VARIANT)-$$seed \
 	    > build/signoff-drc-$(VARIANT)-$$seed.log 2>&1 & pids="$$pids $$!"; \
@@ -1224,6 +1226,8 @@ views-1.0:
 
 views-level: $(VIEW_FILES)
 	tclsh scripts/check_views.tcl $(VIEWS) $(SIGNOFF_REPORT)
+
+release-level: $(CELL_MODELS) $(VIEW_FILES)
 
 $(SIGNOFF_REPORT): $(FINAL_GDS) $(SIGNOFF_DESIGN)
 	taskset -c $(CPUS) signoff run $(SIGNOFF_CONFIG) -j 4 --only parasitics,slack --out $(SIGNOFF_OUT)
