@@ -561,3 +561,14 @@ A dash means the stage did not produce the figure.
      - 0, router count 0
      - 6,375 cells + 1,966 macros (3.0)
      - 016
+   * - release-3.0
+     - d611034, clean checkout
+     - 3.0 to GDS (DEF as in signoff-13), views, ``--release`` run of 3.0 and three more DRC draws: PASS, 80 of 180
+       windows checked
+     - +47.7 (SS, 3.0)
+     - 0
+     - +12.2 (FF, 3.0)
+     - 1 gcell edge by one track, free tracks left (3.0)
+     - 0, router count 0
+     - 6,375 cells + 1,966 macros (3.0)
+     - 017
