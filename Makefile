@@ -764,26 +764,40 @@ known-misses:
 endif
 
 # FIXES OF RELEASE 3.0
-# The tests that release 3.0's bench adds for the two defects, run alone, each with a check that
-# must fail when the bench runs on release 2.2's RTL, at both clk periods. The same runs must pass
-# on 3.0's RTL. In the design description they close the limits, random and reset_cfg runs, since
-# sign-off takes at most twelve runs.
-COMPACT_FIXES  := pick_reload:pick_reload pick_random+seed=1:tags_to_spare cfg_pulse:cfg_pulse_ignored
+# The tests that release 3.0's bench adds for its defects, run alone, each with a check that must
+# fail on RTL that has the defect, at both clk periods. The tests of the pick's reload and of reset
+# pulses fail on release 2.2's RTL. The test of resets across an access fails on 3.0's RTL with the
+# patch below, which takes out the configuration reset's clear of the acknowledge synchronizer.
+# Every run must pass on 3.0's RTL. In the design description they close the limits, random and
+# reset_cfg runs, since sign-off takes at most twelve runs.
+COMPACT_FIXES  := rev2:pick_reload:pick_reload rev2:pick_random+seed=1:tags_to_spare rev2:cfg_pulse:cfg_pulse_ignored \
+  noclear:cfg_ack:cfg_protocol
 FIXES_DIR      := build/compact/bench/fixes
 FIXES_BENCH     = $(BENCH_MODELS) $(COMPACT_SRC)/tb/prn_model.sv $(COMPACT_SRC)/tb/prn_tb.sv
+NOCLEAR_PATCH := tests/cases/ack_sync_uncleared.patch
+NOCLEAR_DIR   := $(FIXES_DIR)/noclear
+NOCLEAR_FILES := $(NOCLEAR_DIR)/files.f
+
+$(NOCLEAR_FILES): $(COMPACT_FILES) $(NOCLEAR_PATCH)
+	rm -rf $(NOCLEAR_DIR)
+	mkdir -p $(NOCLEAR_DIR)
+	cp -r $(COMPACT_SRC)/rtl $(NOCLEAR_DIR)/
+	patch -s --no-backup-if-mismatch -p1 -d $(NOCLEAR_DIR) < $(NOCLEAR_PATCH)
+	sed 's#^$(COMPACT_SRC)/#$(NOCLEAR_DIR)/#' $(COMPACT_FILES) > $@
 
 .PHONY: compact-fixes
 
-compact-fixes: $(REV2_FILES) $(COMPACT_FILES)
+compact-fixes: $(REV2_FILES) $(COMPACT_FILES) $(NOCLEAR_FILES)
 	mkdir -p $(FIXES_DIR)
-	failed=0; for pair in $(COMPACT_FIXES); do for period in 1.0 1.143; do \
-	  run=$${pair%%:*}; check=$${pair#*:}; args="+test=$$(echo $$run | sed 's/+/ +/g') +period_ns=$$period"; \
-	  log=$(FIXES_DIR)/$$run-$$period; \
-	  $(call SIMULATE,$(REV2_FILES),$(FIXES_BENCH),prn_tb,$(FIXES_DIR)/rev2_cache,$$args) > $$log.rev2.log 2>&1; \
+	failed=0; for triple in $(COMPACT_FIXES); do for period in 1.0 1.143; do \
+	  base=$${triple%%:*}; pair=$${triple#*:}; run=$${pair%%:*}; check=$${pair#*:}; \
+	  args="+test=$$(echo $$run | sed 's/+/ +/g') +period_ns=$$period"; log=$(FIXES_DIR)/$$run-$$period; \
+	  case $$base in rev2) files=$(REV2_FILES); name=2.2 ;; *) files=$(NOCLEAR_FILES); name="3.0 without the clear" ;; esac; \
+	  $(call SIMULATE,$$files,$(FIXES_BENCH),prn_tb,$(FIXES_DIR)/$${base}_cache,$$args) > $$log.$$base.log 2>&1; \
 	  $(call SIMULATE,$(COMPACT_FILES),$(FIXES_BENCH),prn_tb,$(FIXES_DIR)/compact_cache,$$args) > $$log.compact.log 2>&1; \
-	  before=$$(grep -E '^BENCH (PASS|FAIL)' $$log.rev2.log | tail -1); after=$$(grep -E '^BENCH (PASS|FAIL)' $$log.compact.log | tail -1); \
-	  caught=$$(grep -c -E "^CHECK FAIL $$check " $$log.rev2.log); \
-	  echo "$$run at $$period ns: 2.2 gives $${before:-no verdict} with $$caught $$check failures, 3.0 gives $${after:-no verdict}"; \
+	  before=$$(grep -E '^BENCH (PASS|FAIL)' $$log.$$base.log | tail -1); after=$$(grep -E '^BENCH (PASS|FAIL)' $$log.compact.log | tail -1); \
+	  caught=$$(grep -c -E "^CHECK FAIL $$check " $$log.$$base.log); \
+	  echo "$$run at $$period ns: $$name gives $${before:-no verdict} with $$caught $$check failures, 3.0 gives $${after:-no verdict}"; \
 	  case "$$before" in "BENCH FAIL"*) [ $$caught -gt 0 ] || failed=1 ;; *) failed=1 ;; esac; \
 	  [ "$$after" = "BENCH PASS" ] || failed=1; \
 	done; done; exit $$failed

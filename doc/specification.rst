@@ -917,22 +917,42 @@ In 1.0 to 2.2 ``cfg_rst_n`` goes straight into the ``clk`` domain's synchronizer
 ``cfg_clk`` edges, and a low pulse within the port's 4 ns budget that no ``cfg_clk`` edge samples still resets the
 registers. In 3.0 a ``cfg_clk`` flop (``config_reset_sampled``) samples the pin and the synchronizer takes its output.
 The registers change at the third ``clk`` edge after the ``cfg_clk`` edge that samples the pin low, or the fourth when
-the synchronizer's first flop resolves late. The ``cfg_clk`` side's request and acknowledge flops are cleared at that
-same edge, so both sides act on one sample. The handshake holds because of the ratio of the clocks:
+the synchronizer's first flop resolves late. At every ``cfg_clk`` edge that samples the pin low, the ``cfg_clk`` side
+clears its request and acknowledge flops and both flops of the acknowledge synchronizer, so both sides act on one
+sample. Let *E* be the first ``cfg_clk`` edge that samples the pin low and *F* the first that samples it high again,
+10 ns or more later. The handshake holds because of the ratio of the clocks:
 
-* The ``clk`` side's reset, which also clears the request synchronizer, starts within four ``clk`` cycles (4.6 ns at
-  1.143 ns) of the sampling edge, and a new request rises at the next ``cfg_clk`` edge at the earliest, 10 ns later.
-  A new request is therefore never served and then dropped.
-* An acknowledge from before the reset falls within the same four cycles, because both the request and the
-  synchronizer clear. The acknowledge synchronizer either shows it still high at the first ``cfg_clk`` edge after the
-  reset, and the new request waits for it to fall, or shows it low.
+* No access from before the reset is served after it. The request flop is 0 from *E* on. The ``clk`` side's reset,
+  which also clears the request synchronizer, starts within four ``clk`` cycles (4.6 ns at 1.143 ns) of *E* and ends
+  two or three ``clk`` edges after *F*, and a request raised after the reset reaches the request flop at *F* at the
+  earliest. A new request is therefore never served and then dropped.
+* No acknowledge from before the reset is taken for a request raised after it. The ``clk`` side's acknowledge is high
+  only while its request synchronizer is. The request flop falls at *E* and reaches the synchronizer's first flop
+  within one ``clk`` period (the constraints' bound on every crossing), so the synchronizer is low from the third
+  ``clk`` edge after *E* at the latest, and the acknowledge falls at the next edge, within four ``clk`` cycles of *E*,
+  whether the reset has reached the ``clk`` side by then or not. The acknowledge synchronizer holds 0 at every edge
+  up to the last that samples the pin low, and samples the acknowledge again only from *F* on, when any acknowledge
+  from before the reset has fallen. An acknowledge that the ``cfg_clk`` side sees after the reset was therefore
+  raised for a request that the request flop let out at *F* or later.
+* A request raised in the first ``cfg_clk`` cycle after the reset goes out at *F*, since the cleared synchronizer
+  shows no acknowledge, and ``cfg_ack`` rises once the ``clk`` side has served it and its acknowledge has crossed.
 
-The bench of 3.0 checks both. Its model checks every group presented with tags to spare by the interface note's table
-of freed tags, and holds the configuration registers at their values up to the ``cfg_clk`` edge that samples the
-reset. The limits run ends with the reported case and two more of its kind, the random runs end with four phases at
-pool limits of 25 to 48, and the reset_cfg run ends with low pulses that start and end within 4 ns after a
-``cfg_clk`` edge, twelve of them under traffic with an access under way. ``make compact-fixes`` runs these tests
-alone on 2.2's RTL, where each fails, and on 3.0's, where each passes.
+The bench of 3.0 checks these rules and the pick's reload. Its model checks every group presented with tags to spare
+by the interface note's table of freed tags, and holds the configuration registers at their values up to the
+``cfg_clk`` edge that samples the reset. At every ``cfg_clk`` edge of every run it checks the four-phase rules at the
+port: ``cfg_ack`` rises only while ``cfg_req`` is high and falls only after ``cfg_req`` has fallen, a read returns a
+value that was in force at some time from six ``clk`` cycles before the request to the acknowledge, and a write is
+in force from its acknowledge on. The limits
+run ends with the reported case of the pick and two more of its kind, and the random runs end with four phases at
+pool limits of 25 to 48. The reset_cfg run ends with low pulses that start and end within 4 ns after a ``cfg_clk``
+edge, twelve of them under traffic with an access under way, and then with resets across an access driven edge by
+edge, each followed by a read or a write raised in the first ``cfg_clk`` cycle after the reset: a write of
+``CONTROL`` taken at one edge and dropped by a reset that the next edge alone samples, with rename idle and under
+traffic; a one-cycle reset at each edge of an access, from the one after the edge that takes the request to the one
+at which its acknowledge has left the acknowledge synchronizer; and resets of two to four cycles at random edges.
+``make compact-fixes`` runs these tests alone at both ``clk`` periods. The tests of the pick's reload and of the pulses
+fail on 2.2's RTL, and the test of resets across an access fails on 3.0's RTL with the clear of the acknowledge
+synchronizer taken out (``cfg_ack`` falls while ``cfg_req`` is high); each passes on 3.0's RTL.
 
 
 As in every release, half the bounding box is a whole number of sites (0.054 um) and rows (0.27 um), so the notch

@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index db0ba74..31140ae 100644
+index db0ba74..db8d2e6 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -391,6 +391,10 @@ group can wait a cycle with every resource to spare. With the pool limit at 33 a
@@ -13,7 +13,7 @@ index db0ba74..31140ae 100644
  Requests that meet on one resource
  ----------------------------------
  
-@@ -460,8 +464,8 @@ Resets
+@@ -460,13 +464,12 @@ Resets
      follows, so a group presented in that first cycle is taken.
  
  ``cfg_rst_n`` alone (configuration reset)
@@ -23,12 +23,39 @@ index db0ba74..31140ae 100644
 +    earlier than the first ``cfg_clk`` edge that samples it low, and within four ``clk`` cycles of it. Every field changes at one ``clk`` edge, as
      for a write, so a pool limit that returns to ``NUM_PREGS`` under traffic loses no tag. ``cfg_ack`` is 0 and any access under way is
      dropped. Rename goes on, and the free, staged and allocated tags keep their state, since the configuration reset
-     reaches only the registers above. In the first ``cfg_clk`` cycle after the reset a request can be raised. Where the ``clk``
+-    reaches only the registers above. In the first ``cfg_clk`` cycle after the reset a request can be raised. Where the ``clk``
+-    side still holds an acknowledge from before the reset, the block waits for it to fall before it serves the new
+-    request, so the request is delayed and not lost.
++    reaches only the registers above. In the first ``cfg_clk`` cycle after the reset a request can be raised. It is served and
++    acknowledged by the four-phase rules, and no acknowledge of an access that the reset dropped is taken for it.
+ 
+     The configuration reset does not end a parity recovery, and ``RECOVERY`` still shows a recovery under way.
+ 
 diff --git a/rtl/prn_regs.sv b/rtl/prn_regs.sv
-index f90fb78..0fd9733 100644
+index f90fb78..5de6939 100644
 --- a/rtl/prn_regs.sv
 +++ b/rtl/prn_regs.sv
-@@ -109,6 +109,15 @@ module prn_regs #(
+@@ -65,14 +65,16 @@ module prn_regs #(
+   end
+ 
+   // CFG_CLK: HANDSHAKE
+-  // After its own reset this side may still see the acknowledge of an access that the reset
+-  // dropped, so a new request goes out only once that acknowledge has fallen.
++  // A new request goes out only once the acknowledge of the last one has fallen. The acknowledge
++  // synchronizer is cleared by the configuration reset, so an acknowledge of an access that the
++  // reset dropped, which falls within four clk cycles of the first edge that samples the reset, is
++  // never taken for that of a request raised after it.
+   logic ack_seen;
+   logic read_done;
+ 
+   prn_sync u_ack_sync (
+     .clk      (cfg_clk),
+-    .rst_n    (1'b1),
++    .rst_n    (cfg_rst_n),
+     .async_in (ack),
+     .sync_out (ack_seen)
+   );
+@@ -109,6 +111,15 @@ module prn_regs #(
    // Every field but the credit count and revision of ID fits in the width of the pool limit.
    assign cfg_rdata = {12'b0, REVISION & {4{rdata_id}}, CREDITS & {8{rdata_id}}, 8'(rdata_byte)};
  
@@ -44,7 +71,7 @@ index f90fb78..0fd9733 100644
    // CLK: SYNCHRONIZERS
    // The request synchronizer is cleared by the configuration reset, so a request that the
    // reset dropped is never served once the reset has ended.
-@@ -118,7 +127,7 @@ module prn_regs #(
+@@ -118,7 +129,7 @@ module prn_regs #(
    prn_sync u_config_reset_sync (
      .clk      (clk),
      .rst_n    (1'b1),
@@ -54,7 +81,7 @@ index f90fb78..0fd9733 100644
    );
  
 diff --git a/tb/prn_model.sv b/tb/prn_model.sv
-index fdfb92f..c0966a7 100644
+index fdfb92f..05d5aa1 100644
 --- a/tb/prn_model.sv
 +++ b/tb/prn_model.sv
 @@ -796,7 +796,6 @@ package prn_model_pkg;
@@ -74,7 +101,20 @@ index fdfb92f..c0966a7 100644
      endfunction
  
      function void step(prn_sample_t s);
-@@ -1859,19 +1856,8 @@ package prn_model_pkg;
+@@ -1787,8 +1784,11 @@ package prn_model_pkg;
+       return v;
+     endfunction
+ 
++    // A write may take effect from its request on. Where a configuration reset already set later
++    // values, as for a request raised in the cfg_clk cycle in which the reset ends, the write is
++    // possible from the last of them on, so the reset does not hide it.
+     function void write_timeline(prn_timeline tl, int v, realtime t_req, realtime t_ack, bit begin_part);
+-      if (begin_part) tl.set(t_req, v, tl.last());
++      if (begin_part) tl.set((tl.at[tl.at.size()-1] > t_req) ? tl.at[tl.at.size()-1] : t_req, v, tl.last());
+       else tl.set(t_ack, v);
+     endfunction
+ 
+@@ -1859,19 +1859,8 @@ package prn_model_pkg;
        endcase
      endfunction
  
@@ -97,7 +137,7 @@ index fdfb92f..c0966a7 100644
        reg_control.set(t0, 0, reg_control.last());
        reg_control.set(t0 + clk_ns(5), 0);
 diff --git a/tb/prn_tb.sv b/tb/prn_tb.sv
-index 19a8789..a25d74f 100644
+index 19a8789..af9dc04 100644
 --- a/tb/prn_tb.sv
 +++ b/tb/prn_tb.sv
 @@ -779,6 +779,7 @@ module prn_tb;
@@ -146,19 +186,29 @@ index 19a8789..a25d74f 100644
    endtask
  
    // One process serves every access, in order of request.
-@@ -1033,6 +1035,7 @@ module prn_tb;
+@@ -1018,6 +1020,7 @@ module prn_tb;
+     model.cfg_trace = $test$plusargs("cfg_trace");
+     if ($value$plusargs("trace_from=%d", s)) model.trace_from = s;
+     if ($value$plusargs("trace_to=%d", s)) model.trace_to = s;
++    if (test_name == "reset_cfg") cycle_limit = 60000;
+     if ($value$plusargs("max_cycles=%d", s)) cycle_limit = s;
+     repeat (3) cfg_edge();
+     cfg_rst_n = 1;
+@@ -1033,6 +1036,8 @@ module prn_tb;
        "regs":       test_regs();
        "reset_core": test_reset_core();
        "reset_cfg":  test_reset_cfg();
 +      "cfg_pulse":  test_cfg_pulse();
++      "cfg_ack":    test_cfg_ack();
        "overlap":    test_overlap();
        "random":     test_random();
        "pick_reload": test_pick_reload();
-@@ -2980,6 +2983,66 @@ module prn_tb;
+@@ -2980,6 +2985,166 @@ module prn_tb;
      tick(150);
      traffic_off();
      audit_tags("after the configuration resets");
 +    test_cfg_pulse();
++    test_cfg_ack();
 +  endtask
 +
 +  // CONFIGURATION RESET PULSES
@@ -218,6 +268,105 @@ index 19a8789..a25d74f 100644
 +    cfg_wr(CONTROL, 32'h0);
 +    traffic_off();
 +    audit_tags("after the configuration reset pulses");
++  endtask
++
++  // CONFIGURATION RESETS ACROSS AN ACCESS
++  // One access driven edge by edge, 100 ps after each cfg_clk edge. A request is raised after edge
++  // A0 and follows the four-phase rules until the master lowers it and drives cfg_rst_n low after
++  // edge A(k-1), so that edges A(k) to A(k+len-1) alone sample the reset. After the last of them,
++  // in the first cfg_clk cycle after the reset, a new request is raised and completed by the rules.
++  // The model checks the rules at the port and every value read or written.
++  task automatic cfg_reset_in_access(int k, int len, bit old_write, int old_addr, bit [31:0] old_data,
++                                     bit new_write, int new_addr, bit [31:0] new_data);
++    int n = 0;
++    wait (cfg_busy == 0);
++    cfg_busy = 1;
++    cfg_edge();
++    while ((cfg_ack_seen !== 1'b0 || cfg_rst_n_seen !== 1'b1) && n < 100) begin
++      cfg_edge();
++      n++;
++    end
++    cfg_req = 1;
++    cfg_write = old_write;
++    cfg_addr = 3'(old_addr);
++    cfg_wdata = old_data;
++    for (int e = 1; e < k; e++) begin
++      cfg_edge();
++      if (cfg_ack_seen === 1'b1) cfg_req = 0;
++    end
++    cfg_req = 0;
++    cfg_rst_n = 0;
++    repeat (len) cfg_edge();
++    cfg_rst_n = 1;
++    cfg_req = 1;
++    cfg_write = new_write;
++    cfg_addr = 3'(new_addr);
++    cfg_wdata = new_data;
++    n = 0;
++    do begin
++      cfg_edge();
++      n++;
++    end while (cfg_ack_seen !== 1'b1 && n < 100);
++    if (cfg_ack_seen !== 1'b1) stimulus_fail($sformatf("no acknowledge for a request to address %0d after a configuration reset", new_addr));
++    cfg_req = 0;
++    n = 0;
++    do begin
++      cfg_edge();
++      n++;
++    end while (cfg_ack_seen !== 1'b0 && n < 100);
++    if (cfg_ack_seen !== 1'b0) stimulus_fail("cfg_ack does not fall after the request");
++    cfg_busy = 0;
++  endtask
++
++  // The reported case first: with CONTROL = 0x19 and POOL_LIMIT = 30 in force, a write of
++  // CONTROL = 0x02 is taken at A1 and dropped by a reset that A2 alone samples, and a write of
++  // POOL_LIMIT = 40 or a read of POOL_LIMIT is raised after A2; idle rename, then under traffic.
++  // Then one-cycle resets at each edge of an access, from the one after the edge that takes the
++  // request to the one at which its acknowledge has left the acknowledge synchronizer, each
++  // followed by a read and by a write, and eight resets of two to four cycles at random edges.
++  task automatic test_cfg_ack();
++    for (int busy = 0; busy < 2; busy++) begin
++      if (busy) begin
++        dec_on = 1;
++        retire_mode = 2;
++        retire_age = 2;
++        flush_per_mille = 10;
++      end
++      for (int rd = 0; rd < 2; rd++) begin
++        cfg_wr(CONTROL, 32'h19);
++        cfg_wr(POOL_LIMIT, 30);
++        tick(50);
++        cfg_reset_in_access(2, 1, 1, CONTROL, 32'h02, !rd, POOL_LIMIT, 40);
++        expect_field("cfg_ack_reset", CONTROL, 32'hffff_ffff, 32'h0);
++        expect_field("cfg_ack_reset", POOL_LIMIT, 32'hffff_ffff, rd ? NUM_PREGS : 40);
++      end
++    end
++    traffic_off();
++    tick(50);
++    for (int busy = 0; busy < 2; busy++) begin
++      if (busy) begin
++        dec_on = 1;
++        retire_mode = 2;
++        retire_age = 2;
++        flush_per_mille = 10;
++      end
++      for (int j = 0; j < 24; j++) begin
++        int k = (j < 16) ? 2 + j / 2 : rng.range(2, 9);
++        int len = (j < 16) ? 1 : rng.range(2, 4);
++        bit nw = j % 2;
++        bit ow = rng.range(0, 1);
++        int oa = ow ? rng.range(0, 1) : rng.range(0, 4);
++        int na = nw ? rng.range(0, 1) : rng.range(0, 4);
++        bit [31:0] od = (oa == POOL_LIMIT) ? 32'(rng.range(20, 140)) : 32'(rng.range(0, 63));
++        bit [31:0] nd = (na == POOL_LIMIT) ? 32'(rng.range(20, 140)) : 32'(rng.range(0, 63));
++        cfg_reset_in_access(k, len, ow, oa, od, nw, na, nd);
++        tick(rng.range(5, 60));
++      end
++    end
++    cfg_wr(CONTROL, 32'h0);
++    cfg_wr(POOL_LIMIT, NUM_PREGS);
++    traffic_off();
++    audit_tags("after the configuration resets across accesses");
    endtask
  
    // OVERLAPPING FLUSHES
