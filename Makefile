@@ -769,9 +769,11 @@ endif
 # pulses fail on release 2.2's RTL. The test of resets across an access fails on 3.0's RTL with the
 # patch below, which takes out the configuration reset's clear of the acknowledge synchronizer.
 # Every run must pass on 3.0's RTL. In the design description they close the limits, random and
-# reset_cfg runs, since sign-off takes at most twelve runs.
+# reset_cfg runs, since sign-off takes at most twelve runs. The test of resets across an access also
+# runs with the cfg_clk edges moved within a clk period, since at 1.0 ns their phase is fixed.
+CFG_PHASES     := 3.037 3.237 3.537 3.737 3.937
 COMPACT_FIXES  := rev2:pick_reload:pick_reload rev2:pick_random+seed=1:tags_to_spare rev2:cfg_pulse:cfg_pulse_ignored \
-  noclear:cfg_ack:cfg_protocol
+  noclear:cfg_ack:cfg_protocol $(CFG_PHASES:%=noclear:cfg_ack+cfg_phase_ns=%:cfg_protocol)
 FIXES_DIR      := build/compact/bench/fixes
 FIXES_BENCH     = $(BENCH_MODELS) $(COMPACT_SRC)/tb/prn_model.sv $(COMPACT_SRC)/tb/prn_tb.sv
 NOCLEAR_PATCH := tests/cases/ack_sync_uncleared.patch

@@ -950,7 +950,8 @@ edge, each followed by a read or a write raised in the first ``cfg_clk`` cycle a
 ``CONTROL`` taken at one edge and dropped by a reset that the next edge alone samples, with rename idle and under
 traffic; a one-cycle reset at each edge of an access, from the one after the edge that takes the request to the one
 at which its acknowledge has left the acknowledge synchronizer; and resets of two to four cycles at random edges.
-``make compact-fixes`` runs these tests alone at both ``clk`` periods. The tests of the pick's reload and of the pulses
+``make compact-fixes`` runs these tests alone at both ``clk`` periods, the test of resets across an access also with
+the ``cfg_clk`` edges at five more phases within a ``clk`` period. The tests of the pick's reload and of the pulses
 fail on 2.2's RTL, and the test of resets across an access fails on 3.0's RTL with the clear of the acknowledge
 synchronizer taken out (``cfg_ack`` falls while ``cfg_req`` is high); each passes on 3.0's RTL.
 

@@ -137,10 +137,18 @@ index fdfb92f..05d5aa1 100644
        reg_control.set(t0, 0, reg_control.last());
        reg_control.set(t0 + clk_ns(5), 0);
 diff --git a/tb/prn_tb.sv b/tb/prn_tb.sv
-index 19a8789..af9dc04 100644
+index 19a8789..3bb9e6d 100644
 --- a/tb/prn_tb.sv
 +++ b/tb/prn_tb.sv
-@@ -779,6 +779,7 @@ module prn_tb;
+@@ -61,6 +61,7 @@ module prn_tb;
+     real p;
+     int  s;
+     if ($value$plusargs("period_ns=%f", p)) period_ns = p;
++    if ($value$plusargs("cfg_phase_ns=%f", p)) cfg_phase_ns = p;
+     void'($value$plusargs("test=%s", test_name));
+     if ($value$plusargs("seed=%d", s)) seed = s;
+   end
+@@ -779,6 +780,7 @@ module prn_tb;
  
    // The master acts 100 ps after a cfg_clk edge on the values that the monitor sampled at it.
    logic      cfg_ack_seen = 0;
@@ -148,7 +156,7 @@ index 19a8789..af9dc04 100644
    logic [31:0] cfg_rdata_seen = 0;
    realtime   cfg_edge_time = 0;
    longint    cfg_ack_cycle = 0;     // clk edges counted when cfg_ack was last seen to rise
-@@ -786,6 +787,7 @@ module prn_tb;
+@@ -786,6 +788,7 @@ module prn_tb;
    always @(posedge cfg_clk) begin
      if (cfg_ack === 1'b1 && cfg_ack_seen !== 1'b1) cfg_ack_cycle <= cycle;
      cfg_ack_seen <= cfg_ack;
@@ -156,7 +164,7 @@ index 19a8789..af9dc04 100644
      cfg_rdata_seen <= cfg_rdata;
      cfg_edge_time <= $realtime;
    end
-@@ -802,7 +804,7 @@ module prn_tb;
+@@ -802,7 +805,7 @@ module prn_tb;
      int n = 0;
      rdata = 0;
      if (!at_once && ($realtime - cfg_edge_time > 0.15 || $realtime - cfg_edge_time < 0.05)) cfg_edge();
@@ -165,7 +173,7 @@ index 19a8789..af9dc04 100644
        cfg_edge();
        n++;
      end
-@@ -815,7 +817,7 @@ module prn_tb;
+@@ -815,7 +818,7 @@ module prn_tb;
      do begin
        cfg_edge();
        n++;
@@ -174,7 +182,7 @@ index 19a8789..af9dc04 100644
          cfg_req = 0;
          return;
        end
-@@ -827,9 +829,9 @@ module prn_tb;
+@@ -827,9 +830,9 @@ module prn_tb;
      do begin
        cfg_edge();
        n++;
@@ -186,7 +194,7 @@ index 19a8789..af9dc04 100644
    endtask
  
    // One process serves every access, in order of request.
-@@ -1018,6 +1020,7 @@ module prn_tb;
+@@ -1018,6 +1021,7 @@ module prn_tb;
      model.cfg_trace = $test$plusargs("cfg_trace");
      if ($value$plusargs("trace_from=%d", s)) model.trace_from = s;
      if ($value$plusargs("trace_to=%d", s)) model.trace_to = s;
@@ -194,7 +202,7 @@ index 19a8789..af9dc04 100644
      if ($value$plusargs("max_cycles=%d", s)) cycle_limit = s;
      repeat (3) cfg_edge();
      cfg_rst_n = 1;
-@@ -1033,6 +1036,8 @@ module prn_tb;
+@@ -1033,6 +1037,8 @@ module prn_tb;
        "regs":       test_regs();
        "reset_core": test_reset_core();
        "reset_cfg":  test_reset_cfg();
@@ -203,7 +211,7 @@ index 19a8789..af9dc04 100644
        "overlap":    test_overlap();
        "random":     test_random();
        "pick_reload": test_pick_reload();
-@@ -2980,6 +2985,166 @@ module prn_tb;
+@@ -2980,6 +2986,166 @@ module prn_tb;
      tick(150);
      traffic_off();
      audit_tags("after the configuration resets");
