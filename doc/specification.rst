@@ -941,19 +941,18 @@ The bench of 3.0 checks these rules and the pick's reload. Its model checks ever
 by the interface note's table of freed tags, and holds the configuration registers at their values up to the
 ``cfg_clk`` edge that samples the reset. At every ``cfg_clk`` edge of every run it checks the four-phase rules at the
 port: ``cfg_ack`` rises only while ``cfg_req`` is high and falls only after ``cfg_req`` has fallen, a read returns a
-value that was in force at some time from six ``clk`` cycles before the request to the acknowledge, and a write is
-in force from its acknowledge on. The limits
-run ends with the reported case of the pick and two more of its kind, and the random runs end with four phases at
-pool limits of 25 to 48. The reset_cfg run ends with low pulses that start and end within 4 ns after a ``cfg_clk``
-edge, twelve of them under traffic with an access under way, and then with resets across an access driven edge by
-edge, each followed by a read or a write raised in the first ``cfg_clk`` cycle after the reset: a write of
-``CONTROL`` taken at one edge and dropped by a reset that the next edge alone samples, with rename idle and under
-traffic; a one-cycle reset at each edge of an access, from the one after the edge that takes the request to the one
-at which its acknowledge has left the acknowledge synchronizer; and resets of two to four cycles at random edges.
-``make compact-fixes`` runs these tests alone at both ``clk`` periods, the test of resets across an access also with
-the ``cfg_clk`` edges at five more phases within a ``clk`` period. The tests of the pick's reload and of the pulses
-fail on 2.2's RTL, and the test of resets across an access fails on 3.0's RTL with the clear of the acknowledge
-synchronizer taken out (``cfg_ack`` falls while ``cfg_req`` is high); each passes on 3.0's RTL.
+value that was in force at some time from six ``clk`` cycles before the request to the acknowledge, and a write is in
+force from its acknowledge on. The limits run ends with the reported case of the pick and two more of its kind, and
+the random runs end with four phases at pool limits of 25 to 48. The reset_cfg run ends with low pulses that start and
+end within 4 ns after a ``cfg_clk`` edge, twelve of them under traffic with an access under way, and then with resets
+across an access driven edge by edge, each followed by a read or a write raised in the first ``cfg_clk`` cycle after
+the reset: a write of ``CONTROL`` taken at one edge and dropped by a reset that the next edge alone samples, with
+rename idle and under traffic; a one-cycle reset at each edge of an access, from the one after the edge that takes the
+request to the one at which its acknowledge has left the acknowledge synchronizer; and resets of two to four cycles at
+random edges. ``make compact-fixes`` runs these tests alone at both ``clk`` periods, the test of resets across an
+access also with the ``cfg_clk`` edges at five more phases within a ``clk`` period. The tests of the pick's reload and
+of the pulses fail on 2.2's RTL, and the test of resets across an access fails on 3.0's RTL with the clear of the
+acknowledge synchronizer taken out (``cfg_ack`` falls while ``cfg_req`` is high); each passes on 3.0's RTL.
 
 
 As in every release, half the bounding box is a whole number of sites (0.054 um) and rows (0.27 um), so the notch
