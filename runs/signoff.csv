@@ -49,19 +49,19 @@ prn_compact,bench_throttle_gap1_ops_per_cycle,2.667
 prn_compact,bench_throttle_gap2_ops_per_cycle,2
 prn_compact,bench_throttle_gap3_ops_per_cycle,1.6
 prn_compact,bench_throttle_off_gap3_ops_per_cycle,8
-prn_compact,cell_area_um2,6374.81
+prn_compact,cell_area_um2,6373.68
 prn_compact,core_area_um2,17195.5
 prn_compact,die_area_um2,17770.3
 prn_compact,excepted_endpoints,172
 prn_compact,exceptions,10
-prn_compact,hold_slack_ns,0.012196
+prn_compact,hold_slack_ns,0.01339
 prn_compact,max_delays_ns,11
 prn_compact,period_ns,1
-prn_compact,power_mw,65.8666
-prn_compact,setup_slack_ns,0.047699
-prn_compact,synth_cells,39878
+prn_compact,power_mw,65.726
+prn_compact,setup_slack_ns,0.03234
+prn_compact,synth_cells,40494
 prn_compact,timed_endpoints,20408
-prn_compact,wire_length_um,367390
+prn_compact,wire_length_um,364505
 prn_eco,bench_cycles,8496
 prn_eco,bench_full_rate_end_ns,2571.9
 prn_eco,bench_ops_per_cycle,8
