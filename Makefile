@@ -790,25 +790,35 @@ $(NOCLEAR_FILES): $(COMPACT_FILES) $(NOCLEAR_PATCH)
 # The register port alone, with every synchronizer given a random crossing delay of up to 0.95 ns
 # and a first flop that takes the old or the new value within 0.1 ns of its input's change. Writes
 # are cut by configuration resets of every length, some with a core reset beside them. 3.0's RTL
-# must pass, and 3.0's without the clear must fail, at both clk periods. The counts of held requests
-# served again, stray writes and acknowledges during a core reset are printed and not judged.
+# must pass. It must fail without the clear, and with the configuration reset a clk cycle late
+# (tests/cases/config_reset_late.patch), at both clk periods. The counts of held requests served
+# again, stray writes and acknowledges during a core reset are printed and not judged.
 REGS_DIR   := $(FIXES_DIR)/regs
 REGS_BENCH := tests/regs/prn_regs_tb.sv
 REGS_SYNC  := tests/regs/prn_sync_delayed.sv
 REGS_ARGS  := +cross_ns=0.95 +meta_ns=0.1
+LATE_PATCH := tests/cases/config_reset_late.patch
+LATE_DIR   := $(REGS_DIR)/late
+
+$(LATE_DIR)/rtl/prn_regs.sv: $(COMPACT_FILES) $(LATE_PATCH)
+	rm -rf $(LATE_DIR)
+	mkdir -p $(LATE_DIR)
+	cp -r $(COMPACT_SRC)/rtl $(LATE_DIR)/
+	patch -s --no-backup-if-mismatch -p1 -d $(LATE_DIR) < $(LATE_PATCH)
 
 .PHONY: compact-fixes compact-regs
 
-compact-regs: $(COMPACT_FILES) $(NOCLEAR_FILES) $(REGS_BENCH) $(REGS_SYNC)
+compact-regs: $(COMPACT_FILES) $(NOCLEAR_FILES) $(LATE_DIR)/rtl/prn_regs.sv $(REGS_BENCH) $(REGS_SYNC)
 	mkdir -p $(REGS_DIR)
-	failed=0; for base in compact noclear; do for period in 1.0 1.143; do \
-	  case $$base in compact) rtl=$(COMPACT_SRC)/rtl ;; *) rtl=$(NOCLEAR_DIR)/rtl ;; esac; \
+	failed=0; for base in compact noclear late; do for period in 1.0 1.143; do \
+	  case $$base in compact) rtl=$(COMPACT_SRC)/rtl; want=PASS ;; noclear) rtl=$(NOCLEAR_DIR)/rtl; want=FAIL ;; \
+	    *) rtl=$(LATE_DIR)/rtl; want=FAIL ;; esac; \
 	  printf '%s\n' models/ICGx1_ASAP7_75t_R.sv $$rtl/prn_clock_gate.sv $$rtl/prn_regs.sv $(REGS_SYNC) > $(REGS_DIR)/$$base.f; \
 	  log=$(REGS_DIR)/$$base-$$period.log; \
 	  $(call SIMULATE,$(REGS_DIR)/$$base.f,$(REGS_BENCH),prn_regs_tb,$(REGS_DIR)/$${base}_cache,+period_ns=$$period $(REGS_ARGS)) > $$log 2>&1; \
 	  verdict=$$(grep -E '^REGS (PASS|FAIL)' $$log | tail -1); \
 	  echo "register port of $$base at $$period ns: $${verdict:-no verdict}"; \
-	  case "$$base $$verdict" in "compact REGS PASS"*) ;; "noclear REGS FAIL"*) ;; *) failed=1 ;; esac; \
+	  case "$$verdict" in "REGS $$want "*) ;; *) failed=1 ;; esac; \
 	done; done; exit $$failed
 
 compact-fixes: $(REV2_FILES) $(COMPACT_FILES) $(NOCLEAR_FILES) compact-regs

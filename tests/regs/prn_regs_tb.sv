@@ -6,6 +6,7 @@ module prn_regs_tb;
   real  period_ns = 1.143;
   real  cfg_phase_ns = 3.337;
   int   episodes = 600;
+  real  meta_ns = 0.0;
   logic clk = 0;
   logic cfg_clk = 0;
 
@@ -15,6 +16,7 @@ module prn_regs_tb;
     if ($value$plusargs("period_ns=%f", value)) period_ns = value;
     if ($value$plusargs("cfg_phase_ns=%f", value)) cfg_phase_ns = value;
     if ($value$plusargs("episodes=%d", count)) episodes = count;
+    void'($value$plusargs("meta_ns=%f", meta_ns));
     forever begin
       #(period_ns / 2.0);
       clk = ~clk;
@@ -122,6 +124,22 @@ module prn_regs_tb;
     end
     if (!cfg_ack && ack_before && cfg_req && cfg_rst_n_sampled) error("cfg_ack falls while cfg_req is high");
     ack_before = cfg_ack;
+  end
+
+  // RESET LATENCY
+  // The registers take their reset values within four clk periods of the first cfg_clk edge that
+  // samples cfg_rst_n low, and the resolution time of a first flop.
+  always @(posedge cfg_clk) begin
+    if (cfg_rst_n === 1'b0 && cfg_rst_n_sampled === 1'b1) begin
+      fork
+        begin
+          #(4.0 * period_ns + meta_ns + 0.05);
+          if (pool_limit != 8'd128 || throttle || throttle_gap != 0 || snapshot_all || snapshot_ff || parity_off)
+            error($sformatf("the registers are not reset %0.3f ns after the edge (limit %0d)",
+                            4.0 * period_ns + meta_ns + 0.05, pool_limit));
+        end
+      join_none
+    end
   end
 
   // LIMIT AFTER THE RESET
