@@ -790,9 +790,9 @@ $(NOCLEAR_FILES): $(COMPACT_FILES) $(NOCLEAR_PATCH)
 # The register port alone, with every synchronizer given a random crossing delay of up to 0.95 ns
 # and a first flop that takes the old or the new value within 0.1 ns of its input's change. Writes
 # are cut by configuration resets of every length, some with a core reset beside them. 3.0's RTL
-# must pass. It must fail without the clear, and with the configuration reset a clk cycle late
-# (tests/cases/config_reset_late.patch), at both clk periods. The counts of held requests served
-# again, stray writes and acknowledges during a core reset are printed and not judged.
+# must pass, and so must 2.2's. It must fail without the clear, and with the configuration reset a
+# clk cycle late (tests/cases/config_reset_late.patch), at both clk periods. The counts of held
+# requests served again, stray writes and acknowledges during a core reset are printed and not judged.
 REGS_DIR   := $(FIXES_DIR)/regs
 REGS_BENCH := tests/regs/prn_regs_tb.sv
 REGS_SYNC  := tests/regs/prn_sync_delayed.sv
@@ -808,10 +808,11 @@ $(LATE_DIR)/rtl/prn_regs.sv: $(COMPACT_FILES) $(LATE_PATCH)
 
 .PHONY: compact-fixes compact-regs
 
-compact-regs: $(COMPACT_FILES) $(NOCLEAR_FILES) $(LATE_DIR)/rtl/prn_regs.sv $(REGS_BENCH) $(REGS_SYNC)
+compact-regs: $(REV2_FILES) $(COMPACT_FILES) $(NOCLEAR_FILES) $(LATE_DIR)/rtl/prn_regs.sv $(REGS_BENCH) $(REGS_SYNC)
 	mkdir -p $(REGS_DIR)
-	failed=0; for base in compact noclear late; do for period in 1.0 1.143; do \
-	  case $$base in compact) rtl=$(COMPACT_SRC)/rtl; want=PASS ;; noclear) rtl=$(NOCLEAR_DIR)/rtl; want=FAIL ;; \
+	failed=0; for base in compact rev2 noclear late; do for period in 1.0 1.143; do \
+	  case $$base in compact) rtl=$(COMPACT_SRC)/rtl; want=PASS ;; rev2) rtl=$(REV2_SRC)/rtl; want=PASS ;; \
+	    noclear) rtl=$(NOCLEAR_DIR)/rtl; want=FAIL ;; \
 	    *) rtl=$(LATE_DIR)/rtl; want=FAIL ;; esac; \
 	  printf '%s\n' models/ICGx1_ASAP7_75t_R.sv $$rtl/prn_clock_gate.sv $$rtl/prn_regs.sv $(REGS_SYNC) > $(REGS_DIR)/$$base.f; \
 	  log=$(REGS_DIR)/$$base-$$period.log; \
