@@ -221,8 +221,10 @@ the block, and times it against 3.0's own views.
 
 3.0 samples ``cfg_rst_n`` in a ``cfg_clk`` flop ahead of the ``clk`` domain, so only a level that a ``cfg_clk`` edge
 samples resets the configuration registers, which change no earlier than that edge and within four ``clk`` cycles of
-it. The pin meets ``cfg_clk`` flops alone, within its 4 ns budget, and the hand-off SDC of 3.0 has no bound from it to
-``clk``.
+it. Each ``cfg_clk`` edge that samples it low also clears the ``cfg_clk`` side's acknowledge synchronizer, so a request
+raised in the first ``cfg_clk`` cycle after a reset of any length is served and acknowledged by the four-phase rules,
+and no acknowledge of an access that the reset dropped is taken for it. The pin meets ``cfg_clk`` flops alone, within
+its 4 ns budget, and the hand-off SDC of 3.0 has no bound from it to ``clk``.
 
 =====================================  ==========================  ==========================
 Figure                                 2.2                         3.0
@@ -253,18 +255,18 @@ at x 59.616 to 62.496 um, y 107.53 to 111.85 um in front of the flush pins, and 
 3.0's views) routes the abstract in the test top with the notch blocked, with no violation. ``make views`` builds
 3.0's hand-off, and ``make views-2.2`` and the older targets build the earlier releases'.
 
-Figures from sign-off of each database (3.0: run signoff-13, whose database equals that of layout run compact-8):
+Figures from sign-off of each database (3.0: run signoff-14, whose database equals that of layout run compact-9):
 
 ==============================================  ===============  ===============
 Figure                                          2.2              3.0
 ==============================================  ===============  ===============
-Setup WNS at SS, TT, FF                         +45.6, +172.8,   +47.7, +174.2,
-                                                +241.3 ps        +239.0 ps
-Hold WNS at SS, TT, FF                          +33.0, +21.9,    +37.6, +23.5,
-                                                +12.8 ps         +12.2 ps
-``clk`` insertion at SS, skew, port registers   244.3, 23.3,     242.9, 17.3,
-                                                15.8 ps          10.0 ps
-Power at TT, full-rate stretch                  65.4 mW          65.9 mW
+Setup WNS at SS, TT, FF                         +45.6, +172.8,   +32.3, +182.8,
+                                                +241.3 ps        +244.3 ps
+Hold WNS at SS, TT, FF                          +33.0, +21.9,    +38.7, +24.1,
+                                                +12.8 ps         +13.4 ps
+``clk`` insertion at SS, skew, port registers   244.3, 23.3,     240.5, 20.9,
+                                                15.8 ps          11.3 ps
+Power at TT, full-rate stretch                  65.4 mW          65.7 mW
 Static drop, worst rail (0.70 V)                15.1 mV (2.15%)  12.5 mV (1.78%)
 Left for the top above the M9 straps            3.8 mV           6.4 mV
 Scan chains 0 to 5, 6, 7                        651, 649, 29     652, 646, 30

@@ -887,12 +887,12 @@ at FF is judged on 2.2's own sign-off.
 Compact derivative
 ------------------
 
-Release 3.0 is release 2.2's function with two mends in the RTL (see Pick reload and configuration reset below),
-laid out afresh at 1.000 ns on a smaller L. Its bounding box must be at most 17,800 um², against the 1 GHz line's
-22,241 um². The outline, the pin positions and the abstract are new, so the core's top takes a new floorplan, but
-each interface keeps its edge and its pin order. The floorplan below is derived from 2.2's synthesized netlist and
-from the placed and routed figures of 2.2's closing run signoff-9, and 3.0's own netlist has 1.4% more cell area.
-The layout runs compact-1 to compact-6 (record 014) check it, compact-7 and compact-8 (record 016) lay out 3.0's own
+Release 3.0 is release 2.2's function with two mends in the RTL (see Pick reload and configuration reset below), laid
+out afresh at 1.000 ns on a smaller L. Its bounding box must be at most 17,800 um², against the 1 GHz line's 22,241
+um². The outline, the pin positions and the abstract are new, so the core's top takes a new floorplan, but each
+interface keeps its edge and its pin order. The floorplan below is derived from 2.2's synthesized netlist and from the
+placed and routed figures of 2.2's closing run signoff-9, and 3.0's own netlist has 1.5% more cell area. The layout
+runs compact-1 to compact-6 (record 014) check it, compact-7 to compact-9 (records 016 and 018) lay out 3.0's own
 netlist, and the section was reviewed after compact-3 (rows R49 to R58 of the design review). Since the logic is
 wire-bound, the work is mostly about congestion where the legs meet.
 
@@ -908,32 +908,36 @@ are not candidates at that edge. The pick then reloads short, and with few free 
 cycle with tags to spare. In 3.0 every pick tag that does not land at the edge is a candidate. A pick tag of rank *r*
 lands when *r* is below the room in staging, which is 8 less ``stage_count`` without a take and that plus
 ``take_count`` with one. Both rooms come from registers, so the two compares run ahead of the take, which only
-selects between them in front of each tag's available bit, where 2.2 had ``pick_merge``. The path from
-``stage_count`` through this select and the first stage into the free vector keeps +49.9 ps at SS in 3.0's layout
-(run signoff-13).
-Tags that the reload leaves out still go back to the free vector, so no tag is held twice or lost.
+selects between them in front of each tag's available bit, where 2.2 had ``pick_merge``. In 3.0's layout (run
+compact-9) the worst paths from ``stage_count`` keep +40.9 ps at SS into the pick's count and +44.6 ps into the pick,
+and the block's worst, +32.3 ps, runs from the group's destination count into the free vector. Tags that the reload
+leaves out still go back to the free vector, so no tag is held twice or lost.
 
 In 1.0 to 2.2 ``cfg_rst_n`` goes straight into the ``clk`` domain's synchronizer, so ``clk`` samples the pin between
 ``cfg_clk`` edges, and a low pulse within the port's 4 ns budget that no ``cfg_clk`` edge samples still resets the
 registers. In 3.0 a ``cfg_clk`` flop (``config_reset_sampled``) samples the pin and the synchronizer takes its output.
-The registers change at the third ``clk`` edge after the ``cfg_clk`` edge that samples the pin low, or the fourth when
-the synchronizer's first flop resolves late. At every ``cfg_clk`` edge that samples the pin low, the ``cfg_clk`` side
-clears its request and acknowledge flops and both flops of the acknowledge synchronizer, so both sides act on one
-sample. Let *E* be the first ``cfg_clk`` edge that samples the pin low and *F* the first that samples it high again,
-10 ns or more later. The handshake holds because of the ratio of the clocks:
+The registers change at the third ``clk`` edge after the ``cfg_clk`` edge that samples the pin low. They change an edge
+later when the sample reaches the synchronizer after the first ``clk`` edge or its first flop resolves late, and two
+edges later when both happen, which needs the first ``clk`` edge to come within a flop's resolution time of the
+``cfg_clk`` edge. Either way they change within four ``clk`` periods of it and that resolution time. At every
+``cfg_clk`` edge that samples the pin low, the ``cfg_clk`` side clears its request and acknowledge flops and both flops
+of the acknowledge synchronizer, so both sides act on one sample. Let *E* be the first ``cfg_clk`` edge that samples
+the pin low and *F* the first that samples it high again, 10 ns or more later. Every crossing reaches its
+synchronizer within one ``clk`` period (the constraints' bound). The handshake holds because of the ratio of the
+clocks:
 
-* No access from before the reset is served after it. The request flop is 0 from *E* on. The ``clk`` side's reset,
-  which also clears the request synchronizer, starts within four ``clk`` cycles (4.6 ns at 1.143 ns) of *E* and ends
-  two or three ``clk`` edges after *F*, and a request raised after the reset reaches the request flop at *F* at the
-  earliest. A new request is therefore never served and then dropped.
-* No acknowledge from before the reset is taken for a request raised after it. The ``clk`` side's acknowledge is high
-  only while its request synchronizer is. The request flop falls at *E* and reaches the synchronizer's first flop
-  within one ``clk`` period (the constraints' bound on every crossing), so the synchronizer is low from the third
-  ``clk`` edge after *E* at the latest, and the acknowledge falls at the next edge, within four ``clk`` cycles of *E*,
-  whether the reset has reached the ``clk`` side by then or not. The acknowledge synchronizer holds 0 at every edge
-  up to the last that samples the pin low, and samples the acknowledge again only from *F* on, when any acknowledge
-  from before the reset has fallen. An acknowledge that the ``cfg_clk`` side sees after the reset was therefore
-  raised for a request that the request flop let out at *F* or later.
+* An access that the reset dropped is not served after it. The request flop is 0 from *E* to *F*. The ``clk`` side's
+  reset, which also clears the request synchronizer, starts within four ``clk`` periods of *E* (4.6 ns at 1.143 ns)
+  and ends as long after *F*, and a request reaches the request flop at *F* at the earliest. A request that is
+  high at *F* is taken as a new one, also when the master held it through the reset.
+* No acknowledge from before the reset is taken for a request raised after it. The request flop falls at *E* and
+  crosses as the sampled reset does, so the request synchronizer is low, and the ``clk`` side's acknowledge falls,
+  within four ``clk`` periods of *E* and a resolution time, whether the reset has reached the ``clk`` side by then or
+  not. That fall reaches the acknowledge synchronizer within one more period, about 5.7 ns after *E* at 1.143 ns and
+  5.0 ns at 1.000 ns. The
+  acknowledge synchronizer holds 0 at every edge up to the last that samples the pin low, and samples the acknowledge
+  again only from *F* on, when any acknowledge from before the reset has fallen. An acknowledge that the ``cfg_clk``
+  side sees after the reset was therefore raised for a request that the request flop let out at *F* or later.
 * A request raised in the first ``cfg_clk`` cycle after the reset goes out at *F*, since the cleared synchronizer
   shows no acknowledge, and ``cfg_ack`` rises once the ``clk`` side has served it and its acknowledge has crossed.
 
@@ -953,6 +957,14 @@ random edges. ``make compact-fixes`` runs these tests alone at both ``clk`` peri
 access also with the ``cfg_clk`` edges at five more phases within a ``clk`` period. The tests of the pick's reload and
 of the pulses fail on 2.2's RTL, and the test of resets across an access fails on 3.0's RTL with the clear of the
 acknowledge synchronizer taken out (``cfg_ack`` falls while ``cfg_req`` is high); each passes on 3.0's RTL.
+
+Every synchronizer of the whole bench takes a change at the first edge after it, so ``make compact-regs`` also runs a
+bench of ``prn_regs`` alone, whose synchronizers take each change up to 0.95 ns late and whose first flops may miss a
+change within 0.1 ns of it. It cuts 600 writes with configuration resets of one to five cycles, with the master
+lowering ``cfg_req``, holding it through the reset or raising a new request during it, and with a core reset beside
+half of them. Besides the four-phase rules it checks that the registers hold their reset values four ``clk`` periods
+and 0.15 ns after *E*. It must pass on 3.0's and 2.2's RTL, and fail without the clear and with the configuration
+reset one ``clk`` cycle later.
 
 
 As in every release, half the bounding box is a whole number of sites (0.054 um) and rows (0.27 um), so the notch

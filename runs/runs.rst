@@ -572,3 +572,25 @@ A dash means the stage did not produce the figure.
      - 0, router count 0
      - 6,375 cells + 1,966 macros (3.0)
      - 017
+   * - compact-9
+     - 53cfefe, clean checkout
+     - 3.0 with the acknowledge synchronizer cleared, to GDS (the working build gave the same DEF), own checks 9 of
+       9, whole sign-off with ``--record``: PASS
+     - +32.3 (SS, 3.0)
+     - 0
+     - +13.4 (FF, 3.0)
+     - 9 gcell edges by one track each, free tracks left (3.0)
+     - 0, router count 0
+     - 6,374 cells + 1,966 macros (3.0)
+     - 018
+   * - signoff-14
+     - 026ee88, clean checkout
+     - 3.0 to GDS (DEF as in compact-9), own checks 9 of 9, views, ``--release`` run of 3.0 and three more DRC draws:
+       PASS, 79 of 180 windows checked
+     - +32.3 (SS, 3.0)
+     - 0
+     - +13.4 (FF, 3.0)
+     - 9 gcell edges by one track each, free tracks left (3.0)
+     - 0, router count 0
+     - 6,374 cells + 1,966 macros (3.0)
+     - 018
