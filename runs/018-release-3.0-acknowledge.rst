@@ -205,6 +205,23 @@ of 15,023 compare points, ``wdata_in[63]`` of checkpoint banks 0 and 1, which re
 equiv check proved the final netlist equal to the synthesized one. Commits after 026ee88 add the bench of ``prn_regs`` alone, its make target and documents; none of
 them changes a file that sign-off reads.
 
+CI
+--
+
+``.ci/run`` ran alone on a clean clone of ddeb306 with only ``HOME`` (an empty folder) and ``PATH`` set, and passed all
+fourteen steps in 1,215 s (20 min 15 s):
+
+==========================================================================  =======
+Lane and steps                                                              Time
+==========================================================================  =======
+1: rev2-function (698 s), known-misses (3 s), compact-fixes with            734 s
+compact-regs (21 s), bench-sim (9 s), bench-fails (3 s)
+2: metal-eco-function (466 s), rev2-flow (306 s)                            772 s
+3: signoff-function (417 s), compact-flow (331 s)                           748 s
+4: eco-function (401 s), spares-flow (314 s), ci-flow (302 s)               1,017 s
+5: compact-function (922 s), grade-flow (293 s)                             1,215 s
+==========================================================================  =======
+
 What was not checked
 --------------------
 
@@ -217,5 +234,6 @@ What was not checked
   no second reset meets the first request after a reset.
 * In the bench of the whole block every synchronizer takes a change at the first edge after it. Only the bench of
   ``prn_regs`` alone simulates late crossings and late first flops, with one seed; the margins rest on the argument.
+* CI alone was timed once, at 20 min 15 s, just over its aim of about 20 minutes.
 * Each run used one seed. The handshake after a configuration reset rests on the clocks' ratio; no proof covers it.
 * The four DRC draws of run signoff-14 checked 79 of the die's 180 windows; the other 101 were not checked.
