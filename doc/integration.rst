@@ -462,8 +462,10 @@ Reset          Clock        While asserted                              After re
                             dropped. ``dec_ready`` and ``iq_valid``     the first edge that samples ``rst_n``
                             are 0, and wakeups, retires, flushes and    high, and a group presented then is
                             credit returns are ignored. ``CONTROL``     taken.
-                            and ``POOL_LIMIT`` keep their values, and
-                            ``cfg_ack`` does not rise.
+                            and ``POOL_LIMIT`` keep their values.
+                            ``cfg_ack`` rises only for an access
+                            served before the reset, within about
+                            three ``cfg_clk`` cycles.
 ``cfg_rst_n``  ``cfg_clk``  The configuration registers return to       A request can be raised in the first
                             their reset values in the ``clk`` domain    ``cfg_clk`` cycle. Rename goes on
                             within four ``clk`` cycles. ``cfg_ack`` is  throughout.

@@ -388,9 +388,14 @@ Pool limit written under traffic                    See `Pool limit`_; groups ar
                                                     bits that are still unused.
 Retire and a lower pool limit                       Freed tags at or above the limit stay unused.
 Credit return with a group presented                Both count; the order is free.
-Register access during ``rst_n``                    ``cfg_ack`` does not rise while ``rst_n`` is low; one already high
-                                                    stays high until ``cfg_req`` falls. The access completes after
-                                                    the reset.
+Register access during ``rst_n``                    ``cfg_ack`` does not rise for an access that the ``clk`` side
+                                                    serves while ``rst_n`` is low, and that access completes after the
+                                                    reset. An access that the ``clk`` side served before the reset can
+                                                    still be acknowledged while ``rst_n`` is low: ``cfg_ack`` rises at
+                                                    the third ``cfg_clk`` edge from the one at which the synchronizer
+                                                    takes the acknowledge, within about three ``cfg_clk`` cycles of
+                                                    the last ``clk`` edge that samples ``rst_n`` high. One already
+                                                    high stays high until ``cfg_req`` falls.
 ==================================================  ==================================================================
 
 Resets
